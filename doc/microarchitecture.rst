@@ -1,0 +1,221 @@
+==============================================================================
+Scamander-ULC microarchitecture
+==============================================================================
+
+This document gives the module partition, the pipeline timing and the
+signals between the modules of the RTL in ``rtl/``. The ports and the
+arithmetic are specified in the interface specification, which this
+document does not repeat.
+
+1 Conventions
+==============================================================================
+
+Every module has ``clk`` and ``reset`` (active high, synchronous, from the
+core's ``reset_sync``). The registered advance enable is ``advance``, and
+each unit gets its own copy from ``seq_ctrl``. A datapath register loads only
+when ``advance`` is 1. Datapath register groups are clocked through a
+``clock_gate`` whose enable is ``(advance & group_enable) | reset`` and whose
+test enable is ``test_enable`` (the ``scan_en`` port), so that a reset given
+while the enable is low still reaches them. Registers have synchronous
+resets only, because the kit's scan flops have no reset pin. The SRAMs,
+clock gates and synchronizers are instantiated only through ``sram_256x64``,
+``clock_gate``, ``sync_2ff`` and ``reset_sync``.
+
+Stage numbers count enabled edges. Stage 0 is the enabled edge ``e`` at which
+the port registers take a sample. "Loaded at stage ``k``" means loaded at
+enabled edge ``e + k``.
+
+2 Modules
+==============================================================================
+
+The modules are listed below with their function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``scamander``
+     - Top: instances, advance copies, reset synchronizers
+   * - ``seq_ctrl``
+     - Advance-enable port register and its copies, sample and strobe port
+       registers, framing, antenna, subcarrier and subband counters, bank
+       swap, symbol number
+   * - ``wload``
+     - Beat decoding, two-entry write buffer, ECC encoder and error
+       injection, phase staging, commit capture, ``wld_ready``
+   * - ``ecc_enc``, ``ecc_dec``
+     - Extended Hamming encoder and decoder
+   * - ``wstore``
+     - Eight ``sram_256x64`` wrappers with their decoders, read and write
+       arbitration, read-word queue, error counters and last failing address
+   * - ``sram_256x64``
+     - Input register, ``fakeram_256x64`` macro and output register
+   * - ``epoch_ctrl``
+     - Slot rotation, pending epoch, late commits, update scheduling, the
+       two parameter sets and the extrapolation factor divider
+   * - ``dpred``
+     - Per-layer RLS update and phase-advance prediction, sequential, with
+       one shared adder and shift-add multiplier and divider
+   * - ``wprep``
+     - Read sequencing, extrapolation (2 stages), CORDIC, gain correction,
+       shadow-bank write
+   * - ``wbank``
+     - Shadow and active banks, swap through clock gates
+   * - ``lane``
+     - Sample copy, weight select, complex multiply-accumulate
+   * - ``cascade``
+     - Local-sum FIFO, cascade input register, saturating add, tail
+       rounding, output register
+   * - ``ring_node``
+     - Ring port registers, 8-cycle delay line, hop decoding, access
+       request
+   * - ``cdc_handshake``
+     - Request, acknowledge and core-reset synchronizers and the core-side
+       handshake
+   * - ``csr``
+     - Control and status registers
+
+3 Pipeline
+==============================================================================
+
+3.1 Sample path
+------------------------------------------------------------------------------
+
+The table below gives the stage at which each register of the sample path
+is loaded, for a sample taken at enabled edge ``e``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register
+     - Module
+   * - 0
+     - Port registers of ``smp_*`` and ``seq_sym``
+     - ``seq_ctrl``
+   * - 1
+     - Sample copy per lane; control (valid, antenna, last)
+     - ``lane``, ``seq_ctrl``
+   * - 1
+     - Active bank takes the shadow bank at the first sample of a subband
+     - ``wbank``
+   * - 2
+     - Weight select by antenna, sample delayed
+     - ``lane``
+   * - 3
+     - Partial products and compression
+     - ``lane``
+   * - 4
+     - Final add of the four real products
+     - ``lane``
+   * - 5
+     - Complex combine and accumulate
+     - ``lane``
+   * - 6
+     - Local-sum FIFO write (antenna 7 only)
+     - ``cascade``
+   * - 7 + l
+     - Head: add stage takes beat l
+     - ``cascade``
+   * - 9 + l
+     - Head: output register, beat l
+     - ``cascade``
+
+The combinational outputs of ``seq_ctrl`` that other units act on at stage 1
+(``bank_swap``, ``symbol_strobe``) are decoded from the stage-0 port
+registers and are meaningful only while ``advance`` is 1.
+
+3.2 Cascade path
+------------------------------------------------------------------------------
+
+A beat taken into the cascade input register at enabled edge ``x`` is added
+at ``x + 1``, rounded or passed at ``x + 2`` and loaded into the output
+register at ``x + 3``.
+
+3.3 Read path
+------------------------------------------------------------------------------
+
+A read issued by ``wprep`` at enabled edge ``r`` is loaded into the wrapper's
+input register at ``r``, read by the macro at the next clock edge, and loaded
+into the output register at the edge after that, whatever the enable. The
+decoded word is at the head of the queue by the cycle before enabled edge
+``r + 3``, and ``wprep`` takes it at ``r + 3``.
+
+4 Signals between modules
+==============================================================================
+
+The main signals between the modules are given below. Widths follow the
+interface specification, and ``LANES`` is a parameter of every module that
+needs it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Meaning
+   * - ``advance``
+     - ``seq_ctrl``
+     - all core units
+     - Registered ``seq_adv_en``, one copy per unit
+   * - ``sample_data``
+     - ``seq_ctrl``
+     - ``lane``
+     - Stage-0 sample
+   * - ``sample_valid``, ``sample_antenna``, ``sample_last``
+     - ``seq_ctrl``
+     - ``lane``
+     - Stage-1 control of the sample
+   * - ``bank_swap``
+     - ``seq_ctrl``
+     - ``wbank``, ``wprep``
+     - First sample of a subband at stage 0
+   * - ``symbol_strobe``, ``symbol_number``
+     - ``seq_ctrl``
+     - ``epoch_ctrl``
+     - Strobe at stage 0, and the symbol number after it
+   * - ``commit_valid``, ``commit_time``, ``commit_symbol``, ``commit_phase``
+     - ``wload``
+     - ``epoch_ctrl``
+     - Accepted COMMIT beat with the staged phases (not frozen)
+   * - ``epoch_pending``, ``free_slot``
+     - ``epoch_ctrl``
+     - ``wload``
+     - Ready is low while pending; WEIGHT beats write the free slot
+   * - ``update_start``, ``update_time``, ``update_phase``, ``predict_start``,
+       ``predict_symbol``, ``predictor_busy``, ``rotation``
+     - ``epoch_ctrl``, ``dpred``
+     - ``dpred``, ``epoch_ctrl``
+     - Predictor commands and results
+   * - ``read_valid``, ``read_sram``, ``read_address``
+     - ``wprep``
+     - ``wstore``
+     - Read request, taken at an enabled edge
+   * - ``word_valid``, ``word_data``, ``word_take``
+     - ``wstore``, ``wprep``
+     - ``wprep``, ``wstore``
+     - Decoded read word at the queue head, and its removal
+   * - ``write_valid``, ``write_sram``, ``write_address``, ``write_data``,
+       ``write_grant``
+     - ``wload``, ``wstore``
+     - ``wstore``, ``wload``
+     - Encoded write; the grant is low while a read takes that SRAM
+   * - ``shadow_write``, ``shadow_antenna``, ``shadow_layer``,
+       ``shadow_weight``
+     - ``wprep``
+     - ``wbank``
+     - One prepared weight per enabled edge
+   * - ``active_weights``
+     - ``wbank``
+     - ``lane``
+     - The eight weights of the lane's layer
+   * - ``local_sum``, ``local_valid``
+     - ``lane``
+     - ``cascade``
+     - Accumulated sum after antenna 7
+   * - ``access_*``
+     - ``cdc_handshake``, ``csr``
+     - ``csr``, ``cdc_handshake``
+     - One-cycle register access in the core domain

@@ -1,0 +1,158 @@
+==============================================================================
+Scamander-ULC verification plan
+==============================================================================
+
+The block is verified by a self-checking top-level testbench (``tb/``) that
+drives the ports as the interface specification describes and compares the
+cascade output and the registers with data that the bit-exact Python model
+(``model/``) writes into ``tests/cases/``. The model owns the values and the
+order of events in each case. The testbench owns the cycle timing: the
+advance enable pattern, the sample and cascade timing, the ring frames and
+the reset pulses.
+
+1 Case files
+==============================================================================
+
+Each case is a folder ``tests/cases/CASE/`` with three files, read with
+``$readmemh``. They are written by ``model/gen_cases.py`` and committed with
+it.
+
+1.1 ``script.hex``
+------------------------------------------------------------------------------
+
+One command per line, 96 bits as 24 hexadecimal digits: the opcode in bits
+95:88, argument A in bits 87:64 and argument B in bits 63:0. The testbench
+runs the commands in order. The opcodes are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Name
+     - Arguments and action
+   * - 0x01
+     - RING_WRITE
+     - Write ``B[15:0]`` to register ``A[7:0]`` with a frame of hop count 0,
+       and wait for it to return. The status beat must say done.
+   * - 0x02
+     - RING_READ
+     - Read register ``A[7:0]``. The returned data ANDed with ``B[31:16]``
+       must equal ``B[15:0]``, and the status must say done.
+   * - 0x03
+     - LOAD
+     - Send the weight-load beat ``B`` and wait until it is transferred.
+   * - 0x04
+     - SYMBOL
+     - Give a symbol strobe. ``A[0]`` = 1: the symbol carries all 3,276
+       subcarriers, with samples from the generator below with seed
+       ``B[31:0]``. ``A[0]`` = 0: an empty symbol, after which the testbench
+       waits 2,100 enabled edges. ``A[1]`` = 1: the output beats of this
+       symbol are checked against ``expected.hex``; 0: they are counted and
+       ignored. ``A[2]`` = 1: the testbench drives upstream beats for this
+       symbol (middle and tail roles), from the generator with seed
+       ``B[63:32]``, at chain position ``A[7:4]``.
+   * - 0x05
+     - WAIT
+     - Wait ``A`` enabled edges.
+   * - 0x06
+     - DRAIN
+     - Wait until every output beat of the symbols so far has left the block
+       (64 enabled edges after the last sample).
+   * - 0x07
+     - RESET_CORE
+     - Pulse ``rst_n`` for its minimum length at a point that the testbench
+       chooses, keeping the sequencer's port rule, then run on.
+       ``A[0]`` = 1: in the middle of the next SYMBOL command.
+   * - 0x08
+     - RESET_RING
+     - Pulse ``ring_rst_n`` for its minimum length. ``A[0]`` = 1: in the
+       middle of a ring frame.
+   * - 0x09
+     - EXPECT_COUNT
+     - The number of checked output beats so far must be ``B[31:0]``.
+   * - 0xFF
+     - END
+     - All checks done. The testbench prints ``BENCH PASS`` if nothing
+       failed.
+
+1.2 ``expected.hex``
+------------------------------------------------------------------------------
+
+The output beats of the checked symbols, one 64-bit beat (16 hexadecimal
+digits) per line, in the order in which they leave ``csc_out_data``.
+
+1.3 Generators
+------------------------------------------------------------------------------
+
+Samples and upstream beats come from a hash of 32-bit unsigned integers, in
+which every product and sum is taken modulo ``2**32``::
+
+    hash(x) = x ^= x >> 16;  x *= 0x7feb352d;  x ^= x >> 15;
+              x *= 0x846ca68b;  x ^= x >> 16;  return x
+
+The sample of symbol ``m``, subcarrier ``c`` and antenna ``a`` with seed
+``S`` is ``hash(S + 0x9e3779b9 * m + 8 * c + a)``, with I in bits 31:16 and Q
+in bits 15:0. The upstream beat of symbol ``m``, subcarrier ``c`` and layer
+``l`` with seed ``U`` has I = ``hash(U + 0x85ebca6b * m + 8 * c + 2 * l)``
+and Q = ``hash(U + 0x85ebca6b * m + 8 * c + 2 * l + 1)``, each taken as a
+signed 32-bit number and shifted right arithmetically by 4.
+
+2 Runs
+==============================================================================
+
+The testbench has the runs below, each selected by ``+test=NAME`` and
+reading ``tests/cases/CASE/``. Every run checks every output beat of its
+checked symbols, every register read of its script, and that
+``csc_out_valid`` and ``wld_ready`` are never unknown after reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - What it shows
+   * - ``workload``
+     - ``workload``
+     - A symbol at full rate with two current epochs, middle role. Prints
+       ``FIGURE cycles_per_subcarrier`` and gives the power activity. ECC
+       counters stay 0.
+   * - ``stall``
+     - ``workload``
+     - The same case with the enable deasserted at random and load traffic
+       during the stalls, including the cycle right after a read; the
+       output is the same bits.
+   * - ``epochs``
+     - ``epochs``
+     - An epoch becoming current at a full-rate symbol (bank ``(N, 0)``
+       checked), a second epoch while one is pending (ready held low), and a
+       late commit.
+   * - ``ecc``
+     - ``ecc``
+     - Single and double errors injected into data and check bits, both
+       counters, the last failing address, and zero weights from an
+       uncorrectable word.
+   * - ``reset_core``
+     - ``reset_core``
+     - Core reset in mid-traffic with the enable low, at minimum length,
+       and a load beat, a sample and a ring frame in the first cycle after
+       it ends.
+   * - ``reset_ring``
+     - ``reset_ring``
+     - Ring reset in mid-frame at minimum length, then a ring access in the
+       first cycle after it ends, with core traffic running on.
+   * - ``reset_both``
+     - ``reset_both``
+     - Both resets together from a random state.
+   * - ``ring``
+     - ``ring``
+     - Frames to other instances back to back, frames to this instance
+       under the minimum spacing (refused), a frame during core reset
+       (refused), and a core reset during a handshake.
+   * - ``roles``
+     - ``roles``
+     - Head, tail with rounding and saturation, and single instance, and the
+       cascade latency of 4 enabled edges.
+   * - ``port_rule``
+     - ``port_rule``
+     - The first strobe in the first cycle that the sequencer's port rule
+       allows.
