@@ -13,16 +13,21 @@ the reset pulses.
 1 Case files
 ==============================================================================
 
-Each case is a folder ``tests/cases/CASE/`` with three files, read with
+Each case is a folder ``tests/cases/CASE/`` with two files, read with
 ``$readmemh``. They are written by ``model/gen_cases.py`` and committed with
-it.
+it, and each starts with one ``//`` comment line.
 
 1.1 ``script.hex``
 ------------------------------------------------------------------------------
 
 One command per line, 96 bits as 24 hexadecimal digits: the opcode in bits
 95:88, argument A in bits 87:64 and argument B in bits 63:0. The testbench
-runs the commands in order. The opcodes are given below.
+runs the commands in order. The expected values do not depend on whether
+the commands after a SYMBOL run while its samples are sent or after them,
+because every register read that depends on the progress of a symbol
+follows a DRAIN. Frames that the testbench sends on its own, such as the
+refused frames of the ``ring`` run or a frame cut by a ring reset, must not
+change a register. The opcodes are given below.
 
 .. list-table::
    :header-rows: 1
@@ -41,6 +46,9 @@ runs the commands in order. The opcodes are given below.
    * - 0x03
      - LOAD
      - Send the weight-load beat ``B`` and wait until it is transferred.
+       ``A[0]`` = 1: offer the beat and go on with the next command at
+       once. The beat must not be transferred before the strobe of the next
+       SYMBOL command, and the next LOAD waits until it has been.
    * - 0x04
      - SYMBOL
      - Give a symbol strobe. ``A[0]`` = 1: the symbol carries all 3,276
@@ -92,10 +100,12 @@ which every product and sum is taken modulo ``2**32``::
 
 The sample of symbol ``m``, subcarrier ``c`` and antenna ``a`` with seed
 ``S`` is ``hash(S + 0x9e3779b9 * m + 8 * c + a)``, with I in bits 31:16 and Q
-in bits 15:0. The upstream beat of symbol ``m``, subcarrier ``c`` and layer
-``l`` with seed ``U`` has I = ``hash(U + 0x85ebca6b * m + 8 * c + 2 * l)``
-and Q = ``hash(U + 0x85ebca6b * m + 8 * c + 2 * l + 1)``, each taken as a
-signed 32-bit number and shifted right arithmetically by 4.
+in bits 15:0. Here ``m`` is the symbol number that the strobe gives, which
+counts from 1 again after every core reset. The upstream beat of symbol
+``m``, subcarrier ``c`` and layer ``l`` with seed ``U`` has I =
+``hash(U + 0x85ebca6b * m + 8 * c + 2 * l)`` and Q =
+``hash(U + 0x85ebca6b * m + 8 * c + 2 * l + 1)``, each taken as a signed
+32-bit number and shifted right arithmetically by 4.
 
 2 Runs
 ==============================================================================
