@@ -189,8 +189,8 @@ must see a core reset to end an access in flight.
 A core reset (``rst_n`` alone) returns every core register to its reset
 value: the banks hold zero weights, no epoch is current or pending, the
 predictor state is zero, the symbol number is 0, the cascade FIFO is empty,
-the counters and status bits are zero and ``CTRL`` returns to its reset
-value. SRAM contents are kept but are no longer read, because no epoch is
+the counters, status bits and staged phases are zero and ``CTRL`` returns to
+its reset value. SRAM contents are kept but are no longer read, because no epoch is
 valid. While the core is in reset ``wld_ready`` and ``csc_out_valid`` are 0,
 samples, strobes and cascade beats are ignored, and the ring node refuses
 every frame addressed to this instance. A ring access that is in the
@@ -306,9 +306,9 @@ current, so at most one epoch is pending. The commit must be accepted before
 strobe ``N`` - 1, that is while the symbol number is below ``N`` - 1. The
 predictor update then runs after strobe ``N`` - 1 and prepares symbol ``N``
 with the new epoch, and the epoch becomes current at strobe ``N``. A commit
-that comes later (symbol number at least ``N`` - 1 when it is accepted) is
-applied at the next strobe instead, becomes current one strobe after that,
-and sets ``STATUS.late``. The predictor state after a late epoch equals the
+that comes later (symbol number at least ``N`` - 1 when it is accepted,
+compared as plain integers) is applied at the next strobe instead, becomes current one strobe after that,
+and sets ``STATUS.late`` when it is accepted. The predictor state after a late epoch equals the
 state after the same epoch on time.
 
 When an epoch becomes current its slot becomes the newest, the newest becomes
@@ -387,7 +387,8 @@ outcome of a read is given in the table below.
 
 The two weights of an uncorrectable word are taken as zero. ``ECC_CORR`` and
 ``ECC_UNCORR`` are 16-bit counters that saturate at 65,535. ``ECC_LAST``
-keeps the SRAM index, address and kind of the latest failing read. Weight
+keeps the SRAM index, address and kind (corrected or uncorrectable) of the
+latest read with an error. Weight
 preparation reads at most one SRAM in a cycle. Where several reads fail in
 one cycle in a later design, the lowest SRAM index is kept.
 
@@ -666,8 +667,10 @@ reset ended, performs the access in one core cycle, and raises an
 acknowledge that holds the read data. The node drops the request when it sees
 the acknowledge, and is free again when it sees the acknowledge low. When
 the node sees the core in reset it drops the request and ends the access
-refused. At the specified clocks the acknowledge arrives within 4 ring
-cycles, well before the data beat leaves.
+refused. A write that the core performed just before its reset can still be
+reported refused, so software repeats a refused write after a core reset. A
+refused read passes its data beat unchanged. At the specified clocks the
+acknowledge arrives within 4 ring cycles, well before the data beat leaves.
 
 10 Registers
 ==============================================================================
@@ -737,12 +740,13 @@ set.
      - ``EXTRAP``
      - RO
      - 0
-     - ``f`` of the current symbol
+     - ``f`` of the current symbol, 0 with fewer than two epochs
    * - 0x10 + ``l``
      - ``ROT_l``
      - RO
      - 0
      - ``rot_l`` of the current symbol
 
-The role, shift and ``k`` must be changed only while no cascade traffic or
-predictor update is in flight.
+``EXTRAP`` and ``ROT_l`` belong to the parameter set of the symbol in
+``SYMBOL`` and change at the strobe. The role, shift and ``k`` must be
+changed only while no cascade traffic or predictor update is in flight.

@@ -1,0 +1,154 @@
+==============================================================================
+Scamander-ULC uplink beamforming combiner
+==============================================================================
+
+1 Design
+==============================================================================
+
+Scamander-ULC is one instance of the uplink beamforming combiner of a
+64T64R radio unit. It takes the frequency-domain samples of eight antennas,
+weights them for ``LANES`` uplink layers, and adds the result into a cascade
+of eight instances. The weights are loaded once per sounding epoch,
+extrapolated linearly from the two latest epochs and rotated by a Doppler
+phase that a per-layer recursive least-squares predictor gives for every
+symbol. ``LANES`` is 4, so the radio unit carries 32 instances in four chains
+of eight, each chain serving four of the 16 layers over all 64 antennas.
+
+The block is implemented flat as one level, ``scamander``, on ASAP7 with
+eight ``fakeram_256x64`` SRAMs, and closed at 904.22 ps (1105.92 MHz) at the
+slow corner (SS, 0.63 V, 100 C). The ports, formats and arithmetic are given
+in the interface specification, and the module partition in the
+microarchitecture document.
+
+1.1 Throughput
+------------------------------------------------------------------------------
+
+A subcarrier takes eight core cycles, one per antenna, so the block passes
+138.24 M subcarriers/s. A 100 MHz carrier at 30 kHz spacing has 3,276
+subcarriers in 28,000 symbols/s, which is 91.7 M/s, so the sequencer's
+advance enable is high about two cycles in three at full load.
+
+2 Clocks, resets and modes
+==============================================================================
+
+The block has two clocks and two modes, as given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Uncertainty (setup / hold)
+   * - ``clk``
+     - 904.22 ps
+     - 10 ns
+     - 27 ps / 8 ps
+   * - ``ring_clk``
+     - 5.0 ns, asynchronous to ``clk``
+     - 10 ns
+     - 27 ps / 8 ps
+
+The only crossings are the ring handshake (request, acknowledge and the
+held address, data and read data), the two resets and the core's reset state
+taken into the ring domain. Each is a two-flop synchronizer or is held
+stable while a synchronized flag is open, and each is bounded in the
+constraints by a maximum delay of one ``clk`` period.
+
+Every datapath register group sits behind a clock gate whose enable is the
+registered advance enable ANDed with the group's own enable and ORed with
+the synchronized reset. The weight-load port, the SRAM clocks and the ring
+are never gated by the advance enable.
+
+Scan is full, with 16 chains in the ``clk`` domain and one in the
+``ring_clk`` domain. The kit's scan flop (SDFH) has only an inverted output,
+so a chain inverts at every flop, and the scan shift check accounts for it.
+
+3 Timing budgets
+==============================================================================
+
+3.1 Stage budget
+------------------------------------------------------------------------------
+
+Of the 904.22 ps period, the setup uncertainty takes 27 ps, the scan flop's
+clock-to-output and setup about 90 ps at SS, and the 5% derates on clock and
+data about 45 ps. About 700 ps of library delay is left for logic and wire
+in each stage, and that is the RTL's target.
+
+3.2 Port budgets
+------------------------------------------------------------------------------
+
+The outside of each port takes the share of the period given in the table
+below, counted from the mean clock arrival at the port registers. The inside
+is what is left for the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Inside
+   * - ``smp_*``
+     - 45% (407 ps)
+     - 497 ps
+   * - ``wld_*``, ``seq_*``
+     - 50% (452 ps)
+     - 452 ps
+   * - ``csc_*`` in and out
+     - 65% (588 ps)
+     - 316 ps
+   * - ``ring_*`` in and out
+     - 40% of 5 ns (2.0 ns)
+     - 3.0 ns
+   * - ``scan_*`` (shift)
+     - 50% of 10 ns
+     - 5 ns
+
+The cascade registers therefore sit at the west and east pins with only wire
+between. Their hold budgets are 0, so an instance's output may not change
+before the mean clock edge, and hold cells are expected on ``csc_in_*`` and
+``ring_in_*``.
+
+3.3 Cascade latency
+------------------------------------------------------------------------------
+
+The cascade path is the input register, the add with saturation, the round
+or pass stage and the output register, so a value at ``csc_in`` reaches
+``csc_out`` in 4 enabled cycles, the most that the chain's latency budget
+allows.
+
+4 Floorplan
+==============================================================================
+
+The outline is a 2:1 rectangle, long east-west, so that the cascade runs
+along its length. The eight SRAMs stand in a row along the north edge, four
+in the west half and four in the east half. In each half they are paired
+face to face (MY then R0), so that each pair shares one pin channel of at
+least 16 um that holds both wrappers, their input and output registers and
+decoders. The row needs eight macros of 16.72 um, four pair channels, a
+12 um centre channel for the 68 weight-load and sequencer pins, and 2 um
+halos, which is about 214 to 222 um.
+
+Below the row, from north to south, lie the weight load control, the
+predictors and the weight preparation in the centre, the banks, and the four
+lanes side by side west to east, each under its own bank, with the sample
+pins at the south centre. The cascade runs as a horizontal band from its west
+pins through the local-sum FIFO at the centre to its east pins, and the ring
+node sits beside the registers at the centre. Every east pin has the y of its
+west counterpart, so that instances abut.
+
+The first core area is (synthesized cell area x 1.25 + 8 x 702 um2) / 0.52,
+with 702 um2 for each SRAM and its halo. The figures of the present design
+are given in the run records.
+
+5 Power grid
+==============================================================================
+
+The grid has M1 and M2 rails, straps on M5, M6 and M7, and M8 and M9 straps
+that carry the block's supply pins. Signals route on M1 to M7 only. Each SRAM
+joins the grid through M5 straps over its M4 supply pins. The static drop is
+judged with the chip's bump sites as feed points, and each SRAM taken as
+1.5 mW. Until the chip's bump map is known, flip-chip bumps of 16 um on a
+50 um pitch are assumed for each rail, and the sign-off configuration names
+them as power sources. The limit is 2% of the supply on each rail, shared
+with the chip level above.
