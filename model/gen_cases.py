@@ -621,6 +621,12 @@ BUILDERS = [
 
 
 def main():
+    global CASES_DIRECTORY
+
+    # An optional folder, so that CI can compare a fresh set with the committed one
+    if len(sys.argv) > 1:
+        CASES_DIRECTORY = Path(sys.argv[1]).resolve()
+
     start = time.monotonic()
     for builder in BUILDERS:
         case = builder()
@@ -628,7 +634,7 @@ def main():
         print(case.summary())
 
     total = sum(path.stat().st_size for path in CASES_DIRECTORY.rglob("*.hex"))
-    print(f"tests/cases: {total} bytes, {time.monotonic() - start:.1f} s")
+    print(f"{CASES_DIRECTORY.name}: {total} bytes, {time.monotonic() - start:.1f} s")
     if total > SIZE_LIMIT:
         raise SystemExit(f"tests/cases is over {SIZE_LIMIT} bytes")
 
