@@ -22,12 +22,15 @@ it, and each starts with one ``//`` comment line.
 
 One command per line, 96 bits as 24 hexadecimal digits: the opcode in bits
 95:88, argument A in bits 87:64 and argument B in bits 63:0. The testbench
-runs the commands in order. The expected values do not depend on whether
-the commands after a SYMBOL run while its samples are sent or after them,
-because every register read that depends on the progress of a symbol
-follows a DRAIN. Frames that the testbench sends on its own, such as the
-refused frames of the ``ring`` run or a frame cut by a ring reset, must not
-change a register. The opcodes are given below.
+runs the commands in order. After the strobe of a full symbol it goes on
+with the next command while the samples are still sent, so that weight
+loads and ring accesses overlap the preparation reads. The next SYMBOL, a
+DRAIN, an EXPECT_COUNT and a core reset wait until the last sample has been
+sent. The expected values do not depend on this overlap, because every
+register read that depends on the progress of a symbol follows a DRAIN.
+Frames that the testbench sends on its own, such as the refused frames of
+the ``ring`` run or a frame cut by a ring reset, must not change a register.
+The opcodes are given below.
 
 .. list-table::
    :header-rows: 1
@@ -46,6 +49,11 @@ change a register. The opcodes are given below.
    * - 0x03
      - LOAD
      - Send the weight-load beat ``B`` and wait until it is transferred.
+       While samples are sent, the beat is offered after a random gap of 0
+       to 3 cycles and only in the first 64 enabled edges after the first
+       sample of a subband, when weight preparation reads the SRAMs. A
+       write held back by a read is then sometimes alone in the write
+       buffer and sometimes behind another.
        ``A[0]`` = 1: offer the beat and go on with the next command at
        once. The beat must not be transferred before the strobe of the next
        SYMBOL command, and the next LOAD waits until it has been.
@@ -70,14 +78,17 @@ change a register. The opcodes are given below.
      - RESET_CORE
      - Pulse ``rst_n`` for its minimum length at a point that the testbench
        chooses, keeping the sequencer's port rule, then run on.
-       ``A[0]`` = 1: in the middle of the next SYMBOL command.
+       ``A[0]`` = 1: in the middle of the next SYMBOL command. In a full
+       symbol the reset lands 8 to 40 enabled edges after the first sample
+       of a subband from 8 to 26, while the next bank is being prepared.
    * - 0x08
      - RESET_RING
      - Pulse ``ring_rst_n`` for its minimum length. ``A[0]`` = 1: in the
        middle of a ring frame.
    * - 0x09
      - EXPECT_COUNT
-     - The number of checked output beats so far must be ``B[31:0]``.
+     - After a DRAIN, the number of checked output beats so far must be
+       ``B[31:0]``.
    * - 0xFF
      - END
      - All checks done. The testbench prints ``BENCH PASS`` if nothing
@@ -123,7 +134,8 @@ checked symbols, every register read of its script, and that
      - What it shows
    * - ``workload``
      - ``workload``
-     - A symbol at full rate with two current epochs, middle role. Prints
+     - A symbol at full rate with two current epochs, middle role, and
+       weight beats into the free slot while it runs. Prints
        ``FIGURE cycles_per_subcarrier`` and gives the power activity. ECC
        counters stay 0.
    * - ``stall``
@@ -135,7 +147,11 @@ checked symbols, every register read of its script, and that
      - ``epochs``
      - An epoch becoming current at a full-rate symbol (bank ``(N, 0)``
        checked), a second epoch while one is pending (ready held low), and a
-       late commit.
+       late commit whose weights are loaded during a full symbol and used by
+       a checked one. Then ten epochs of phases alone at ``k`` = 1 and 4,
+       whose measurements jump backwards and forwards against the
+       prediction by up to almost half a turn, with ``EXTRAP`` and ``ROT_l``
+       read after each and a checked symbol at the end.
    * - ``ecc``
      - ``ecc``
      - Single and double errors injected into data and check bits, both
@@ -145,19 +161,25 @@ checked symbols, every register read of its script, and that
      - ``reset_core``
      - Core reset in mid-traffic with the enable low, at minimum length,
        and a load beat, a sample and a ring frame in the first cycle after
-       it ends.
+       it ends. The reset cuts the preparation of a bank, and the next
+       symbol is checked with zero weights (middle role, so the output
+       equals the upstream beats).
    * - ``reset_ring``
      - ``reset_ring``
      - Ring reset in mid-frame at minimum length, then a ring access in the
        first cycle after it ends, with core traffic running on.
    * - ``reset_both``
      - ``reset_both``
-     - Both resets together from a random state.
+     - Both resets together from a random state. The last access before
+       them writes ``ECC_INJECT``, and the first one after them must read
+       its reset value.
    * - ``ring``
      - ``ring``
      - Frames to other instances back to back, frames to this instance
        under the minimum spacing (refused), a frame during core reset
-       (refused), and a core reset during a handshake.
+       (refused), and a core reset during a handshake. The last script
+       access before that reset writes ``CTRL``, and the first one after it
+       must read its reset value.
    * - ``roles``
      - ``roles``
      - Head, tail with rounding and saturation, and single instance, and the

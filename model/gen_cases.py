@@ -137,12 +137,13 @@ class Case:
         for layer in range(LANES):
             self.ring_read(REG_ROT + layer)
 
-    def read_all_registers(self):
-        for address in (REG_ID, REG_CTRL, REG_STATUS, REG_ECC_CORR, REG_ECC_UNCORR,
-                        REG_ECC_LAST, REG_ECC_INJECT, REG_SYMBOL, REG_EPOCH, REG_EXTRAP):
+    def read_all_registers(self, first=REG_ID):
+        addresses = [REG_ID, REG_CTRL, REG_STATUS, REG_ECC_CORR, REG_ECC_UNCORR,
+                     REG_ECC_LAST, REG_ECC_INJECT, REG_SYMBOL, REG_EPOCH, REG_EXTRAP]
+        addresses += [REG_ROT + layer for layer in range(LANES)]
+        addresses.remove(first)
+        for address in [first] + addresses:
             self.ring_read(address)
-        for layer in range(LANES):
-            self.ring_read(REG_ROT + layer)
 
     # Weight load
     def load(self, beat, held=False):
@@ -213,6 +214,41 @@ class Case:
 # -----------------------------------------------------------------------------
 
 SLOPES = [1500, -2600, 4100, -700]
+
+
+# Innovations in 16-bit phase units, by forgetting exponent k. Each layer
+# takes its own share of the jump, and the largest stop short of half a turn
+# so that the sign of the error is never in doubt.
+INNOVATION_SWEEP = [
+    (1, [-0x1800, -0x4C00, -0x7F40, 0x7E80, 0x2400]),
+    (4, [-0x6200, -0x7FC0, 0x7F00, 0x3A00, -0x0900]),
+]
+LAYER_SHARES = [(1, 1), (-3, 4), (7, 8), (1, 2)]
+
+
+def predicted_phase(predictor, stamp):
+    spacing = min(max((stamp - predictor.t1) & MASK16, 1), 1023)
+    return ((predictor.a + predictor.b * spacing) & MASK32) >> 16
+
+
+def innovation_epoch(case, jump):
+    """One epoch of phases only, committed for two strobes ahead, with its
+    time stamp one or two symbols before the activation."""
+    block = case.block
+    activation = block.symbol_number + 2
+    stamp = activation - 1 - (block.symbol_number // 2) % 2
+    phases = []
+    for predictor, (numerator, denominator) in zip(block.predictors, LAYER_SHARES):
+        phases.append((predicted_phase(predictor, stamp) + jump * numerator // denominator) & MASK16)
+
+    for pair in range(PAIRS):
+        high = phases[2 * pair + 1] if 2 * pair + 1 < LANES else 0
+        case.load(model.phase_beat(pair, phases[2 * pair], high))
+    case.load(model.commit_beat(stamp, activation))
+    case.empty_symbol()
+    case.empty_symbol()
+    case.ring_read(REG_EPOCH)
+    case.read_parameters()
 
 
 def case_workload():
@@ -298,6 +334,17 @@ def case_epochs():
     case.ring_read(REG_STATUS, STATUS_BITS)
     case.ring_read(REG_ECC_CORR)
     case.ring_read(REG_ECC_UNCORR)
+
+    # Phase-only epochs whose measurements jump against the prediction
+    for k, jumps in INNOVATION_SWEEP:
+        case.ring_write(REG_CTRL, ctrl_value(head=True, k=k))
+        for jump in jumps:
+            innovation_epoch(case, jump)
+    case.symbol(0x0E0C0100, checked=True)
+    case.read_parameters()
+
+    case.drain()
+    case.ring_read(REG_STATUS, STATUS_BITS)
     case.end()
     return case
 
@@ -374,13 +421,19 @@ def case_reset_core():
     case.load_all(epoch_beats(second, phases.at(2), 2, 5))
     case.ring_read(REG_EPOCH)
 
-    # Reset in the middle of symbol 3, and epoch D loaded straight after it.
-    # D rewrites antennas 0 to 3 of slot 0 and stages only the first phase
-    # pair, so that antennas 4 to 7 come from A and layers 2 and 3 start
-    # from a phase of 0.
+    # Reset in the middle of symbol 3, and epoch D loaded straight after it
+    # and during symbol 1. D rewrites antennas 0 to 3 of slot 0 and stages
+    # only the first phase pair, so that antennas 4 to 7 come from A and
+    # layers 2 and 3 start from a phase of 0.
     case.reset_core(in_symbol=True)
     case.symbol(0x000C0003)
-    case.load_all(epoch_beats(third, phases.at(0), 0, 2, antennas=range(4), pairs=range(1)))
+    third_beats = epoch_beats(third, phases.at(0), 0, 3, antennas=range(4), pairs=range(1))
+    case.load_all(third_beats[:8])
+
+    # No epoch is current in symbol 1, so the middle role passes the upstream
+    # beats unchanged. A bank half prepared when the reset came would show here.
+    case.symbol(0x000C0101, checked=True, upstream_seed=0x000C0101, position=2)
+    case.load_all(third_beats[8:])
     case.drain()
     case.read_all_registers()
 
@@ -390,9 +443,9 @@ def case_reset_core():
     case.ring_read(REG_EPOCH)
 
     # Epoch E rewrites word 0 of slot 2, so that layers 2 and 3 come from B
-    case.load_all(epoch_beats(fourth, phases.at(3), 3, 4, words=range(1)))
+    case.load_all(epoch_beats(fourth, phases.at(3), 3, 5, words=range(1)))
     case.empty_symbol()
-    case.symbol(0x000C0004, checked=True)
+    case.symbol(0x000C0005, checked=True)
     case.read_parameters()
 
     case.drain()
@@ -461,17 +514,17 @@ def case_reset_both():
     case.empty_symbol()
     case.symbol(0x000B0004)
     case.load_all(epoch_beats(first, phases.at(4), 4, 9, subbands=range(1)))
-    case.ring_write(REG_ECC_INJECT, inject_value(9, 30))
     case.drain()
     case.ring_read(REG_STATUS, STATUS_BITS)
     case.ring_read(REG_ECC_CORR)
     case.ring_read(REG_ECC_LAST)
     case.ring_read(REG_EPOCH)
+    case.ring_write(REG_ECC_INJECT, inject_value(9, 30))
 
-    # Both resets
+    # Both resets, and no replay of the last write after them
     case.reset_core()
     case.reset_ring()
-    case.read_all_registers()
+    case.read_all_registers(first=REG_ECC_INJECT)
 
     # Epoch C rewrites antennas 4 to 7 of slot 0, and antenna 0 keeps the
     # corrected word of A
@@ -528,10 +581,11 @@ def case_ring():
     case.reset_ring(in_frame=True)
     case.ring_read(REG_CTRL)
     case.ring_read(REG_SYMBOL)
+    case.ring_write(REG_CTRL, ctrl_value(tail=True, shift=6, k=4))
 
-    # Core reset clears what the ring wrote
+    # Core reset clears what the ring wrote, and the write is not replayed
     case.reset_core()
-    case.read_all_registers()
+    case.read_all_registers(first=REG_CTRL)
     case.ring_write(REG_CTRL, ctrl_value(head=True, tail=True, shift=2, k=1))
     case.ring_read(REG_CTRL)
     case.end()

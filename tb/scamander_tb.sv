@@ -17,6 +17,8 @@ module scamander_tb;
     localparam int          LANES              = 4;
     localparam int          ANTENNAS           = 8;
     localparam int          SUBCARRIERS        = 3276;
+    localparam int          SUBBAND_WIDTH      = 96;
+    localparam int          SUBBANDS           = 35;
     localparam int          SYMBOL_BEATS       = SUBCARRIERS * LANES;
     localparam logic [15:0] ID_VALUE           = 16'h5C10 + 16'(LANES);
 
@@ -30,6 +32,10 @@ module scamander_tb;
     localparam int          RING_LATENCY       = 8;
     localparam int          RING_SPACING       = 12;
     localparam int          LOAD_TIMEOUT       = 20000;
+    localparam int          LOAD_GAP_MAX       = 3;
+    localparam int          PREPARE_WINDOW     = 64;
+    localparam int          RESET_AFTER_MIN    = 8;
+    localparam int          RESET_AFTER_MAX    = 40;
     localparam int          MAX_ERRORS         = 50;
 
     localparam int          SCRIPT_DEPTH       = 1 << 16;
@@ -176,7 +182,10 @@ module scamander_tb;
     logic [15:0] sequence_symbol;
     logic [15:0] symbol_number;
     int          strobe_edge;
+    int          strobe_count;
     int          last_sample_edge;
+    int          subband_edge;
+    int          subband_index;
 
     // output groups, one for every symbol that produces beats
     int          group_total    [GROUP_SLOTS];
@@ -514,7 +523,10 @@ module scamander_tb;
         sequence_symbol       = '0;
         symbol_number         = '0;
         strobe_edge           = 0;
+        strobe_count          = 0;
         last_sample_edge      = 0;
+        subband_edge          = 0;
+        subband_index         = -1;
 
         group_head            = 0;
         group_tail            = 0;
@@ -837,9 +849,24 @@ module scamander_tb;
         pending_reported = 0;
     endfunction
 
+    // While samples are sent, beats are offered only in the first enabled
+    // edges of a subband, when preparation reads the SRAMs, and with short
+    // random gaps. A write held back by a read is then sometimes alone in the
+    // write buffer and sometimes behind another.
+    task automatic load_gap();
+        if (!sequence_active) begin
+            return;
+        end
+        repeat ($urandom_range(0, LOAD_GAP_MAX)) @(negedge clk);
+        wait (!sequence_active || edge_count - subband_edge < PREPARE_WINDOW);
+    endtask
+
     // A beat given while an epoch is pending waits on the port for the strobe
     // of a later SYMBOL command, so the script runs on instead of waiting.
-    task automatic load_command(input logic [63:0] beat);
+    task automatic load_command(input logic [63:0] beat, input bit spaced);
+        if (spaced) begin
+            load_gap();
+        end
         load_queue.push_back(beat);
         load_count++;
         wait (load_count == 0 || epoch_pending);
@@ -881,6 +908,7 @@ module scamander_tb;
             seq_sym         = 1;
             symbol_number   = symbol_number + 16'd1;
             strobe_edge     = edge_count;
+            strobe_count++;
             sequence_active = 0;
             update_pending_epoch();
             return;
@@ -896,7 +924,13 @@ module scamander_tb;
             symbol_number   = symbol_number + 16'd1;
             sequence_symbol = symbol_number;
             strobe_edge     = edge_count;
+            strobe_count++;
             update_pending_epoch();
+        end
+
+        if (sequence_antenna == 0 && sequence_subcarrier % SUBBAND_WIDTH == 0) begin
+            subband_edge  = edge_count;
+            subband_index = sequence_subcarrier / SUBBAND_WIDTH;
         end
 
         smp_valid = 1;
@@ -966,12 +1000,16 @@ module scamander_tb;
         bit full;
         bit checked;
         bit upstream;
+        bit cut;
         int position;
+        int strobes_before;
 
         full     = arguments[0];
         checked  = arguments[1];
         upstream = arguments[2];
         position = int'(arguments[7:4]);
+
+        wait (!sequence_active);
 
         if (full) begin
             open_group(checked, upstream, position);
@@ -984,12 +1022,23 @@ module scamander_tb;
         upstream_seed       = seeds[63:32];
         sequence_subcarrier = 0;
         sequence_antenna    = 0;
+        subband_index       = -1;
 
-        if (armed_core || armed_ring) begin
+        cut = armed_core || armed_ring;
+        if (cut) begin
             arm_symbol_reset(full);
         end
 
+        strobes_before  = strobe_count;
         sequence_active = 1;
+
+        // The script runs on from the strobe while the samples are sent. A
+        // symbol cut by a reset blocks, because the loads behind it are hoisted.
+        if (full && !cut) begin
+            wait (strobe_count != strobes_before);
+            return;
+        end
+
         wait (!sequence_active);
 
         if (!full) begin
@@ -1173,6 +1222,7 @@ module scamander_tb;
 
     task automatic arm_symbol_reset(input bit full);
         int point;
+        int offset;
         bit do_core;
         bit do_ring;
         bit mid_frame;
@@ -1182,23 +1232,32 @@ module scamander_tb;
         mid_frame  = armed_mid_frame;
         armed_core = 0;
         armed_ring = 0;
-        point      = full ? $urandom_range(SUBCARRIERS / 4, 3 * SUBCARRIERS / 4)
+        point      = full ? $urandom_range(SUBBANDS / 4, 3 * SUBBANDS / 4)
                           : $urandom_range(100, EMPTY_SYMBOL_EDGES - 100);
+        offset     = $urandom_range(RESET_AFTER_MIN, RESET_AFTER_MAX - 2);
         hoist_from = script_pc + 1;
         reset_threads++;
 
         fork
             begin
-                wait_reset_point(full, point);
+                wait_reset_point(full, point, offset);
                 reset_sequence(do_core, do_ring, mid_frame);
+                if (full && subband_index >= 0) begin
+                    $display("core reset %0d enabled edges after the first sample of subband %0d",
+                             edge_count - subband_edge, subband_index);
+                end
                 reset_threads--;
             end
         join_none
     endtask
 
-    task automatic wait_reset_point(input bit full, input int point);
+    // A full symbol is cut while the shadow bank of subband point + 1 is
+    // prepared. The hold of the enable lets two more enabled edges pass, so
+    // the offset stops two short of RESET_AFTER_MAX.
+    task automatic wait_reset_point(input bit full, input int point, input int offset);
         if (full) begin
-            wait (sequence_subcarrier >= point || !sequence_active);
+            wait (subband_index >= point || !sequence_active);
+            wait (edge_count >= subband_edge + offset || !sequence_active);
         end else begin
             wait (!sequence_active);
             wait (edge_count >= strobe_edge + point);
@@ -1212,7 +1271,7 @@ module scamander_tb;
         int pc;
         pc = first_pc;
         while (script[pc][95:88] == OP_LOAD) begin
-            load_command(script[pc][63:0]);
+            load_command(script[pc][63:0], 0);
             pc++;
         end
         resume_pc    = pc;
@@ -1231,6 +1290,7 @@ module scamander_tb;
         end
 
         if (do_core) begin
+            wait (!sequence_active);
             repeat ($urandom_range(0, 31)) @(negedge clk);
             if (ring_extras && !do_ring) begin
                 wait_ring_idle();
@@ -1543,7 +1603,7 @@ module scamander_tb;
                     ring_command(0, argument_a[7:0], 16'($urandom), argument_b[31:16], argument_b[15:0]);
                 end
                 OP_LOAD: begin
-                    load_command(argument_b);
+                    load_command(argument_b, 1);
                 end
                 OP_SYMBOL: begin
                     symbol_command(argument_a, argument_b);
@@ -1571,6 +1631,7 @@ module scamander_tb;
                     end
                 end
                 OP_EXPECT_COUNT: begin
+                    drain();
                     assert (checked_count == int'(argument_b[31:0]))
                     else fail($sformatf("%0d checked beats so far, script expects %0d",
                                         checked_count, argument_b[31:0]));
@@ -1607,6 +1668,7 @@ module scamander_tb;
     endtask
 
     task automatic drain();
+        wait (!sequence_active);
         wait (edge_count >= last_sample_edge + DRAIN_EDGES);
         check_groups_complete("drain");
     endtask

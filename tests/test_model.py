@@ -125,6 +125,38 @@ def test_rls_two_updates_give_the_line_through_both_points():
             assert abs(signed16(predicted - round(exact))) <= 2, (k, spacing, tau)
 
 
+def test_rls_large_innovations_are_symmetric():
+    # Jumps of up to almost half a turn either way from the same state move
+    # a and b by mirrored amounts. The two errors differ from a mirror pair
+    # by twice the fraction of the predicted phase below 2**-16 of a turn,
+    # which ga / 2**16 (at most 1) and gb / 2**24 (at most 4) scale.
+    generator = random.Random(15)
+    for _ in range(200):
+        k = generator.randint(1, 4)
+        base = model.Predictor()
+        base.update(0, generator.randint(0, 65535), k)
+        base.update(3, generator.randint(0, 65535), k)
+        jump = generator.randint(1, 0x7FC0)
+        stamp = 3 + generator.randint(1, 20)
+        spacing = stamp - base.t1
+        predicted = (base.a + base.b * spacing) & model.MASK32
+
+        moves = []
+        for sign in (1, -1):
+            predictor = model.Predictor()
+            predictor.__dict__.update(base.__dict__)
+            predictor.update(stamp, (predicted >> 16) + sign * jump, k)
+            step_a = model.signed(predictor.a - predicted, 32)
+            moves.append((step_a, predictor.b - base.b))
+
+        (up_a, up_b), (down_a, down_b) = moves
+        fraction = predicted & 0xFFFF
+        assert up_a > 0 > down_a
+        assert up_b > 0 > down_b
+        assert abs(up_a + down_a) <= 2 * fraction + 2
+        assert abs(up_b + down_b) <= 8 * fraction + 2
+
+
 def test_rls_spacing_out_of_range():
     predictor = model.Predictor()
     predictor.update(100, 0, 2)
