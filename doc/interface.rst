@@ -7,7 +7,7 @@ Scamander-ULC combines the frequency-domain samples of eight antennas into
 upstream neighbour in a cascade of eight instances. This document specifies
 everything that can be seen at the ports and in the registers. It is the
 reference for the testbench and for the Python model (``model/scamander.py``).
-``LANES`` is 4 in this release. Where a formula depends on it, ``P`` is
+``LANES`` is 3 in this release. Where a formula depends on it, ``P`` is
 ``ceil(LANES / 2)``, the number of SRAM words per subband, antenna and epoch.
 
 All arithmetic is two's complement. ``floor(x / 2**n)`` is an arithmetic
@@ -330,7 +330,7 @@ every other cycle.
 
 Antenna ``a`` is stored in SRAM ``a``. The word of slot ``s``, subband ``j``
 and word index ``p`` has the address ``s * 35 * P + j * P + p`` (0 to 209
-at ``LANES`` = 4). The table below gives the word's layout.
+at ``LANES`` = 3 or 4). The table below gives the word's layout.
 
 .. list-table::
    :header-rows: 1

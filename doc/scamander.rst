@@ -11,8 +11,11 @@ weights them for ``LANES`` uplink layers, and adds the result into a cascade
 of eight instances. The weights are loaded once per sounding epoch,
 extrapolated linearly from the two latest epochs and rotated by a Doppler
 phase that a per-layer recursive least-squares predictor gives for every
-symbol. ``LANES`` is 4, so the radio unit carries 32 instances in four chains
-of eight, each chain serving four of the 16 layers over all 64 antennas.
+symbol. ``LANES`` is 3, so the radio unit carries 48 instances in six chains
+of eight, five chains serving three of the 16 layers each and the sixth the
+last layer, each over all 64 antennas. The lane count was set from the first
+synthesis, at which ``LANES`` = 4 gave 62,148 cells and ``LANES`` = 3 gave
+53,011, the nearer to the planned 50,000 (section 4).
 
 The block is implemented flat as one level, ``scamander``, on ASAP7 with
 eight ``fakeram_256x64`` SRAMs, and closed at 904.22 ps (1105.92 MHz) at the

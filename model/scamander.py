@@ -3,7 +3,7 @@
 # Bit-exact model of the Scamander-ULC block
 # =============================================================================
 
-LANES       = 4
+LANES       = 3
 PAIRS       = (LANES + 1) // 2
 ANTENNAS    = 8
 SUBCARRIERS = 3276

@@ -4,7 +4,7 @@
 // =============================================================================
 
 module scamander #(
-    parameter int LANES = 4
+    parameter int LANES = 3
 ) (
     // Clocks, resets and scan
     input  logic        clk,

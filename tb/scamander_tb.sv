@@ -14,7 +14,7 @@ module scamander_tb;
     // Constants
     // -------------------------------------------------------------------------
 
-    localparam int          LANES              = 4;
+    localparam int          LANES              = 3;
     localparam int          ANTENNAS           = 8;
     localparam int          SUBCARRIERS        = 3276;
     localparam int          SUBBAND_WIDTH      = 96;
