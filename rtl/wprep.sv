@@ -308,13 +308,28 @@ module wprep #(
         .gated_clk   (product_clk)
     );
 
+    // One copy of f per multiplier, loaded with the difference, so that no
+    // buffer tree for the factor's fanout lies in the product stage
+    (* keep *) logic [6:0] factor_high_real;
+    (* keep *) logic [6:0] factor_high_imag;
+    (* keep *) logic [6:0] factor_low_real;
+    (* keep *) logic [6:0] factor_low_imag;
+
+    (* keep *)
+    always_ff @(posedge difference_clk) begin
+        factor_high_real <= job_factor[13:7];
+        factor_high_imag <= job_factor[13:7];
+        factor_low_real <= job_factor[6:0];
+        factor_low_imag <= job_factor[6:0];
+    end
+
     always_ff @(posedge product_clk) begin
         product_base_real <= base_real;
         product_base_imag <= base_imag;
-        high_real <= $signed({1'b0, job_factor[13:7]}) * $signed(delta_real);
-        high_imag <= $signed({1'b0, job_factor[13:7]}) * $signed(delta_imag);
-        low_real <= $signed({1'b0, job_factor[6:0]}) * $signed(delta_real);
-        low_imag <= $signed({1'b0, job_factor[6:0]}) * $signed(delta_imag);
+        high_real <= $signed({1'b0, factor_high_real}) * $signed(delta_real);
+        high_imag <= $signed({1'b0, factor_high_imag}) * $signed(delta_imag);
+        low_real <= $signed({1'b0, factor_low_real}) * $signed(delta_real);
+        low_imag <= $signed({1'b0, factor_low_imag}) * $signed(delta_imag);
     end
 
     logic signed [27:0] scaled_real;
