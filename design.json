@@ -78,8 +78,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "sdc/scamander_func.sdc",
-      "sdc/scamander_shift.sdc"
+      "sdc/scamander_func.sdc"
     ]
   },
   "goal": {

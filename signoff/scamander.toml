@@ -39,3 +39,34 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after floorplan and placement"
+
+# ------------------------------------------------------------------------------
+# Port budgets beyond the specification's modes
+# ------------------------------------------------------------------------------
+
+# Every port keeps a delay in both modes, so that nothing is unconstrained.
+# The specification budgets the scan ports in shift only and the others in
+# func only; the other mode takes half its clock period, as the SDC gives it.
+[[timing.port]]
+name       = "scan_*"
+modes      = ["func"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+driver     = "BUFx2_ASAP7_75t_L"
+load_ff    = 4.0
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+driver     = "BUFx2_ASAP7_75t_L"
+load_ff    = 4.0
+
+[[timing.port]]
+name   = "clk"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name   = "rst_n"
+driver = "BUFx2_ASAP7_75t_L"

@@ -1,0 +1,111 @@
+# ==============================================================================
+# flow.mk
+# Synthesis, floorplan and placement through ORFS
+# ==============================================================================
+
+FLOW_BUILD     ?= build/flow
+FLOW_THREADS   ?= 6
+SCAMANDER_RTL  ?= $(wildcard rtl/*.sv)
+
+FLOW_STAGES    := $(FLOW_BUILD)/stages
+FLOW_RESULTS   := $(FLOW_BUILD)/results/asap7/scamander/base
+FLOW_OUTLINE   := $(FLOW_STAGES)/outline.mk
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on the command
+# line. DFFHQx4 has no scan twin and is kept out so that flops map to DFFHQN.
+FLOW_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(abspath $(FLOW_BUILD)) \
+       NUM_CORES=$(FLOW_THREADS) \
+       SCAMANDER_RTL="$(abspath $(SCAMANDER_RTL))" \
+       DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+# ------------------------------------------------------------------------------
+# Stage inputs
+# ------------------------------------------------------------------------------
+
+SYNTH_INPUTS     = $(SCAMANDER_RTL) flow/clock_gate_icg.v flow/config.mk \
+                   sdc/scamander_func.sdc
+FLOORPLAN_INPUTS = $(FLOW_STAGES)/synth.hash flow/setup.tcl flow/core_area.tcl \
+                   flow/pins.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl
+PLACE_INPUTS     = $(FLOW_STAGES)/floorplan.hash flow/scan_stitch.tcl flow/supplies.tcl
+
+# A stage's hash file is rewritten only when the content of its inputs
+# changes, so make reruns a stage on content and never on dates alone.
+define flow_hash
+	@mkdir -p $(FLOW_STAGES)
+	@(cat $(1); echo '$(2)') | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define flow_timed
+	@echo "$(1): $$(( $$(date +%s) - $$(cat $(FLOW_STAGES)/$(1).start) )) s" | tee $(FLOW_STAGES)/$(1).seconds
+endef
+
+.PHONY: flow-force
+flow-force:
+
+$(FLOW_STAGES)/synth.hash: flow-force
+	$(call flow_hash,$(SYNTH_INPUTS),$(FLOW_DONT_USE))
+
+$(FLOW_STAGES)/floorplan.hash: $(FLOW_STAGES)/synth.done flow-force
+	$(call flow_hash,$(FLOORPLAN_INPUTS))
+
+$(FLOW_STAGES)/place.hash: $(FLOW_STAGES)/floorplan.done flow-force
+	$(call flow_hash,$(PLACE_INPUTS))
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+$(FLOW_STAGES)/synth.done: $(FLOW_STAGES)/synth.hash
+	@date +%s > $(FLOW_STAGES)/synth.start
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(call flow_timed,synth)
+	@touch $@
+
+$(FLOW_STAGES)/floorplan.done: $(FLOW_STAGES)/floorplan.hash
+	@date +%s > $(FLOW_STAGES)/floorplan.start
+	RESULTS_DIR=$(abspath $(FLOW_RESULTS)) SCAMANDER_OUTLINE=$(abspath $(FLOW_OUTLINE)) \
+	    openroad -no_init -exit -threads $(FLOW_THREADS) flow/core_area.tcl
+	$(ORFS) DIE_AREA="$$(sed -n 's/^DIE_AREA *= *//p' $(FLOW_OUTLINE))" \
+	        CORE_AREA="$$(sed -n 's/^CORE_AREA *= *//p' $(FLOW_OUTLINE))" \
+	        do-floorplan
+	$(call flow_timed,floorplan)
+	@touch $@
+
+$(FLOW_STAGES)/place.done: $(FLOW_STAGES)/place.hash
+	@date +%s > $(FLOW_STAGES)/place.start
+	$(ORFS) do-place
+	$(call flow_timed,place)
+	@touch $@
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+.PHONY: synth floorplan place check-floorplan report-place place-image clean-flow
+
+synth: $(FLOW_STAGES)/synth.done
+
+floorplan: $(FLOW_STAGES)/floorplan.done
+
+place: $(FLOW_STAGES)/place.done
+
+check-floorplan: $(FLOW_STAGES)/place.done
+	SCAMANDER_ODB=$(FLOW_RESULTS)/3_place.odb SCAMANDER_OUTLINE=$(FLOW_OUTLINE) \
+	    openroad -no_init -exit scripts/check_floorplan.tcl
+
+report-place: $(FLOW_STAGES)/place.done
+	$(ORFS) SCAMANDER_STAGE=3_place RUN_SCRIPT=$(CURDIR)/scripts/report_timing.tcl \
+	        RUN_LOG_NAME_STEM=3_report_timing run
+
+place-image: $(FLOW_STAGES)/place.done
+	SCAMANDER_ODB=$(FLOW_RESULTS)/3_place.odb SCAMANDER_IMAGE=$(abspath $(FLOW_STAGES))/place.png \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl
+	convert $(FLOW_STAGES)/place.png -colors 32 PNG8:runs/scamander_place.png
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)

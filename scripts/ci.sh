@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# ci.sh
+# Continuous-integration steps of the scamander level
+# ==============================================================================
+
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${CI_THREADS:-6}
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    echo "=== $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: passed in $((SECONDS - started)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAILED in $((SECONDS - started)) s"
+    fi
+}
+
+# The verdict line must be PARTIAL; FAIL and ERROR exit non-zero already
+signoff_partial() {
+    local log=$1
+    shift
+    signoff run signoff/scamander.toml -j "$threads" "$@" 2>&1 | tee "$log"
+    local status=${PIPESTATUS[0]}
+    [ "$status" -eq 0 ] && tail -n 1 "$log" | grep -q '^SIGNOFF PARTIAL'
+}
+
+generated_cases_match() {
+    rm -rf build/cases-check
+    python3 model/gen_cases.py build/cases-check && diff -r -q tests/cases build/cases-check
+}
+
+mkdir -p build
+
+# Model and cases
+step model-tests python3 -m pytest -q tests
+step cases-current generated_cases_match
+
+# RTL and testbench
+step signoff-function signoff_partial build/ci-function.log \
+    --only lock,design,bench,coverage,mutants --out build/signoff-ci-function
+
+# Flow through placement
+step flow-place make place FLOW_THREADS="$threads"
+step flow-checks make check-place
+step signoff-early signoff_partial build/ci-early.log \
+    --early build/flow/results/asap7/scamander/base/3_place.odb --out build/signoff-ci-early
+step floorplan-rules make check-floorplan
+
+echo
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
