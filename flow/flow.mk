@@ -86,7 +86,7 @@ $(FLOW_STAGES)/place.done: $(FLOW_STAGES)/place.hash
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan place check-floorplan report-place place-image clean-flow
+.PHONY: synth floorplan place check-floorplan check-place report-place place-image clean-flow
 
 synth: $(FLOW_STAGES)/synth.done
 
@@ -97,6 +97,12 @@ place: $(FLOW_STAGES)/place.done
 check-floorplan: $(FLOW_STAGES)/place.done
 	SCAMANDER_ODB=$(FLOW_RESULTS)/3_place.odb SCAMANDER_OUTLINE=$(FLOW_OUTLINE) \
 	    openroad -no_init -exit scripts/check_floorplan.tcl
+
+# The SDC's names must all match, as its warnings in the placement logs show
+check-place: $(FLOW_STAGES)/place.done
+	! grep -h -E 'STA-0(366|367|368|369|370)|not found' $(FLOW_BUILD)/logs/asap7/scamander/base/[23]_*.log
+	$(ORFS) SCAMANDER_STAGE=3_place SCAMANDER_SDC=$(CURDIR)/sdc/scamander_func.sdc \
+	        RUN_SCRIPT=$(CURDIR)/scripts/check_place.tcl RUN_LOG_NAME_STEM=3_check_place run
 
 report-place: $(FLOW_STAGES)/place.done
 	$(ORFS) SCAMANDER_STAGE=3_place RUN_SCRIPT=$(CURDIR)/scripts/report_timing.tcl \
