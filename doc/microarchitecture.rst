@@ -45,12 +45,15 @@ The modules are listed below with their function.
      - Beat decoding, two-entry write buffer, ECC encoder and error
        injection, phase staging, commit capture, ``wld_ready``
    * - ``ecc_enc``, ``ecc_dec``
-     - Extended Hamming encoder and decoder
+     - Extended Hamming encoder, and the decoder that is split around the
+       SRAM wrapper's output register
    * - ``wstore``
      - Eight ``sram_256x64`` wrappers with their decoders, read and write
        arbitration, read-word queue, error counters and last failing address
    * - ``sram_256x64``
-     - Input register, ``fakeram_256x64`` macro and output register
+     - Input register, ``fakeram_256x64`` macro, and an output register
+       that holds the data with its syndrome and parity, followed by the
+       correction
    * - ``epoch_ctrl``
      - Slot rotation, pending epoch, late commits, update scheduling, the
        two parameter sets and the extrapolation factor divider
@@ -58,8 +61,11 @@ The modules are listed below with their function.
      - Per-layer RLS update and phase-advance prediction, sequential, with
        one shared adder and shift-add multiplier and divider
    * - ``wprep``
-     - Read sequencing, extrapolation (2 stages), CORDIC, gain correction,
-       shadow-bank write
+     - Read sequencing, extrapolation (4 stages: difference, product in two
+       halves of ``f``, sum, saturation), shadow-bank write
+   * - ``cordic``
+     - Quadrant turn, 12 iterations of one stage each, and gain correction
+       in three stages (16 stages)
    * - ``wbank``
      - Shadow and active banks, swap through clock gates
    * - ``lane``
@@ -139,8 +145,15 @@ register at ``x + 3``.
 A read issued by ``wprep`` at enabled edge ``r`` is loaded into the wrapper's
 input register at ``r``, read by the macro at the next clock edge, and loaded
 into the output register at the edge after that, whatever the enable. The
-decoded word is at the head of the queue by the cycle before enabled edge
-``r + 3``, and ``wprep`` takes it at ``r + 3``.
+syndrome and the overall parity are formed between the macro and the output
+register, and the correction after it, so that neither half exceeds a
+stage. The corrected word is at the head of the queue by the cycle before
+enabled edge ``r + 3``, and ``wprep`` takes it at ``r + 3``.
+
+A bank of 8 x ``LANES`` weights leaves the CORDIC 59 enabled edges after
+preparation starts, inside the 64 that the interface specification allows.
+The parameter set of the next symbol is ready about 490 enabled edges after
+the strobe, against 2,000 allowed.
 
 4 Signals between modules
 ==============================================================================
@@ -172,6 +185,11 @@ needs it.
      - ``seq_ctrl``
      - ``wbank``, ``wprep``
      - First sample of a subband at stage 0
+   * - ``symbol_empty``
+     - ``seq_ctrl``
+     - ``wprep``
+     - The strobe came without a sample, so the next bank is prepared once
+       the next parameter set is ready
    * - ``symbol_strobe``, ``symbol_number``
      - ``seq_ctrl``
      - ``epoch_ctrl``
