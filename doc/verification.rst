@@ -188,3 +188,35 @@ checked symbols, every register read of its script, and that
      - ``port_rule``
      - The first strobe in the first cycle that the sequencer's port rule
        allows.
+
+3 Coverage and mutants
+==============================================================================
+
+The ten runs reach the sign-off tool's bars for line and branch coverage
+(90%) and for mutants (26 of 30 over all modules, 14 of 20 in control
+logic). The mutants that survived the draw at ``LANES`` = 3 are given in the
+table below with the reason that no port-level test reaches them. The tests
+were improved for every earlier survivor that a legal stimulus could reach
+(a weight load during preparation reads, a core reset inside a bank
+preparation followed by a zero-weight symbol, the replay of the last ring
+write after a reset, and large predictor innovations).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test at the ports shows it
+   * - ``wload``: a bit of the zero fill of the unused upper weight of the
+       last word (``LANES`` odd) inverted
+     - The encoder codes the filled word, so the stored codeword stays
+       consistent, and preparation never reads layer ``LANES``. An injected
+       error on that bit is corrected and counted in the same way.
+   * - ``dpred``: the step-kind term of the end of an iteration stuck
+     - It changes how many cycles a move takes, not the state it leaves,
+       and the predictor finishes far inside the 2,000 enabled edges that
+       the parameter set is given.
+   * - ``cordic``: the clear of the stage valid bits on reset or flush
+       stuck at 0
+     - A reset of the minimum length lasts longer than the 16-stage
+       pipeline, which then empties by itself, and a flush happens only on
+       a late bank swap, which legal traffic never causes.
