@@ -194,7 +194,7 @@ checked symbols, every register read of its script, and that
 
 The ten runs reach the sign-off tool's bars for line and branch coverage
 (90%) and for mutants (26 of 30 over all modules, 14 of 20 in control
-logic). The mutants that survived the draw at ``LANES`` = 3 are given in the
+logic). The mutants that survived a draw are given in the
 table below with the reason that no port-level test reaches them. The tests
 were improved for every earlier survivor that a legal stimulus could reach
 (a weight load during preparation reads, a core reset inside a bank
