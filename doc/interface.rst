@@ -249,9 +249,12 @@ started it. A symbol with samples carries all 3,276 subcarriers, and the
 next strobe may follow its last sample at the next enabled edge.
 
 ``STATUS.framing`` is set when ``smp_sym`` comes without ``seq_sym``, when
-``seq_sym`` comes with a sample that lacks ``smp_sym``, when ``smp_sc`` comes with an antenna other than 0 or is missing at
-antenna 0, or when a symbol starts before 3,276 subcarriers. The
-accumulation of the subcarrier then restarts at the new ``smp_sc``.
+``seq_sym`` comes with a sample that lacks ``smp_sym``, when ``smp_sc``
+comes with an antenna other than 0 or is missing at antenna 0, or when a
+symbol starts before 3,276 subcarriers. The accumulation of the subcarrier
+then restarts at the new ``smp_sc``. Samples that follow a complete symbol
+or an empty strobe without a new ``smp_sym`` are dropped and also set
+``STATUS.framing``.
 
 4 Weight load
 ==============================================================================
@@ -286,8 +289,8 @@ table below. Beats of any other type are dropped and set
 A weight is 12-bit I and 12-bit Q (``Q1.11``, value = integer / 2048). In a
 WEIGHT beat, layer ``2p`` is in bits 23:0 (I in 23:12, Q in 11:0) and layer
 ``2p + 1`` in bits 47:24 (I in 47:36, Q in 35:24). A WEIGHT beat with a
-subband above 34 or a word index of ``P`` or more is dropped and sets
-``STATUS.bad_beat``. A phase is an unsigned 16-bit fraction of a turn. Unused
+subband above 34 or a word index of ``P`` or more, and a PHASE beat with a
+pair index of ``P`` or more, is dropped and sets ``STATUS.bad_beat``. A phase is an unsigned 16-bit fraction of a turn. Unused
 fields should be 0 and are ignored.
 
 4.2 Epochs and slots
@@ -393,7 +396,8 @@ preparation reads at most one SRAM in a cycle. Where several reads fail in
 one cycle in a later design, the lowest SRAM index is kept.
 
 ``ECC_INJECT`` inverts up to two bits of the next SRAM write of a WEIGHT beat
-and then clears its enables. Bit positions 0 to 47 are the data bits, 48 to
+and then clears its enables. Both enables on one bit invert it once. A ring
+write of ``ECC_INJECT`` in the same cycle as that clear wins. Bit positions 0 to 47 are the data bits, 48 to
 54 the check bits ``c[0]`` to ``c[6]``, and 55 to 63 the zero bits.
 
 5.3 Reads under the advance enable
