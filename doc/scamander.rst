@@ -141,8 +141,14 @@ node sits beside the registers at the centre. Every east pin has the y of its
 west counterpart, so that instances abut.
 
 The first core area is (synthesized cell area x 1.25 + 8 x 702 um2) / 0.52,
-with 702 um2 for each SRAM and its halo. The figures of the present design
-are given in the run records.
+with 702 um2 for each SRAM and its halo. At ``LANES`` = 3 synthesis gives
+7,192 um2 of standard cells, so the core is 237.060 x 118.800 um (the height
+rounded to whole 2.16 um row pairs, so that the SRAM row ends exactly on the
+north core edge with its pins on the M4 tracks), inside a die with a
+2.16 um margin. The row of SRAMs and channels fits this width, and the cells
+added by the clock tree and repair bring the placed utilization near the
+52% target. The outline is fixed at RTL freeze from the final standard-cell
+area, which the run records give.
 
 5 Power grid
 ==============================================================================
