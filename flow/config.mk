@@ -37,7 +37,10 @@ export VERILOG_FILES          = $(filter-out %/clock_gate.sv,$(SCAMANDER_RTL)) \
                                 $(PROJECT_DIR)/flow/clock_gate_icg.v
 
 export SYNTH_HDL_FRONTEND     = slang
-export SYNTH_ARGS             = -noabc
+
+# Yosys would recode the epoch controller's state register to one-hot, whose
+# bits the sign-off comparison with the RTL then matches to the binary ones.
+export SYNTH_ARGS             = -noabc -nofsm
 export ADDER_MAP_FILE        :=
 export ABC_AREA               = 0
 
@@ -67,10 +70,9 @@ export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/supplies.tcl
 
 # ------------------------------------------------------------------------------
-# Clock tree and repair
+# Clock tree to GDS
 # ------------------------------------------------------------------------------
 
-export SETUP_SLACK_MARGIN     = 0
-export HOLD_SLACK_MARGIN      = 15
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(PROJECT_DIR)/flow/clock.tcl
+# These stages read their settings from a file of their own, so that a change
+# there reruns the flow from the clock tree and not from synthesis.
+include $(PROJECT_DIR)/flow/config_route.mk

@@ -1,10 +1,10 @@
 # ==============================================================================
 # flow.mk
-# Synthesis, floorplan and placement through ORFS
+# ORFS stages from synthesis to GDS
 # ==============================================================================
 
 FLOW_BUILD     ?= build/flow
-FLOW_THREADS   ?= 6
+FLOW_THREADS   ?= 8
 SCAMANDER_RTL  ?= $(wildcard rtl/*.sv)
 
 FLOW_STAGES    := $(FLOW_BUILD)/stages
@@ -31,6 +31,11 @@ SYNTH_INPUTS     = $(SCAMANDER_RTL) flow/clock_gate_icg.v flow/config.mk \
 FLOORPLAN_INPUTS = $(FLOW_STAGES)/synth.hash flow/setup.tcl flow/core_area.tcl \
                    flow/pins.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl
 PLACE_INPUTS     = $(FLOW_STAGES)/floorplan.hash flow/scan_stitch.tcl flow/supplies.tcl
+CTS_INPUTS       = $(FLOW_STAGES)/place.hash flow/config_route.mk flow/clock_prepare.tcl \
+                   flow/clock.tcl
+GRT_INPUTS       = $(FLOW_STAGES)/cts.hash
+ROUTE_INPUTS     = $(FLOW_STAGES)/grt.hash
+FINAL_INPUTS     = $(FLOW_STAGES)/route.hash flow/final_prepare.tcl
 
 # A stage's hash file is rewritten only when the content of its inputs
 # changes, so make reruns a stage on content and never on dates alone.
@@ -55,6 +60,18 @@ $(FLOW_STAGES)/floorplan.hash: $(FLOW_STAGES)/synth.done flow-force
 
 $(FLOW_STAGES)/place.hash: $(FLOW_STAGES)/floorplan.done flow-force
 	$(call flow_hash,$(PLACE_INPUTS))
+
+$(FLOW_STAGES)/cts.hash: $(FLOW_STAGES)/place.done flow-force
+	$(call flow_hash,$(CTS_INPUTS))
+
+$(FLOW_STAGES)/grt.hash: $(FLOW_STAGES)/cts.done flow-force
+	$(call flow_hash,$(GRT_INPUTS))
+
+$(FLOW_STAGES)/route.hash: $(FLOW_STAGES)/grt.done flow-force
+	$(call flow_hash,$(ROUTE_INPUTS))
+
+$(FLOW_STAGES)/final.hash: $(FLOW_STAGES)/route.done flow-force
+	$(call flow_hash,$(FINAL_INPUTS))
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -82,11 +99,38 @@ $(FLOW_STAGES)/place.done: $(FLOW_STAGES)/place.hash
 	$(call flow_timed,place)
 	@touch $@
 
+$(FLOW_STAGES)/cts.done: $(FLOW_STAGES)/cts.hash
+	@date +%s > $(FLOW_STAGES)/cts.start
+	$(ORFS) do-cts
+	$(call flow_timed,cts)
+	@touch $@
+
+$(FLOW_STAGES)/grt.done: $(FLOW_STAGES)/grt.hash
+	@date +%s > $(FLOW_STAGES)/grt.start
+	$(ORFS) do-grt
+	$(call flow_timed,grt)
+	@touch $@
+
+# Detailed routing and filler cells
+$(FLOW_STAGES)/route.done: $(FLOW_STAGES)/route.hash
+	@date +%s > $(FLOW_STAGES)/route.start
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call flow_timed,route)
+	@touch $@
+
+# Metal fill, final report, netlist and GDS
+$(FLOW_STAGES)/final.done: $(FLOW_STAGES)/final.hash
+	@date +%s > $(FLOW_STAGES)/final.start
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	$(call flow_timed,final)
+	@touch $@
+
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan place check-floorplan check-place report-place place-image clean-flow
+.PHONY: synth floorplan place cts grt route final check-floorplan check-place report-place place-image route-image clean-flow
 
 synth: $(FLOW_STAGES)/synth.done
 
@@ -94,15 +138,23 @@ floorplan: $(FLOW_STAGES)/floorplan.done
 
 place: $(FLOW_STAGES)/place.done
 
+cts: $(FLOW_STAGES)/cts.done
+
+grt: $(FLOW_STAGES)/grt.done
+
+route: $(FLOW_STAGES)/route.done
+
+final: $(FLOW_STAGES)/final.done
+
 check-floorplan: $(FLOW_STAGES)/place.done
 	SCAMANDER_ODB=$(FLOW_RESULTS)/3_place.odb SCAMANDER_OUTLINE=$(FLOW_OUTLINE) \
 	    openroad -no_init -exit scripts/check_floorplan.tcl
 
 # The SDC's names must all match, as its warnings in the placement logs show
 check-place: $(FLOW_STAGES)/place.done
-	! grep -h -E 'STA-0(366|367|368|369|370)|not found' $(FLOW_BUILD)/logs/asap7/scamander/base/[23]_*.log
 	$(ORFS) SCAMANDER_STAGE=3_place SCAMANDER_SDC=$(CURDIR)/sdc/scamander_func.sdc \
 	        RUN_SCRIPT=$(CURDIR)/scripts/check_place.tcl RUN_LOG_NAME_STEM=3_check_place run
+	! grep -h -E 'WARNING STA-0[0-9]+\].* not found' $(FLOW_BUILD)/logs/asap7/scamander/base/[23]_*.log
 
 report-place: $(FLOW_STAGES)/place.done
 	$(ORFS) SCAMANDER_STAGE=3_place RUN_SCRIPT=$(CURDIR)/scripts/report_timing.tcl \
@@ -113,5 +165,29 @@ place-image: $(FLOW_STAGES)/place.done
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl
 	convert $(FLOW_STAGES)/place.png -colors 32 PNG8:runs/scamander_place.png
 
+route-image: $(FLOW_STAGES)/final.done
+	SCAMANDER_ODB=$(FLOW_RESULTS)/6_final.odb SCAMANDER_IMAGE=$(abspath $(FLOW_STAGES))/route.png \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl
+	convert $(FLOW_STAGES)/route.png -colors 32 PNG8:runs/scamander_route.png
+
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+SIGNOFF_OUT ?= build/signoff/scamander
+
+# The project's own checks run after the sign-off run whatever its verdict,
+# and the target fails if either fails.
+.PHONY: signoff
+signoff: $(FLOW_STAGES)/final.done
+	status=0; \
+	signoff run signoff/scamander.toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) -D flow=$(FLOW_BUILD) || status=$$?; \
+	if grep -qs '^own-checks:' $(MAKEFILE_LIST); then \
+	    $(MAKE) own-checks || status=1; \
+	else \
+	    echo "signoff: no own-checks target, the project's own checks were not run"; \
+	fi; \
+	exit $$status

@@ -1,6 +1,6 @@
 # ==============================================================================
 # layout_image.tcl
-# Picture of the placed block for the run records
+# Picture of the block for the run records
 # ==============================================================================
 
 read_db $::env(SCAMANDER_ODB)

@@ -42,6 +42,11 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 # leaves scan_en free, so that the shift paths get hold repair as well.
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # scan_en reaches every scan flop and clock gate but changes only in shift
+    # mode, so in the flow its setup paths get half the shift period, as the
+    # shift SDC gives them, and repair leaves its fanout tree alone.
+    set_max_delay 5000.0 -from [get_ports scan_en]
 }
 
 # ------------------------------------------------------------------------------

@@ -7,10 +7,14 @@ include  = "signoff/scamander.limits.toml"
 design   = "design.json"
 patience = 4
 
+# The flow's build folder, which a run may move with -D flow=PATH
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/scamander/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/scamander/base/6_final.odb"
-gds   = "build/flow/results/asap7/scamander/base/6_final.gds"
+synth = "$flow/results/asap7/scamander/base/1_2_yosys.v"
+odb   = "$flow/results/asap7/scamander/base/6_final.odb"
+gds   = "$flow/results/asap7/scamander/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -39,6 +43,55 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after floorplan and placement"
+
+# The quadrant stage loads four zero bits below the residual angle, and each
+# rotation adds or takes a fixed angle, so bit 0 of every residual is a
+# constant that synthesis keeps in no register.
+[[retimed]]
+registers = ["u_wprep.u_cordic.g_rotate*.g_angle.z_rotated[0]"]
+reason    = "constant bit 0 of the CORDIC residual angle, removed by synthesis"
+
+[[allow]]
+what   = "unread_input"
+names  = ["wld_data[59]"]
+reason = "no beat type uses bit 59 of a weight load beat, and unused fields are ignored"
+
+# ------------------------------------------------------------------------------
+# Clock domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.reset", "u_core_reset.stage1"]
+reason = "rst_n is asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.reset", "u_ring_reset.stage1"]
+reason = "ring_rst_n is asserted asynchronously and released through the ring reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.reset"]
+reason = "the ring side learns of a core reset through the core reset state synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.request", "u_cdc_handshake.core_acknowledge"]
+reason = "request and acknowledge of the register access handshake, each a level held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.request_address", "u_ring_node.request_write", "u_ring_node.request_write_data"]
+reason = "held by the ring node from the request until the acknowledge, and read by the core only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc_handshake.read_data"]
+to     = ["u_ring_node.ring_out_data"]
+reason = "loaded by the core before it raises the acknowledge, and taken by the ring node only after the synchronized acknowledge"
 
 # ------------------------------------------------------------------------------
 # Port budgets beyond the specification's modes
@@ -70,3 +123,42 @@ driver = "BUFx2_ASAP7_75t_L"
 [[timing.port]]
 name   = "rst_n"
 driver = "BUFx2_ASAP7_75t_L"
+
+# ------------------------------------------------------------------------------
+# Supply sources
+# ------------------------------------------------------------------------------
+
+# Flip-chip bumps of 16 um on a 50 um pitch for each rail. VDD and VSS are
+# interleaved as a checkerboard, each rail on its own 50 um grid and the VSS
+# grid offset by 25 um in x and y. The grids are aligned so that every bump
+# covers one M9 strap of its rail (M9 pairs are on a 20 um pitch). A bump is
+# fed at points 4 um apart along that strap, within the pad.
+# VDD bumps are centred at x = 14.96 + 50i and y = 35, 85 um.
+# VSS bumps are centred at x = 39.96 + 50i and y = 10, 60, 110 um.
+[power]
+sources.VDD = [
+    ["M9",   8.96,  27.00], ["M9",   8.96,  31.00], ["M9",   8.96,  35.00], ["M9",   8.96,  39.00], ["M9",   8.96,  43.00],
+    ["M9",  68.96,  27.00], ["M9",  68.96,  31.00], ["M9",  68.96,  35.00], ["M9",  68.96,  39.00], ["M9",  68.96,  43.00],
+    ["M9", 108.96,  27.00], ["M9", 108.96,  31.00], ["M9", 108.96,  35.00], ["M9", 108.96,  39.00], ["M9", 108.96,  43.00],
+    ["M9", 168.96,  27.00], ["M9", 168.96,  31.00], ["M9", 168.96,  35.00], ["M9", 168.96,  39.00], ["M9", 168.96,  43.00],
+    ["M9", 208.96,  27.00], ["M9", 208.96,  31.00], ["M9", 208.96,  35.00], ["M9", 208.96,  39.00], ["M9", 208.96,  43.00],
+    ["M9",   8.96,  77.00], ["M9",   8.96,  81.00], ["M9",   8.96,  85.00], ["M9",   8.96,  89.00], ["M9",   8.96,  93.00],
+    ["M9",  68.96,  77.00], ["M9",  68.96,  81.00], ["M9",  68.96,  85.00], ["M9",  68.96,  89.00], ["M9",  68.96,  93.00],
+    ["M9", 108.96,  77.00], ["M9", 108.96,  81.00], ["M9", 108.96,  85.00], ["M9", 108.96,  89.00], ["M9", 108.96,  93.00],
+    ["M9", 168.96,  77.00], ["M9", 168.96,  81.00], ["M9", 168.96,  85.00], ["M9", 168.96,  89.00], ["M9", 168.96,  93.00],
+    ["M9", 208.96,  77.00], ["M9", 208.96,  81.00], ["M9", 208.96,  85.00], ["M9", 208.96,  89.00], ["M9", 208.96,  93.00],
+]
+sources.VSS = [
+    ["M9",  46.16,   6.00], ["M9",  46.16,  10.00], ["M9",  46.16,  14.00], ["M9",  46.16,  18.00],
+    ["M9",  86.16,   6.00], ["M9",  86.16,  10.00], ["M9",  86.16,  14.00], ["M9",  86.16,  18.00],
+    ["M9", 146.16,   6.00], ["M9", 146.16,  10.00], ["M9", 146.16,  14.00], ["M9", 146.16,  18.00],
+    ["M9", 186.16,   6.00], ["M9", 186.16,  10.00], ["M9", 186.16,  14.00], ["M9", 186.16,  18.00],
+    ["M9",  46.16,  52.00], ["M9",  46.16,  56.00], ["M9",  46.16,  60.00], ["M9",  46.16,  64.00], ["M9",  46.16,  68.00],
+    ["M9",  86.16,  52.00], ["M9",  86.16,  56.00], ["M9",  86.16,  60.00], ["M9",  86.16,  64.00], ["M9",  86.16,  68.00],
+    ["M9", 146.16,  52.00], ["M9", 146.16,  56.00], ["M9", 146.16,  60.00], ["M9", 146.16,  64.00], ["M9", 146.16,  68.00],
+    ["M9", 186.16,  52.00], ["M9", 186.16,  56.00], ["M9", 186.16,  60.00], ["M9", 186.16,  64.00], ["M9", 186.16,  68.00],
+    ["M9",  46.16, 102.00], ["M9",  46.16, 106.00], ["M9",  46.16, 110.00], ["M9",  46.16, 114.00], ["M9",  46.16, 118.00],
+    ["M9",  86.16, 102.00], ["M9",  86.16, 106.00], ["M9",  86.16, 110.00], ["M9",  86.16, 114.00], ["M9",  86.16, 118.00],
+    ["M9", 146.16, 102.00], ["M9", 146.16, 106.00], ["M9", 146.16, 110.00], ["M9", 146.16, 114.00], ["M9", 146.16, 118.00],
+    ["M9", 186.16, 102.00], ["M9", 186.16, 106.00], ["M9", 186.16, 110.00], ["M9", 186.16, 114.00], ["M9", 186.16, 118.00],
+]

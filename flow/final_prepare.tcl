@@ -1,0 +1,10 @@
+# ==============================================================================
+# final_prepare.tcl
+# Strap resistance for the final drop analysis
+# ==============================================================================
+
+# The platform leaves M8 and M9 without resistance, which stops the supply
+# analysis of the final report (PSM-0021). The values are the extraction
+# rules' sheet resistances.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

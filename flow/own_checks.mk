@@ -1,0 +1,105 @@
+# ==============================================================================
+# own_checks.mk
+# Project checks beside sign-off, on the final database
+# ==============================================================================
+
+OWN_DIR      ?= build/own
+OWN_ODB      ?= $(FLOW_RESULTS)/6_final.odb
+OWN_OUTLINE  ?= $(FLOW_OUTLINE)
+OWN_SDC      ?= sdc/scamander_func.sdc
+OWN_SPEF_DIR ?= build/signoff/scamander/parasitics
+OWN_THREADS  ?= 3
+OWN_RTL      ?=
+
+# The netlist is named after its database, so that a check on another
+# database never picks up an older netlist. A netlist given by hand is
+# taken as it is.
+OWN_WRITTEN  := $(OWN_DIR)/$(basename $(notdir $(OWN_ODB))).v
+OWN_NETLIST  ?= $(OWN_WRITTEN)
+OWN_MODELS   := $(OWN_DIR)/models
+
+OWN_CHECKS   := utilization slvt_share scan_shift reset_x advance_enable cascade_latency floorplan
+
+OWN_OPENROAD  = openroad -no_init -exit -threads $(OWN_THREADS)
+
+# A check passes on exit status 0 with its figure written. Without a figure
+# the last line of its log stands in, so that a crash still leaves a line.
+define own_check
+	@mkdir -p $(OWN_DIR)
+	@rm -f $(OWN_DIR)/$(1).txt
+	@echo "=== own check $(1)"
+	@{ $(2) ; } > $(OWN_DIR)/$(1).log 2>&1; status=$$?; \
+	    grep -E '^(ok|FAIL) ' $(OWN_DIR)/$(1).log | head -n 20; \
+	    if [ ! -s $(OWN_DIR)/$(1).txt ]; then \
+	        verdict=$$([ $$status -eq 0 ] && echo pass || echo FAIL); \
+	        echo "$(1): $$verdict, $$(tail -n 1 $(OWN_DIR)/$(1).log)" > $(OWN_DIR)/$(1).txt; \
+	    fi; \
+	    cat $(OWN_DIR)/$(1).txt; \
+	    exit $$status
+endef
+
+# ------------------------------------------------------------------------------
+# Netlist and cell models
+# ------------------------------------------------------------------------------
+
+$(OWN_WRITTEN): $(OWN_ODB) scripts/own/write_netlist.tcl
+	@mkdir -p $(OWN_DIR)
+	OWN_ODB=$(OWN_ODB) OWN_NETLIST=$@ $(OWN_OPENROAD) scripts/own/write_netlist.tcl > $@.log 2>&1 || { tail -n 5 $@.log; exit 1; }
+
+$(OWN_MODELS)/built: scripts/own/cell_models.sh
+	bash scripts/own/cell_models.sh $(OWN_MODELS)
+	@touch $@
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+.PHONY: own-checks own-bad-inputs $(addprefix own-,$(OWN_CHECKS))
+
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	    rm -f $(OWN_DIR)/$$check.txt; \
+	    if $(MAKE) --no-print-directory own-$$check; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); \
+	        [ -s $(OWN_DIR)/$$check.txt ] || echo "$$check: FAIL, did not run, make could not build its inputs" > $(OWN_DIR)/$$check.txt; \
+	    fi; \
+	done; \
+	echo "own-checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+own-utilization:
+	$(call own_check,utilization,OWN_ODB=$(OWN_ODB) OWN_OUTLINE=$(OWN_OUTLINE) OWN_FIGURE=$(OWN_DIR)/utilization.txt \
+	    $(OWN_OPENROAD) scripts/own/utilization.tcl)
+
+own-slvt_share:
+	$(call own_check,slvt_share,OWN_ODB=$(OWN_ODB) OWN_FIGURE=$(OWN_DIR)/slvt_share.txt \
+	    $(OWN_OPENROAD) scripts/own/slvt_share.tcl)
+
+own-scan_shift: $(OWN_NETLIST) $(OWN_MODELS)/built
+	$(call own_check,scan_shift,python3 scripts/own/scan_shift.py $(OWN_NETLIST) --models $(OWN_MODELS) \
+	    --work $(OWN_DIR)/scan_shift --figure $(OWN_DIR)/scan_shift.txt)
+
+own-reset_x: $(OWN_NETLIST) $(OWN_MODELS)/built
+	$(call own_check,reset_x,python3 scripts/own/reset_x.py --netlist $(OWN_NETLIST) --models $(OWN_MODELS) \
+	    $(if $(OWN_RTL),--rtl $(OWN_RTL)) --work $(OWN_DIR)/reset_x --figure $(OWN_DIR)/reset_x.txt)
+
+own-advance_enable:
+	$(call own_check,advance_enable,OWN_ODB=$(OWN_ODB) OWN_SDC=$(OWN_SDC) OWN_SPEF_DIR=$(OWN_SPEF_DIR) \
+	    OWN_THREADS=$(OWN_THREADS) OWN_WORK=$(OWN_DIR)/advance_enable OWN_FIGURE=$(OWN_DIR)/advance_enable.txt \
+	    bash scripts/own/advance_enable.sh)
+
+own-cascade_latency: $(OWN_NETLIST) $(OWN_MODELS)/built
+	$(call own_check,cascade_latency,python3 scripts/own/cascade_latency.py --netlist $(OWN_NETLIST) --models $(OWN_MODELS) \
+	    --work $(OWN_DIR)/cascade_latency --figure $(OWN_DIR)/cascade_latency.txt)
+
+own-floorplan:
+	$(call own_check,floorplan,SCAMANDER_ODB=$(OWN_ODB) SCAMANDER_OUTLINE=$(OWN_OUTLINE) \
+	    $(OWN_OPENROAD) scripts/check_floorplan.tcl)
+
+# Each check once on a broken input, which it must fail
+own-bad-inputs: $(OWN_NETLIST)
+	OWN_ODB=$(OWN_ODB) OWN_NETLIST=$(OWN_NETLIST) OWN_OUTLINE=$(OWN_OUTLINE) OWN_WORK=$(OWN_DIR)/bad \
+	    bash tests/own/bad_inputs.sh

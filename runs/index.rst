@@ -1,0 +1,92 @@
+==============================================================================
+Scamander-ULC implementation runs
+==============================================================================
+
+Each run of the flow that decided something has a record in this folder.
+The table below lists them in order. Slack is in ps, at SS for setup and at
+FF for hold, in functional mode, and comes from the sign-off run where there
+is one. Area is the standard-cell area without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC markers
+     - Area (um2)
+     - Record
+   * - Stand-in, 4 lanes
+     - stand-in
+     - placement
+     - -196
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Flow bring-up through placement
+   * - First placement, 4 lanes
+     - 7b3bbd4
+     - placement
+     - -68.7
+     - -900
+     - -12.6
+     - 0 (trial)
+     - -
+     - 8,426 (synthesis)
+     - First placement of the RTL
+   * - Placement, 3 lanes
+     - 68d81c6
+     - placement
+     - -98.1
+     - -3,628
+     - -12.4
+     - -
+     - -
+     - 7,122 (synthesis)
+     - First clock tree of the RTL
+   * - Tree A
+     - 68d81c6
+     - clock tree, stopped in repair
+     - -144.6
+     - -10,073
+     - -
+     - -
+     - -
+     - -
+     - First clock tree of the RTL, section 1
+   * - Tree B
+     - 68d81c6
+     - clock tree, RSZ-0060
+     - -
+     - -
+     - -144.9
+     - -
+     - -
+     - -
+     - First clock tree of the RTL, section 2
+   * - Run 1
+     - 68d81c6
+     - detailed route, stopped at iteration 3
+     - -42.2 (global route)
+     - -439
+     - +15.0
+     - 0
+     - 1,243 (router)
+     - 8,722
+     - First clock tree of the RTL, section 3
+   * - Run 2, no state recoding
+     - 68d81c6
+     - GDS and sign-off (FAIL: electrical, slack, clocks, ir)
+     - -4.9
+     - -7.1
+     - +9.7
+     - 0
+     - 0 (router and deck)
+     - 8,665
+     - First routed block
