@@ -80,6 +80,16 @@ is one. Area is the standard-cell area without taps and fill.
      - 1,243 (router)
      - 8,722
      - First clock tree of the RTL, section 3
+   * - Run 2, at placement
+     - 68d81c6
+     - detailed placement (ideal clocks)
+     - -32.1
+     - -347
+     - -
+     - -
+     - -
+     - -
+     - First routed block
    * - Run 2, no state recoding
      - 68d81c6
      - GDS and sign-off (FAIL: electrical, slack, clocks, ir)

@@ -172,8 +172,9 @@ were caught.
      - The database with eight more SRAMs
      - ``16 SRAMs placed, expected 8``
 
-With the database missing, every check failed, with ``cannot run`` or
-``did not run`` in its figure.
+The same eight bad inputs, made from the final database and its netlist,
+were also all caught. With the database missing, every check failed, with
+``cannot run`` or ``did not run`` in its figure.
 
 4 Results
 ==============================================================================
@@ -261,3 +262,22 @@ would give 51.1% on the final database. The simulations are zero-delay and
 say nothing about timing. The latency was measured with the local-sum FIFO
 empty, so the add stage took a zero local sum, and the head and tail roles
 were not measured.
+
+6 Final database, after the floorplan fix
+==============================================================================
+
+``scripts/check_floorplan.tcl`` now leaves fill and decap cells out of its
+utilization. ``make own-checks`` on the final database of run 2, with the
+sign-off run's parasitics, then ended::
+
+    utilization: pass, 51.1% of the core (cells 8665, taps 119, SRAMs 5618 over 28163 um2), expected 52.0% +/- 5.0
+    slvt_share: pass, 8.4% SLVT (4963 of 59253 cells, fill and taps excluded), limit 35%
+    scan_shift: pass, 17 chains of 193 to 532 flops shift 1481 cycles and return every pattern with the inversion of their flop count
+    reset_x: pass, csc_out_valid, wld_ready, ring_out_valid and ring_out_sof known in all 408 core and 74 ring cycles after reset, in the RTL and the netlist
+    advance_enable: pass, 9 registers, 303 endpoints, worst setup 174.6 ps at SS, worst hold 48.5 ps at FF
+    cascade_latency: pass, 4 enabled edges from csc_in to csc_out, middle role, 8 beats under a random enable in the netlist, limit 4
+    floorplan: pass, check_floorplan: pass
+    own-checks: 7 passed, 0 failed
+
+The enable's report, with every endpoint, is ``advance_enable_run2.rpt`` in
+this folder.

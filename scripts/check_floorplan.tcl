@@ -97,6 +97,9 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
+    } elseif {[$master getType] eq "CORE_SPACER" || [$master isFiller]} {
+        # Fill and decap cells fill the rows and are not utilization
+        continue
     } elseif {[$master isCore] || [$master getType] eq "CORE_WELLTAP"} {
         set cell_area [expr {$cell_area + $area}]
     }

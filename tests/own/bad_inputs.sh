@@ -1,0 +1,85 @@
+#!/usr/bin/env bash
+# =============================================================================
+# bad_inputs.sh
+# Every own check run once on a broken input
+# =============================================================================
+
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+odb=${OWN_ODB:?}
+netlist=${OWN_NETLIST:?}
+outline=${OWN_OUTLINE:?}
+work=$(realpath -m "${OWN_WORK:?}")
+rm -rf "$work"
+mkdir -p "$work"
+
+caught=0
+missed=0
+
+stop() {
+    echo "bad_inputs: $1"
+    exit 1
+}
+
+# A bad input must make its check fail
+expect_failure() {
+    local name=$1
+    shift
+    echo "=== bad input for $name"
+    if "$@" > "$work/$name.log" 2>&1; then
+        echo "MISSED  $name passed on its bad input, see $work/$name.log"
+        missed=$((missed + 1))
+    else
+        grep -E '^FAIL ' "$work/$name.log" | head -n 6
+        caught=$((caught + 1))
+    fi
+}
+
+own() {
+    make --no-print-directory "own-$1" OWN_DIR="$work/$1" OWN_OUTLINE="$outline" "${@:2}"
+}
+
+rtl_list() {
+    for file in $rtl_files; do
+        printf '%s ' "$work/rtl_$1/$(basename "$file")"
+    done
+}
+
+# ------------------------------------------------------------------------------
+# Broken inputs
+# ------------------------------------------------------------------------------
+
+OWN_ODB=$odb OWN_BAD_ODB=$work/extra_srams.odb openroad -no_init -exit tests/own/extra_srams.tcl \
+    > "$work/extra_srams.log" 2>&1 || stop "extra_srams.tcl failed, see $work/extra_srams.log"
+OWN_ODB=$odb OWN_BAD_ODB=$work/slvt_swap.odb openroad -no_init -exit tests/own/slvt_swap.tcl \
+    > "$work/slvt_swap.log" 2>&1 || stop "slvt_swap.tcl failed, see $work/slvt_swap.log"
+python3 tests/own/break_scan.py "$netlist" "$work/broken_scan.v" || stop "break_scan.py failed"
+python3 tests/own/remove_reset.py "$netlist" "$work/no_reset.v" || stop "remove_reset.py failed"
+
+rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+for name in reset latency; do
+    mkdir -p "$work/rtl_$name"
+    cp $rtl_files "$work/rtl_$name/"
+done
+patch -s -o "$work/rtl_reset/wload.sv" rtl/wload.sv tests/own/wload_count_without_reset.patch \
+    || stop "wload_count_without_reset.patch no longer applies to rtl/wload.sv"
+patch -s -o "$work/rtl_latency/cascade.sv" rtl/cascade.sv tests/own/cascade_extra_input_stage.patch \
+    || stop "cascade_extra_input_stage.patch no longer applies to rtl/cascade.sv"
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+expect_failure utilization     own utilization OWN_ODB="$work/extra_srams.odb"
+expect_failure slvt_share      own slvt_share OWN_ODB="$work/slvt_swap.odb"
+expect_failure scan_shift      own scan_shift OWN_ODB="$odb" OWN_NETLIST="$work/broken_scan.v"
+expect_failure reset_x_rtl     own reset_x OWN_ODB="$odb" OWN_NETLIST="$netlist" OWN_RTL="$(rtl_list reset)"
+expect_failure reset_x_netlist own reset_x OWN_ODB="$odb" OWN_NETLIST="$work/no_reset.v"
+expect_failure advance_enable  own advance_enable OWN_ODB="$odb" OWN_SDC=tests/own/tight_setup.sdc
+expect_failure cascade_latency python3 scripts/own/cascade_latency.py --rtl $(rtl_list latency) \
+                                   --work "$work/cascade_latency" --figure "$work/cascade_latency.txt"
+expect_failure floorplan       own floorplan OWN_ODB="$work/extra_srams.odb"
+
+echo "bad inputs: $caught caught, $missed missed"
+[ "$missed" -eq 0 ]
