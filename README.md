@@ -31,6 +31,8 @@ typical-only timing view and its assumed 1.5 mW, so they are estimates.
 | Target | Limit | Measured | Status |
 |---|---|---|---|
 | Core clock, setup at SS | 904.22 ps, slack >= 0 | -4.9 ps on 3 of 18,203 endpoints (TNS -7.1 ps) | open |
+| Setup at placement | within about 5% of the period | -32.1 ps (3.5%) | met (run 2, `runs/index.rst`) |
+| Advance enable, every endpoint | positive setup at SS and hold at FF | +174.6 ps and +48.5 ps over 303 endpoints | met (`runs/advance_enable_run2.rpt`) |
 | Hold at SS and FF, both modes | slack >= 0 | +9.7 ps (FF) | met |
 | Ring clock, setup and hold | 5.0 ns | met in the slack check | met |
 | Scan shift | 10 ns | +4,560 ps setup at SS | met |
@@ -38,7 +40,8 @@ typical-only timing view and its assumed 1.5 mW, so they are estimates.
 | Slew | Liberty's limits | 11 pins over 320 ps, worst 423 ps | open |
 | Port buffers | every switching port | 18 scan ports unbuffered | open |
 | Throughput | 8 cycles per subcarrier | 8.000 | met (testbench `workload`) |
-| Cascade latency | at most 4 enabled cycles | 4 | met (testbench, every chained run) |
+| Cascade latency | at most 4 enabled cycles | 4 | met (testbench, and the routed netlist in `make own-checks`) |
+| Scan chains | 16 on `clk`, 1 on `ring_clk` | 17 chains of 193 to 532 flops shift correctly | met (`make own-checks`) |
 | Cells | about 50,000 | 53,139 at synthesis, 59,253 placed with tree and repair | `runs/lane_count.rst` |
 | Utilization | 52% | 51.1% | met |
 | SLVT share | at most 35% of cells | 8.4% | met |
@@ -58,10 +61,10 @@ Open, as listed in `signoff/pending`: the setup slack of three SRAM-decoder
 paths, the port skew of four scan-chain head registers, slew on eleven pins
 and the scan port buffers (no repair runs after detailed routing yet, which
 an ECO stage on the routed database is to do), and the VSS drop at the east
-SRAM with the assumed bump grid. The project's own checks (scan shift,
-four-state simulation, advance-enable report, latency, utilization and Vt
-share) exist under `make own-checks`, and their state on this database is
-given in `runs/own_checks.rst`. `make signoff` has not yet been run end to
+SRAM with the assumed bump grid. The project's own checks (`make own-checks`:
+scan shift, four-state simulation, advance-enable report, latency,
+utilization, Vt share and floorplan rules) all pass on the routed database
+(`runs/own_checks.rst`). `make signoff` has not yet been run end to
 end from a clean checkout; the stages were run one by one into a scratch
 build folder and the sign-off tool was then run on the result.
 
