@@ -39,7 +39,7 @@ typical-only timing view and its assumed 1.5 mW, so they are estimates.
 | Port registers' clock skew | 45.2 ps of the mean | 59.0 ps, 4 of 407 registers | open |
 | Slew | Liberty's limits | 11 pins over 320 ps, worst 423 ps | open |
 | Port buffers | every switching port | 18 scan ports unbuffered | open |
-| Throughput | 8 cycles per subcarrier | 8.000 | met (testbench `workload`) |
+| Throughput | 8 cycles per subcarrier | 8.000 | met (testbench `workload`, `runs/verification_first.rst`) |
 | Cascade latency | at most 4 enabled cycles | 4 | met (testbench, and the routed netlist in `make own-checks`) |
 | Scan chains | 16 on `clk`, 1 on `ring_clk` | 17 chains of 193 to 532 flops shift correctly | met (`make own-checks`) |
 | Cells | about 50,000 | 53,139 at synthesis, 59,253 placed with tree and repair | `runs/lane_count.rst` |
