@@ -68,11 +68,20 @@ set ::clock_tree_built 1
 source $::env(SCAMANDER_SDC)
 estimate_parasitics -placement
 
+# Scan chain ends on registers near the mean arrival, and scan port buffers
+source [file join [file dirname [info script]] scan_ends.tcl]
+detailed_placement
+estimate_parasitics -placement
+
 # Hold repair may use the kit's delay cells, which the platform's *xp*
 # pattern bars. The scan hops miss hold by up to 50 ps after the tree, and a
 # delay cell mends such a hop with fewer cells than BUFx2.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
+# Slew, capacitance and fanout first (to the margins of config_route.mk),
+# then setup and hold
+repair_design_helper
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose

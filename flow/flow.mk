@@ -32,10 +32,11 @@ FLOORPLAN_INPUTS = $(FLOW_STAGES)/synth.hash flow/setup.tcl flow/core_area.tcl \
                    flow/pins.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl
 PLACE_INPUTS     = $(FLOW_STAGES)/floorplan.hash flow/scan_stitch.tcl flow/supplies.tcl
 CTS_INPUTS       = $(FLOW_STAGES)/place.hash flow/config_route.mk flow/clock_prepare.tcl \
-                   flow/clock.tcl
+                   flow/clock.tcl flow/scan_ends.tcl
 GRT_INPUTS       = $(FLOW_STAGES)/cts.hash
 ROUTE_INPUTS     = $(FLOW_STAGES)/grt.hash
-FINAL_INPUTS     = $(FLOW_STAGES)/route.hash flow/final_prepare.tcl
+ECO_INPUTS       = $(FLOW_STAGES)/route.hash flow/eco.tcl
+FINAL_INPUTS     = $(FLOW_STAGES)/eco.hash flow/final_prepare.tcl
 
 # A stage's hash file is rewritten only when the content of its inputs
 # changes, so make reruns a stage on content and never on dates alone.
@@ -70,7 +71,10 @@ $(FLOW_STAGES)/grt.hash: $(FLOW_STAGES)/cts.done flow-force
 $(FLOW_STAGES)/route.hash: $(FLOW_STAGES)/grt.done flow-force
 	$(call flow_hash,$(ROUTE_INPUTS))
 
-$(FLOW_STAGES)/final.hash: $(FLOW_STAGES)/route.done flow-force
+$(FLOW_STAGES)/eco.hash: $(FLOW_STAGES)/route.done flow-force
+	$(call flow_hash,$(ECO_INPUTS))
+
+$(FLOW_STAGES)/final.hash: $(FLOW_STAGES)/eco.done flow-force
 	$(call flow_hash,$(FINAL_INPUTS))
 
 # ------------------------------------------------------------------------------
@@ -118,6 +122,18 @@ $(FLOW_STAGES)/route.done: $(FLOW_STAGES)/route.hash
 	$(call flow_timed,route)
 	@touch $@
 
+# Repair from extracted parasitics on the routed block, and reroute of the
+# nets that it changed. The result replaces 5_route.odb, which is otherwise
+# the router's own; the stage reads only 5_3_fillcell.odb, so it can rerun.
+$(FLOW_STAGES)/eco.done: $(FLOW_STAGES)/eco.hash
+	@date +%s > $(FLOW_STAGES)/eco.start
+	rm -f $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_eco.sdc
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
+	$(call flow_timed,eco)
+	@touch $@
+
 # Metal fill, final report, netlist and GDS
 $(FLOW_STAGES)/final.done: $(FLOW_STAGES)/final.hash
 	@date +%s > $(FLOW_STAGES)/final.start
@@ -130,7 +146,7 @@ $(FLOW_STAGES)/final.done: $(FLOW_STAGES)/final.hash
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts grt route final check-floorplan check-place report-place place-image route-image clean-flow
+.PHONY: synth floorplan place cts grt route eco final check-floorplan check-place report-place place-image route-image clean-flow
 
 synth: $(FLOW_STAGES)/synth.done
 
@@ -143,6 +159,8 @@ cts: $(FLOW_STAGES)/cts.done
 grt: $(FLOW_STAGES)/grt.done
 
 route: $(FLOW_STAGES)/route.done
+
+eco: $(FLOW_STAGES)/eco.done
 
 final: $(FLOW_STAGES)/final.done
 

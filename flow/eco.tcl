@@ -1,0 +1,188 @@
+# ==============================================================================
+# eco.tcl
+# Repair on the routed block from extracted parasitics, then reroute
+# ==============================================================================
+#
+# Run by make after detailed routing and filler placement (flow/flow.mk,
+# stage eco). It reads 5_3_fillcell.odb and writes 5_4_eco.odb, which the
+# stage then installs as 5_route.odb for metal fill, the final report and GDS.
+#
+# 1. Extract the routed wires (the platform's extraction rules) and time the
+#    block with both corners loaded, each with that SPEF.
+# 2. Take the filler cells out, open an incremental global route, and repair
+#    slew, capacitance and fanout, then setup, then hold.
+# 3. Legalize with every cell that the repair left alone locked, so that
+#    only new and resized cells move.
+# 4. Drop the wires of every net whose pins changed or moved, close the
+#    incremental global route, route those nets in detail, put the filler
+#    cells back and join the supplies.
+# 5. Extract again and report the slack after the round.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set block   [ord::get_db_block]
+
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+# As in the clock tree stage: hold repair may use the kit's delay cells
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+proc eco_extract {name} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef [file join $::env(RESULTS_DIR) $name.spef]
+    write_spef $spef
+    # The corners that the platform's read_liberty.tcl defined
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc eco_report {label} {
+    puts "eco: $label"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
+}
+
+# ------------------------------------------------------------------------------
+# 1. Timing on extracted parasitics
+# ------------------------------------------------------------------------------
+
+eco_extract 5_4_eco_before
+eco_report "before repair"
+
+# ------------------------------------------------------------------------------
+# 2. Repair
+# ------------------------------------------------------------------------------
+
+# State of every cell and the pins of every net before the repair
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+proc cell_state {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+remove_fillers
+
+set cells_before {}
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [cell_state $inst]
+}
+set nets_before {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    dict set nets_before [$net getName] [net_signature $net]
+}
+
+global_route -start_incremental
+
+repair_design_helper
+repair_timing -setup -verbose -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -verbose -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# ------------------------------------------------------------------------------
+# 3. Legalization of new and resized cells only
+# ------------------------------------------------------------------------------
+
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name]
+        && [dict get $cells_before $name] eq [cell_state $inst]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# 4. Reroute of the nets that changed
+# ------------------------------------------------------------------------------
+
+set changed_cells 0
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
+        continue
+    }
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net]} {
+        dict set touched $name $net
+    }
+}
+set destroyed 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+utl::info FLW 971 "eco: $changed_cells cells new, resized or moved; [dict size $touched] nets touched, $destroyed wires removed"
+
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+set route_args [list -output_drc $reports/5_4_eco_drc.rpt -output_maze $results/eco_maze.log -verbose 1]
+if {[env_var_exists_and_non_empty OR_SEED]} {
+    lappend route_args -or_seed $::env(OR_SEED)
+}
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+
+if {![design_is_routed]} {
+    utl::error FLW 972 "eco: the block has unrouted nets after the round"
+}
+check_antennas -report_file $reports/eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# ------------------------------------------------------------------------------
+# 5. Timing after the round
+# ------------------------------------------------------------------------------
+
+eco_extract 5_4_eco_after
+eco_report "after repair"
+report_design_area
+
+orfs_write_db $results/5_4_eco.odb
+orfs_write_sdc $results/5_4_eco.sdc
