@@ -4,19 +4,9 @@
 # ==============================================================================
 #
 # Run by make after detailed routing and filler placement (flow/flow.mk,
-# stage eco). It reads 5_3_fillcell.odb and writes 5_4_eco.odb, which the
-# stage then installs as 5_route.odb for metal fill, the final report and GDS.
-#
-# 1. Extract the routed wires (the platform's extraction rules) and time the
-#    block with both corners loaded, each with that SPEF.
-# 2. Take the filler cells out, open an incremental global route, and repair
-#    slew, capacitance and fanout, then setup, then hold.
-# 3. Legalize with every cell that the repair left alone locked, so that
-#    only new and resized cells move.
-# 4. Drop the wires of every net whose pins changed or moved, close the
-#    incremental global route, route those nets in detail, put the filler
-#    cells back and join the supplies.
-# 5. Extract again and report the slack after the round.
+# stage eco). It reads 5_3_fillcell.odb with the parasitics that
+# flow/extract.tcl wrote for it, and writes 5_4_eco.odb, which the stage then
+# installs as 5_route.odb for metal fill, the final report and GDS.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
@@ -32,12 +22,8 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 # As in the clock tree stage: hold repair may use the kit's delay cells
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
-proc eco_extract {name} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef [file join $::env(RESULTS_DIR) $name.spef]
-    write_spef $spef
-    # The corners that the platform's read_liberty.tcl defined
+# The corners that the platform's read_liberty.tcl defined
+proc eco_read_spef {spef} {
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef
     }
@@ -55,8 +41,23 @@ proc eco_report {label} {
 # 1. Timing on extracted parasitics
 # ------------------------------------------------------------------------------
 
-eco_extract 5_4_eco_before
+eco_read_spef $results/5_4_eco_before.spef
 eco_report "before repair"
+
+# A clean block is kept as routed, since the round reroutes the whole block
+set misses [dict create \
+    setup       [sta::endpoint_violation_count max] \
+    hold        [sta::endpoint_violation_count min] \
+    slew        [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    fanout      [sta::max_fanout_violation_count]]
+utl::info FLW 973 "eco: misses before repair: $misses"
+if {[tcl::mathop::+ {*}[dict values $misses]] == 0} {
+    utl::info FLW 974 "eco: nothing to repair, the routed database is kept"
+    orfs_write_db $results/5_4_eco.odb
+    orfs_write_sdc $results/5_4_eco.sdc
+    exit
+}
 
 # ------------------------------------------------------------------------------
 # 2. Repair
@@ -180,9 +181,13 @@ global_connect
 # 5. Timing after the round
 # ------------------------------------------------------------------------------
 
-eco_extract 5_4_eco_after
-eco_report "after repair"
+# The database is written ahead of extraction, which reorders its wires
 report_design_area
-
 orfs_write_db $results/5_4_eco.odb
 orfs_write_sdc $results/5_4_eco.sdc
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/5_4_eco_after.spef
+eco_read_spef $results/5_4_eco_after.spef
+eco_report "after repair"

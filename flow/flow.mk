@@ -35,7 +35,7 @@ CTS_INPUTS       = $(FLOW_STAGES)/place.hash flow/config_route.mk flow/clock_pre
                    flow/clock.tcl flow/scan_ends.tcl
 GRT_INPUTS       = $(FLOW_STAGES)/cts.hash
 ROUTE_INPUTS     = $(FLOW_STAGES)/grt.hash
-ECO_INPUTS       = $(FLOW_STAGES)/route.hash flow/eco.tcl
+ECO_INPUTS       = $(FLOW_STAGES)/route.hash flow/extract.tcl flow/eco.tcl
 FINAL_INPUTS     = $(FLOW_STAGES)/eco.hash flow/final_prepare.tcl
 
 # A stage's hash file is rewritten only when the content of its inputs
@@ -127,7 +127,9 @@ $(FLOW_STAGES)/route.done: $(FLOW_STAGES)/route.hash
 # the router's own; the stage reads only 5_3_fillcell.odb, so it can rerun.
 $(FLOW_STAGES)/eco.done: $(FLOW_STAGES)/eco.hash
 	@date +%s > $(FLOW_STAGES)/eco.start
-	rm -f $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_eco.sdc
+	rm -f $(FLOW_RESULTS)/5_4_eco*
+	$(ORFS) SCAMANDER_EXTRACT_ODB=5_3_fillcell.odb SCAMANDER_EXTRACT_SPEF=5_4_eco_before.spef \
+	        RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract run
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
