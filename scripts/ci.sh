@@ -41,11 +41,22 @@ generated_cases_match() {
     python3 model/gen_cases.py build/cases-check && diff -r -q tests/cases build/cases-check
 }
 
+# The check must also refuse a configuration with one feed point moved
+power_sources_current() {
+    python3 scripts/bump_sources.py --check signoff/scamander.toml || return 1
+    sed '0,/\["M9", *8.96, *27.00\]/s//["M9",    9.96,   27.00]/' signoff/scamander.toml > build/bad_sources.toml
+    if python3 scripts/bump_sources.py --check build/bad_sources.toml 2>/dev/null; then
+        echo "bump_sources.py passed a moved feed point"
+        return 1
+    fi
+}
+
 mkdir -p build
 
 # Model and cases
 step model-tests python3 -m pytest -q tests
 step cases-current generated_cases_match
+step power-sources power_sources_current
 
 # RTL and testbench
 step signoff-function signoff_partial build/ci-function.log \
