@@ -168,6 +168,11 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
 }
 detailed_route {*}$route_args
 
+# Rerouted nets can break the antenna rule again
+for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
+    detailed_route {*}$route_args
+}
+
 if {![design_is_routed]} {
     utl::error FLW 972 "eco: the block has unrouted nets after the round"
 }

@@ -197,14 +197,16 @@ clean-flow:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-SIGNOFF_OUT ?= build/signoff/scamander
+SIGNOFF_OUT   ?= build/signoff/scamander
+# --record on a run whose figures are to become runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 # The project's own checks run after the sign-off run whatever its verdict,
 # and the target fails if either fails.
 .PHONY: signoff
 signoff: $(FLOW_STAGES)/final.done
 	status=0; \
-	signoff run signoff/scamander.toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) -D flow=$(FLOW_BUILD) || status=$$?; \
+	signoff run signoff/scamander.toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) -D flow=$(FLOW_BUILD) $(SIGNOFF_FLAGS) || status=$$?; \
 	if grep -qs '^own-checks:' $(MAKEFILE_LIST); then \
 	    $(MAKE) own-checks || status=1; \
 	else \
