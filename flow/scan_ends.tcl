@@ -83,10 +83,27 @@ proc scan_ends::chain {index} {
         set net [qn_net $inst]
     }
     set out [$block findBTerm "scan_out\[$index\]"]
-    if {[llength $order] == 0 || [$out getNet] eq "NULL" || [[$out getNet] getName] ne [[qn_net [lindex $order end]] getName]} {
+    if {[llength $order] == 0 || ![reaches_port [qn_net [lindex $order end]] $out]} {
         utl::error FLW 953 "scan_ends: chain $index does not end on scan_out\[$index\]"
     }
     return $order
+}
+
+# Whether a net reaches a port directly or through buffers
+proc scan_ends::reaches_port {net bterm} {
+    if {[$bterm getNet] ne "NULL" && [[$bterm getNet] getName] eq [$net getName]} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            set out [[$inst findITerm Y] getNet]
+            if {$out ne "NULL" && [reaches_port $out $bterm]} {
+                return 1
+            }
+        }
+    }
+    return 0
 }
 
 # Drivers left with no load once a pin has been taken off their net
@@ -260,9 +277,11 @@ proc scan_ends::move_ends {} {
                     set inst [lindex $order $position]
                     set order [take_out $order $position]
                     set out [$block findBTerm "scan_out\[$index\]"]
+                    set port_net [$out getNet]
                     $out disconnect
                     reconnect [$inst findITerm SI] [qn_net $tail]
                     $out connect [qn_net $inst]
+                    remove_dead $port_net
                     lappend order $inst
                     utl::info FLW 959 [format "scan_ends: chain %d tail %s (%.1f ps off) replaced by %s (%.1f ps off)" \
                                           $index [$tail getName] [expr {$tail_offset * 1e12}] [$inst getName] \
