@@ -155,9 +155,97 @@ area, which the run records give.
 
 The grid has M1 and M2 rails, straps on M5, M6 and M7, and M8 and M9 straps
 that carry the block's supply pins. Signals route on M1 to M7 only. Each SRAM
-joins the grid through M5 straps over its M4 supply pins. The static drop is
-judged with the chip's bump sites as feed points, and each SRAM taken as
-1.5 mW. Until the chip's bump map is known, flip-chip bumps of 16 um on a
-50 um pitch are assumed for each rail, and the sign-off configuration names
-them as power sources. The limit is 2% of the supply on each rail, shared
-with the chip level above.
+joins the grid through M5 straps over its M4 supply pins. The straps are
+given in the table below, as VSS and VDD pairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of a pair (um)
+   * - M1, M2
+     - horizontal, on the cell rails
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical
+     - 0.120
+     - 5.40 (2.16 over the SRAMs)
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.40
+   * - M7
+     - vertical
+     - 0.544
+     - 10.80
+   * - M8
+     - horizontal
+     - 1.600
+     - 10.00
+   * - M9
+     - vertical
+     - 1.600
+     - 10.00
+
+The static drop is judged with the chip's bump sites as feed points, and
+each SRAM taken as 1.5 mW. Until the chip's bump map is known, flip-chip
+bumps of 16 um on a 50 um pitch are assumed for each rail, VDD and VSS in a
+checkerboard with the VSS lattice offset by 25 um in x and y. VDD bumps are
+centred at x = 14.96 + 50i um and y = 35 and 85 um, VSS bumps at
+x = 39.96 + 50i um and y = 10, 60 and 110 um, so that the east edge lies
+47 um from the nearest VSS bump. Every pad covers two M9 straps of its rail,
+and each is fed at points 4 um apart within the pad. The limit is 2% of the
+supply on each rail, shared with the chip level above.
+
+With M8 and M9 at a 20 um pitch the VSS drop was 2.23% at the east SRAM.
+Halving the pitch of both layers gave 1.12% on VDD and 1.06% on VSS on the
+same routed database (run record "Supply mesh pitch"), so the denser mesh is
+the design. The drop depends on where the bumps fall over the block, and the
+chip's bump map must be checked against this assumption.
+
+6 Implementation flow
+==============================================================================
+
+The flow is OpenROAD-flow-scripts driven by ``make``, one stage at a time,
+and each stage reruns when the content of its inputs changes. The stages and
+the project's own steps in them are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Project steps
+   * - Synthesis
+     - Clock gates mapped to the ICG cell, no FSM recoding, LVT, RVT and
+       SLVT cells
+   * - Floorplan
+     - Outline from the synthesized area, pins, SRAM row, flop swap to SDFH,
+       power grid
+   * - Placement
+     - Scan chains stitched by location after global placement
+   * - Clock tree
+     - SRAM clock pins on the register tree, SDC read again after the tree,
+       scan chain ends and port buffers, repair of slew, setup and hold
+   * - Global and detailed routing
+     - Repair at global routing, filler cells
+   * - Repair on the routed block
+     - Repair from extracted parasitics and a new detailed route, only when
+       the extracted timing shows a miss
+   * - Final
+     - Metal fill, netlist, SPEF and GDS
+
+Repair after the tree and at global routing keeps 10 ps of setup margin and
+20% of slew and capacitance margin, because detailed routing lengthens wires
+that the estimates miss. The repair on the routed block works to 5 ps of
+setup and 10 ps of hold margin, and it reroutes the whole block, so it runs
+only when needed.
+
+The first and last flops of each scan chain are port registers, and their
+clock arrival must lie within 5% of the period of the mean. Chains are
+stitched before the tree exists, so once the tree is built an end that lies
+more than 15 ps from the mean is exchanged for a flop from the same end of
+its chain that lies within 15 ps. Synchronizer stages are never moved. Every
+scan port then gets a buffer of its own.
