@@ -51,6 +51,27 @@ power_sources_current() {
     fi
 }
 
+# The bench that sign-off built, on further seeds of its random runs
+bench_seeds() {
+    local bench=build/signoff-ci-function/bench/obj/bench
+    [ -x "$bench" ] || { echo "no bench built at $bench"; return 1; }
+    local status=0
+    local plusargs
+    plusargs=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+    for seed in 2 3 4; do
+        for test in $plusargs; do
+            if "$bench" +verilator+seed+$seed +seed=$seed "$test" +period_ns=0.90422 > "build/bench-seed$seed-${test#+test=}.log" 2>&1 \
+                && grep -q 'BENCH PASS' "build/bench-seed$seed-${test#+test=}.log"; then
+                echo "seed $seed $test: pass"
+            else
+                echo "seed $seed $test: FAIL"
+                status=1
+            fi
+        done
+    done
+    return $status
+}
+
 mkdir -p build
 
 # Model and cases
@@ -61,6 +82,7 @@ step power-sources power_sources_current
 # RTL and testbench
 step signoff-function signoff_partial build/ci-function.log \
     --only lock,design,bench,coverage,mutants --out build/signoff-ci-function
+step bench-seeds bench_seeds
 
 # Flow through placement
 step flow-place make place FLOW_THREADS="$threads"
