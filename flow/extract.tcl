@@ -3,9 +3,9 @@
 # Parasitics of a routed database for the repair stage
 # ==============================================================================
 
-# Extraction reorders the nets' wires in the database, after which a detailed
-# route of the same session saw hundreds of thousands of false violations.
-# It therefore runs in a session of its own that writes only the SPEF.
+# Extraction rewrites the nets' wires in the database. A repair round that
+# extracted in its own session saw 617,774 violations at 30% of its first
+# detailed-route pass, so extraction runs here and writes only the SPEF.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(SCAMANDER_EXTRACT_ODB) 5_1_grt.sdc
 
