@@ -189,6 +189,11 @@ checked symbols, every register read of its script, and that
      - The first strobe in the first cycle that the sequencer's port rule
        allows.
 
+The random gaps, enables and traffic come from ``+seed=N`` (1 when not
+given). The sign-off run uses seed 1, and CI runs every run again on seeds 2
+to 4 with the bench that sign-off built. Seeds 2 to 6 of all ten runs were
+also run once by hand on the RTL of commit 68d81c6, and all 50 passed.
+
 3 Coverage and mutants
 ==============================================================================
 
