@@ -147,6 +147,16 @@ proc scan_ends::reconnect {iterm net} {
     }
 }
 
+# A net that keeps loads once its port has moved away must not keep the
+# port's name, or the netlist writer joins it to the port and the port gets
+# two drivers.
+proc scan_ends::release_port_name {net bterm} {
+    if {[$net getName] eq [$bterm getName]} {
+        regexp {^(\w+)\[(\d+)\]$} [$bterm getName] -> base index
+        $net rename "${base}_inner_$index"
+    }
+}
+
 proc scan_ends::synchronizer {inst} {
     return [regexp {(^|\.)stage[12]($|\$)} [$inst getName]]
 }
@@ -277,11 +287,16 @@ proc scan_ends::move_ends {} {
                     set inst [lindex $order $position]
                     set order [take_out $order $position]
                     set out [$block findBTerm "scan_out\[$index\]"]
+                    set port_net_name [[$out getNet] getName]
                     set port_net [$out getNet]
                     $out disconnect
                     reconnect [$inst findITerm SI] [qn_net $tail]
                     $out connect [qn_net $inst]
                     remove_dead $port_net
+                    set left [$block findNet $port_net_name]
+                    if {$left ne "NULL" && [llength [$left getBTerms]] == 0} {
+                        release_port_name $left $out
+                    }
                     lappend order $inst
                     utl::info FLW 959 [format "scan_ends: chain %d tail %s (%.1f ps off) replaced by %s (%.1f ps off)" \
                                           $index [$tail getName] [expr {$tail_offset * 1e12}] [$inst getName] \
@@ -351,6 +366,7 @@ proc scan_ends::buffer_ports {} {
             set outer [odb::dbNet_create $block "scan_out_buffered_$index"]
             $bterm disconnect
             $bterm connect $outer
+            release_port_name $net $bterm
             [$buffer findITerm A] connect $net
             [$buffer findITerm Y] connect $outer
             place_beside $buffer $driver
@@ -360,5 +376,21 @@ proc scan_ends::buffer_ports {} {
     utl::info FLW 964 "scan_ends: $added scan port buffers added"
 }
 
+# No inner net may carry a scan port's name
+proc scan_ends::check_port_names {} {
+    set block [ord::get_db_block]
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {![string match scan_* $name]} {
+            continue
+        }
+        set named [$block findNet $name]
+        if {$named ne "NULL" && [$bterm getNet] ne "NULL" && [$named getName] ne [[$bterm getNet] getName]} {
+            utl::error FLW 965 "scan_ends: net $name is not the net of port $name"
+        }
+    }
+}
+
 scan_ends::move_ends
 scan_ends::buffer_ports
+scan_ends::check_port_names
