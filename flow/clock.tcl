@@ -55,6 +55,8 @@ dict for {name root_name} $::scamander::sram_clocks {
     incr index
 }
 
+source [file join [file dirname [info script]] clock_leaves.tcl]
+
 global_connect
 detailed_placement
 

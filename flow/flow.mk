@@ -32,7 +32,7 @@ FLOORPLAN_INPUTS = $(FLOW_STAGES)/synth.hash flow/setup.tcl flow/core_area.tcl \
                    flow/pins.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl
 PLACE_INPUTS     = $(FLOW_STAGES)/floorplan.hash flow/scan_stitch.tcl flow/supplies.tcl
 CTS_INPUTS       = $(FLOW_STAGES)/place.hash flow/config_route.mk flow/clock_prepare.tcl \
-                   flow/clock.tcl flow/scan_ends.tcl
+                   flow/clock.tcl flow/clock_leaves.tcl flow/scan_ends.tcl
 GRT_INPUTS       = $(FLOW_STAGES)/cts.hash
 ROUTE_INPUTS     = $(FLOW_STAGES)/grt.hash
 ECO_INPUTS       = $(FLOW_STAGES)/route.hash flow/extract.tcl flow/eco.tcl
