@@ -227,8 +227,9 @@ the project's own steps in them are given in the table below.
    * - Placement
      - Scan chains stitched by location after global placement
    * - Clock tree
-     - SRAM clock pins on the register tree, SDC read again after the tree,
-       scan chain ends and port buffers, repair of slew, setup and hold
+     - SRAM clock pins on the register tree, leaf buffers moved to the
+       middle of distant registers, SDC read again after the tree, scan
+       chain ends and port buffers, repair of slew, setup and hold
    * - Global and detailed routing
      - Repair at global routing, filler cells
    * - Repair on the routed block
@@ -242,6 +243,10 @@ Repair after the tree and at global routing keeps 10 ps of setup margin and
 that the estimates miss. The repair on the routed block works to 5 ps of
 setup and 10 ps of hold margin, and it reroutes the whole block, so it runs
 only when needed.
+
+A leaf buffer of the tree whose registers lie more than 50 um away is moved
+to the middle of their bounding box before the tree is timed, to keep the
+clock pin slew within 60 ps at TT.
 
 The first and last flops of each scan chain are port registers, and their
 clock arrival must lie within 5% of the period of the mean. Chains are
