@@ -100,3 +100,13 @@ is one. Area is the standard-cell area without taps and fill.
      - 0 (router and deck)
      - 8,665
      - First routed block
+   * - Run 3, scan ends, margins, 10 um mesh
+     - 68d81c6
+     - GDS and sign-off (FAIL: structure, equiv, rtl, gatesim, clocks; power and drop not measured)
+     - +4.3
+     - 0
+     - +1.6
+     - 0
+     - 0 (router and deck)
+     - 8,674
+     - Second full pass

@@ -15,58 +15,64 @@ register ring on its own clock. The block is implemented flat on ASAP7 for
 *Routed design, run 2 of the run records (`runs/route_first.rst`), flow of
 commit 0d0fbc7 with the RTL of commit 68d81c6.*
 
-The block is **not signed off**. Its first complete sign-off run ended
-SIGNOFF FAIL with 24 checks passed and four failed by small margins (setup
-slack, port skew, slew and scan port buffers, VSS drop); those items stand
-in `signoff/pending` with their figures and causes.
+The block is **not signed off**. Its latest complete sign-off run (run 3,
+`runs/route_second.rst`) ended SIGNOFF FAIL. Run 3 closed the four groups
+that failed in run 2 (setup, port skew, slew and scan port buffers), but a
+fault of the new scan-end step gave the written netlist two drivers on
+`scan_out[1]`, which failed the structure, equivalence and gate-level
+checks and stopped the power and drop checks, and one clock pin missed the
+slew limit at TT. Both causes are fixed in the flow. Run 4, with the fixes,
+is described under Status.
 
 ## Targets and results
 
 The table below gives each target of the specification with the measured
 figure and the run that made it. Unless stated, the figures are from the
-sign-off run on run 2 (commit 0d0fbc7, RTL 68d81c6), recorded in
-`runs/signoff.csv`. Paths through the SRAMs rest on the macro's
-typical-only timing view and its assumed 1.5 mW, so they are estimates.
+sign-off run on run 3 (flow of commit 06fabfc, RTL 68d81c6). Paths through
+the SRAMs rest on the macro's typical-only timing view and its assumed
+1.5 mW, so they are estimates.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock, setup at SS | 904.22 ps, slack >= 0 | -4.9 ps on 3 of 18,203 endpoints (TNS -7.1 ps) | open |
+| Core clock, setup at SS | 904.22 ps, slack >= 0 | +4.3 ps | met in run 3 |
 | Setup at placement | within about 5% of the period | -32.1 ps (3.5%) | met (run 2, `runs/index.rst`) |
-| Advance enable, every endpoint | positive setup at SS and hold at FF | +174.6 ps and +48.5 ps over 303 endpoints | met (`runs/advance_enable_run2.rpt`) |
-| Hold at SS and FF, both modes | slack >= 0 | +9.7 ps (FF) | met |
-| Ring clock, setup and hold | 5.0 ns | met in the slack check | met |
-| Scan shift | 10 ns | +4,560 ps setup at SS | met |
-| Port registers' clock skew | 45.2 ps of the mean | 59.0 ps, 4 of 407 registers | open |
-| Slew | Liberty's limits | 11 pins over 320 ps, worst 423 ps | open |
-| Port buffers | every switching port | 18 scan ports unbuffered | open |
+| Advance enable, every endpoint | positive setup at SS and hold at FF | +174.6 ps and +48.5 ps over 303 endpoints | met in run 2 (`runs/advance_enable_run2.rpt`) |
+| Hold at SS and FF, both modes | slack >= 0 | +1.6 ps (FF) | met in run 3 |
+| Scan shift | 10 ns | +4,567 ps setup at SS | met |
+| Port registers' clock skew | 45.2 ps of the mean | 30.8 ps | met in run 3 |
+| Clock pin slew | 60 ps at TT | 63.6 ps on 1 of 8,699 pins | open (fixed in the flow, run 4) |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at every port | no miss | met in run 3 |
+| Netlist structure and equivalence | no driver conflict, equal to synthesis and RTL | two drivers on `scan_out[1]` | open (fixed in the flow, run 4) |
 | Throughput | 8 cycles per subcarrier | 8.000 | met (testbench `workload`, `runs/verification_first.rst`) |
-| Cascade latency | at most 4 enabled cycles | 4 | met (testbench, and the routed netlist in `make own-checks`) |
-| Scan chains | 16 on `clk`, 1 on `ring_clk` | 17 chains of 193 to 532 flops shift correctly | met (`make own-checks`) |
-| Cells | about 50,000 | 53,139 at synthesis, 59,253 placed with tree and repair | `runs/lane_count.rst` |
-| Utilization | 52% | 51.1% | met |
-| SLVT share | at most 35% of cells | 8.4% | met |
-| Static IR drop | 2% per rail | VDD within 2%, VSS 2.23% | open |
+| Cascade latency | at most 4 enabled cycles | 4 | met (testbench; routed netlist of run 2 in `make own-checks`) |
+| Scan chains | 16 on `clk`, 1 on `ring_clk` | 17 chains shift correctly | met on run 2 (`make own-checks`) |
+| Cells | about 50,000 | 53,139 at synthesis, 59,328 placed with tree and repair | `runs/lane_count.rst` |
+| Utilization | 52% | 51.2% | met |
+| SLVT share | at most 35% of cells | 8.4% | met on run 2 |
+| Static IR drop | 2% per rail | 1.12% VDD, 1.06% VSS on run 2's block with the 10 um mesh | met by experiment (`runs/mesh_pitch.rst`); not measured in run 3 |
 | Routing | M1-M7 signals, M8-M9 supply | 0 router markers, DRC and LVS pass | met |
-| Power on the workload | (figure only) | 52.9 mW | estimate |
+| Power on the workload | (figure only) | 52.9 mW (run 2) | estimate |
 
 ## Status
 
 Closed: the specification and review table, the bit-exact model and its
 tests, the RTL at full size (`LANES` = 3), the testbench (ten runs, every
-earlier reachable mutant caught, coverage above the bars), gate-level
-simulation, equivalence with the synthesized netlist and with the RTL,
-crossings, routing, DRC and LVS.
+earlier reachable mutant caught, coverage above the bars, seeds 2 to 4 in
+CI), crossings, routing, DRC and LVS, setup, hold, port skew, slew and port
+buffers.
 
-Open, as listed in `signoff/pending`: the setup slack of three SRAM-decoder
-paths, the port skew of four scan-chain head registers, slew on eleven pins
-and the scan port buffers (no repair runs after detailed routing yet, which
-an ECO stage on the routed database is to do), and the VSS drop at the east
-SRAM with the assumed bump grid. The project's own checks (`make own-checks`:
-scan shift, four-state simulation, advance-enable report, latency,
-utilization, Vt share and floorplan rules) all pass on the routed database
-(`runs/own_checks.rst`). `make signoff` has not yet been run end to
-end from a clean checkout; the stages were run one by one into a scratch
-build folder and the sign-off tool was then run on the result.
+`make signoff` now rebuilds the block from a clean checkout: run 3 was built
+by it in a fresh clone, in two invocations because the first stopped in the
+clock tree stage on a fault of the scan-end step that was then fixed. Run 4
+was built in a second clone from run 3's synthesis, floorplan and placement,
+whose inputs were unchanged, with the fixes for the two faults of run 3. Its
+routed block missed setup by 6.0 ps on two endpoints and slew by 2 ps on one
+pin on extracted parasitics, so its repair stage added 23 cells and rerouted
+the block.
+
+Open, as listed in `signoff/pending`, are the items of run 3 whose fixes a
+complete sign-off run has not yet confirmed. The project's own checks
+(`make own-checks`) last passed on run 2's database (`runs/own_checks.rst`).
 
 ## Building and testing
 
