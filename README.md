@@ -78,13 +78,20 @@ complete sign-off run has not yet confirmed. The project's own checks
 
 The test command is `make ci` (what `.ci/run` calls after installing what
 it needs). It runs the model's tests, checks that the committed test cases
-are what the model generates, runs the sign-off tool on the lock, design
-rules, testbench, coverage and mutants, takes the flow through placement
-with its checks, and runs the sign-off tool's early check on the placed
-database and the floorplan rules.
+are what the model generates and that the supply feed points are what
+`scripts/bump_sources.py` writes, runs the sign-off tool on the lock, design
+rules, testbench, coverage and mutants, runs the testbench again on seeds 2
+to 4, takes the flow through placement with its checks, and runs the
+sign-off tool's early check on the placed database and the floorplan rules.
+On commit 019658c it passed all nine steps in about 16 minutes from a fresh
+clone with an empty HOME.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and runs the
-whole sign-off and the project's own checks. It takes hours.
+whole sign-off and the project's own checks. With 8 threads the flow takes
+about two hours, most of it in detailed routing, and the repair stage on the
+routed block adds about an hour when it has misses to repair.
+`make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to
+`runs/signoff.csv`.
 
 The project needs these tools, all installed on the build machine:
 
