@@ -158,11 +158,49 @@ if {[env_var_exists_and_non_empty OR_SEED]} {
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route {*}$route_args
+# The router can stop with DRT-1231 on a pin of an untouched net that has
+# lost its access point, as run 4 did. The pin is named only in the log, so
+# it is read from there, its net's wires are dropped, and the route is run
+# again. This retry has not yet been run.
+proc eco_detailed_route {route_args} {
+    set log [file join $::env(LOG_DIR) 5_4_eco.log]
+    set dropped {}
+    for {set attempt 0} {$attempt < 4} {incr attempt} {
+        if {![catch {detailed_route {*}$route_args} message]} {
+            return
+        }
+        if {![string match *DRT-1231* $message] || ![file readable $log]} {
+            error $message
+        }
+        set stream [open $log]
+        set text [read $stream]
+        close $stream
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+        set pin [lindex $pins end]
+        if {$pin eq "" || $pin in $dropped} {
+            error $message
+        }
+        lappend dropped $pin
+        set name $pin
+        set split [string last / $name]
+        set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} {
+            error "eco: no instance for pin $pin after DRT-1231"
+        }
+        set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        utl::warn FLW 975 "eco: wires of [$net getName] dropped after DRT-1231 on $pin, routing again"
+    }
+    error "eco: detailed route stopped with DRT-1231 on [llength $dropped] pins"
+}
+
+eco_detailed_route $route_args
 
 # Rerouted nets can break the antenna rule again
 for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
-    detailed_route {*}$route_args
+    eco_detailed_route $route_args
 }
 
 if {![design_is_routed]} {
