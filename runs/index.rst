@@ -110,3 +110,13 @@ is one. Area is the standard-cell area without taps and fill.
      - 0 (router and deck)
      - 8,674
      - Second full pass
+   * - Run 4, leaf buffers, port net names
+     - 68d81c6
+     - repair stage, stopped by DRT-1231 in its detailed route
+     - -6.0 (extracted, before repair)
+     - -7.1
+     - +1.7
+     - 0
+     - 0 before repair
+     - -
+     - Second full pass

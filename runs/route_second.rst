@@ -116,7 +116,16 @@ full round for the first time: 15 slew buffers, 2 resized and 1 cloned cell
 for setup and 4 hold buffers, 23 cells and 53 nets in all. Its detailed
 route had 714 violations at 30% of the first pass and 1,719 after it,
 against 18,648 after the first pass of the original route, and 1,351 after
-the second.
+the second. Two minutes into the third pass it stopped::
+
+    [ERROR DRT-1231] Pin u_wbank.g_layer\[1\].g_antenna\[4\].active_weight_q\[21\]$_DFF_P_/D does not have access point
+    Error: eco.tcl, 161 DRT-1231
+
+The pin's net was not among the 53 touched nets. The round now reads such a
+pin from its log, drops the wires of its net and routes again (commit
+0eaf648), but that retry has not been run, and run 4 has no final database
+and no sign-off run. The session's time ran out before a rerun of the
+repair stage (about an hour) and a sign-off run could both finish.
 
 4 Repair stage
 ==============================================================================
@@ -138,4 +147,16 @@ showed 504 violations at that point. The first version of the round, which
 had extracted parasitics and locked every unchanged cell in the same
 session, showed 617,774 and was stopped. Both were removed from the round,
 and the part up to the detailed route was run again on run 2's database with
-the same 44 changed cells and 30 legalized cells. Run 4 then ran the whole round (section 3).
+the same 44 changed cells and 30 legalized cells. Run 4 then ran the round up to its detailed route, which stopped in its
+third pass (section 3).
+
+5 Not checked
+==============================================================================
+
+The fixes of run 3's two faults (the scan port net name and the leaf buffer
+placement) reached run 4's routed block but no sign-off run. Run 4's routed
+block before repair was judged only by the repair stage's own timing (setup
+-6.0 ps, hold +1.7 ps, one slew miss). The static drop with the 10 um mesh
+was measured only on run 2's block rebuilt in a scratch session (record
+Supply mesh pitch), since run 3's power and drop checks could not run. The
+project's own checks last ran on run 2's database.

@@ -68,10 +68,15 @@ was built in a second clone from run 3's synthesis, floorplan and placement,
 whose inputs were unchanged, with the fixes for the two faults of run 3. Its
 routed block missed setup by 6.0 ps on two endpoints and slew by 2 ps on one
 pin on extracted parasitics, so its repair stage added 23 cells and rerouted
-the block.
+the block. That detailed route stopped in its third pass with DRT-1231 (a
+pin of an untouched net without an access point), so run 4 has no final
+database and no sign-off run. The repair stage now drops such a net's wires
+and routes again, which has not been run yet.
 
 Open, as listed in `signoff/pending`, are the items of run 3 whose fixes a
-complete sign-off run has not yet confirmed. The project's own checks
+complete sign-off run has not yet confirmed. The next work is to rerun the
+repair stage of run 4 (`make signoff` reruns from it, since only
+`flow/eco.tcl` changed) and to sign off on its result. The project's own checks
 (`make own-checks`) last passed on run 2's database (`runs/own_checks.rst`).
 
 ## Building and testing
