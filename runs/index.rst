@@ -112,11 +112,11 @@ is one. Area is the standard-cell area without taps and fill.
      - Second full pass
    * - Run 4, leaf buffers, port net names
      - 68d81c6
-     - repair stage, stopped by DRT-1231 in its detailed route
-     - -6.0 (extracted, before repair)
+     - repair stage stopped by DRT-1231; sign-off before repair (FAIL: slack, electrical)
+     - -6.0
      - -7.1
-     - +1.7
+     - +1.5
      - 0
-     - 0 before repair
-     - -
+     - 0 (router and deck)
+     - 8,672
      - Second full pass

@@ -123,9 +123,60 @@ the second. Two minutes into the third pass it stopped::
 
 The pin's net was not among the 53 touched nets. The round now reads such a
 pin from its log, drops the wires of its net and routes again (commit
-0eaf648), but that retry has not been run, and run 4 has no final database
-and no sign-off run. The session's time ran out before a rerun of the
-repair stage (about an hour) and a sign-off run could both finish.
+0eaf648), but that retry has not been run. The session's time did not allow
+a rerun of the repair stage (about an hour) and a sign-off run.
+
+Run 4's routed database before repair was therefore taken through metal
+fill, the final report and GDS by hand (ORFS ``do-finish`` and ``do-gds``)
+and signed off with an empty pending list. The run ended SIGNOFF FAIL with 27
+checks passed and the two misses that the repair stage had found::
+
+    fail setup/func/SS: -0.006044 ns (at least 0), u_csr.shift[2]$_SDFFE_PP0P_/QN to u_cascade.round_data[13]$_DFF_P_/D; 2 of 18203 endpoints miss, by 0.007133 ns in all
+    fail slew/func/SS: 1 pins over; worst u_ring_node.line_data[6][8]$_DFF_P_/SI 0.322 ns (at most 0.32)
+
+It confirms both fixes of section 2: structure, equivalence, the comparison
+with the RTL and every gate-level run passed, and the worst clock pin slew
+at TT was 48.9 ps. The table below compares the three sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 2
+     - Run 3
+     - Run 4, before repair
+   * - Setup WNS, SS
+     - -4.9 ps
+     - +4.3 ps
+     - -6.0 ps
+   * - Hold WNS, FF
+     - +9.7 ps
+     - +1.6 ps
+     - +1.5 ps
+   * - Port register skew
+     - 59.0 ps
+     - 30.8 ps
+     - 30.7 ps
+   * - Clock pin slew, TT
+     - below 60 ps
+     - 63.6 ps
+     - 48.9 ps
+   * - Pins over the slew limit
+     - 11
+     - 0
+     - 1
+   * - Static drop, VDD / VSS
+     - 1.79% / 2.23%
+     - not measured
+     - 1.07% / 1.07%
+   * - Power, workload at TT
+     - 52.9 mW
+     - not measured
+     - 53.0 mW
+   * - Placed cells
+     - 59,253
+     - 59,328
+     - 59,311
 
 4 Repair stage
 ==============================================================================
@@ -153,10 +204,9 @@ third pass (section 3).
 5 Not checked
 ==============================================================================
 
-The fixes of run 3's two faults (the scan port net name and the leaf buffer
-placement) reached run 4's routed block but no sign-off run. Run 4's routed
-block before repair was judged only by the repair stage's own timing (setup
--6.0 ps, hold +1.7 ps, one slew miss). The static drop with the 10 um mesh
-was measured only on run 2's block rebuilt in a scratch session (record
-Supply mesh pitch), since run 3's power and drop checks could not run. The
-project's own checks last ran on run 2's database.
+The repair stage's full round has not completed on any database, and its
+retry after DRT-1231 has not been run. Run 4's sign-off run judged the
+routed database before repair, which ``make signoff`` would not produce on
+its own. The project's own checks last ran on run 2's database and were not
+run on runs 3 and 4. Run 3's figures were not written to the run record
+file, which still holds run 2's.

@@ -12,72 +12,79 @@ register ring on its own clock. The block is implemented flat on ASAP7 for
 
 ![Layout](runs/scamander_route.png)
 
-*Routed design, run 2 of the run records (`runs/route_first.rst`), flow of
-commit 0d0fbc7 with the RTL of commit 68d81c6.*
+*Routed design of run 4 before its repair stage (`runs/route_second.rst`),
+flow of commit 1811289 with the RTL of commit 68d81c6, drawn by
+`scripts/layout_image.tcl`.*
 
-The block is **not signed off**. Its latest complete sign-off run (run 3,
-`runs/route_second.rst`) ended SIGNOFF FAIL. Run 3 closed the four groups
-that failed in run 2 (setup, port skew, slew and scan port buffers), but a
-fault of the new scan-end step gave the written netlist two drivers on
-`scan_out[1]`, which failed the structure, equivalence and gate-level
-checks and stopped the power and drop checks, and one clock pin missed the
-slew limit at TT. Both causes are fixed in the flow. Run 4, with the fixes,
-is described under Status.
+The block is **not signed off**. The latest sign-off run, on run 4's routed
+block before its repair stage (`runs/route_second.rst`, output in
+`runs/signoff_run4.txt`), ended SIGNOFF FAIL with 27 checks passed and two
+failed by small margins: setup at SS, -6.0 ps on 2 of 18,203 endpoints, and
+slew, 322 ps against 320 ps on one scan pin. The repair stage that was to
+close them stopped in its detailed route (DRT-1231); both items stand in
+`signoff/pending`.
 
 ## Targets and results
 
 The table below gives each target of the specification with the measured
 figure and the run that made it. Unless stated, the figures are from the
-sign-off run on run 3 (flow of commit 06fabfc, RTL 68d81c6). Paths through
-the SRAMs rest on the macro's typical-only timing view and its assumed
-1.5 mW, so they are estimates.
+sign-off run on run 4 before its repair stage (flow of commit 1811289, RTL
+68d81c6). Paths through the SRAMs rest on the macro's typical-only timing
+view and its assumed 1.5 mW, so they are estimates.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock, setup at SS | 904.22 ps, slack >= 0 | +4.3 ps | met in run 3 |
+| Core clock, setup at SS | 904.22 ps, slack >= 0 | -6.0 ps on 2 of 18,203 endpoints (TNS -7.1 ps); +4.3 ps in run 3 | open |
 | Setup at placement | within about 5% of the period | -32.1 ps (3.5%) | met (run 2, `runs/index.rst`) |
 | Advance enable, every endpoint | positive setup at SS and hold at FF | +174.6 ps and +48.5 ps over 303 endpoints | met in run 2 (`runs/advance_enable_run2.rpt`) |
-| Hold at SS and FF, both modes | slack >= 0 | +1.6 ps (FF) | met in run 3 |
-| Scan shift | 10 ns | +4,567 ps setup at SS | met |
-| Port registers' clock skew | 45.2 ps of the mean | 30.8 ps | met in run 3 |
-| Clock pin slew | 60 ps at TT | 63.6 ps on 1 of 8,699 pins | open (fixed in the flow, run 4) |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at every port | no miss | met in run 3 |
-| Netlist structure and equivalence | no driver conflict, equal to synthesis and RTL | two drivers on `scan_out[1]` | open (fixed in the flow, run 4) |
+| Hold at SS and FF, both modes | slack >= 0 | +1.5 ps (FF) | met |
+| Scan shift | 10 ns | met in the slack check | met |
+| Port registers' clock skew | 45.2 ps of the mean | 30.7 ps | met |
+| Clock pin slew | 60 ps at TT | 48.9 ps | met |
+| Slew | 320 ps | 322 ps on 1 pin | open |
+| Capacitance, port buffers | Liberty's and the SDC's limits, a buffer at every port | no miss | met |
+| Netlist structure and equivalence | no driver conflict, equal to synthesis and RTL | pass | met |
 | Throughput | 8 cycles per subcarrier | 8.000 | met (testbench `workload`, `runs/verification_first.rst`) |
 | Cascade latency | at most 4 enabled cycles | 4 | met (testbench; routed netlist of run 2 in `make own-checks`) |
 | Scan chains | 16 on `clk`, 1 on `ring_clk` | 17 chains shift correctly | met on run 2 (`make own-checks`) |
-| Cells | about 50,000 | 53,139 at synthesis, 59,328 placed with tree and repair | `runs/lane_count.rst` |
+| Cells | about 50,000 | 53,139 at synthesis, 59,311 placed with tree and repair | `runs/lane_count.rst` |
 | Utilization | 52% | 51.2% | met |
 | SLVT share | at most 35% of cells | 8.4% | met on run 2 |
-| Static IR drop | 2% per rail | 1.12% VDD, 1.06% VSS on run 2's block with the 10 um mesh | met by experiment (`runs/mesh_pitch.rst`); not measured in run 3 |
+| Static IR drop | 2% per rail | 1.07% VDD, 1.07% VSS | met |
 | Routing | M1-M7 signals, M8-M9 supply | 0 router markers, DRC and LVS pass | met |
-| Power on the workload | (figure only) | 52.9 mW (run 2) | estimate |
+| Power on the workload | (figure only) | 53.0 mW at TT | estimate |
 
 ## Status
 
 Closed: the specification and review table, the bit-exact model and its
 tests, the RTL at full size (`LANES` = 3), the testbench (ten runs, every
 earlier reachable mutant caught, coverage above the bars, seeds 2 to 4 in
-CI), crossings, routing, DRC and LVS, setup, hold, port skew, slew and port
-buffers.
+CI), gate-level simulation, equivalence with the synthesized netlist and
+with the RTL, structure, crossings, routing, DRC and LVS, hold, clock tree,
+port skew, port buffers, power and static drop.
 
-`make signoff` now rebuilds the block from a clean checkout: run 3 was built
-by it in a fresh clone, in two invocations because the first stopped in the
-clock tree stage on a fault of the scan-end step that was then fixed. Run 4
-was built in a second clone from run 3's synthesis, floorplan and placement,
-whose inputs were unchanged, with the fixes for the two faults of run 3. Its
-routed block missed setup by 6.0 ps on two endpoints and slew by 2 ps on one
-pin on extracted parasitics, so its repair stage added 23 cells and rerouted
-the block. That detailed route stopped in its third pass with DRT-1231 (a
-pin of an untouched net without an access point), so run 4 has no final
-database and no sign-off run. The repair stage now drops such a net's wires
-and routes again, which has not been run yet.
+`make signoff` rebuilds the block from a clean checkout. Run 3 was built by
+it in a fresh clone, in two invocations because the first stopped in the
+clock tree stage on a fault of the scan-end step that was then fixed. Its
+sign-off run found two further faults (two drivers on `scan_out[1]` in the
+written netlist, and one clock pin at 63.6 ps), both fixed in the flow. Run
+4 was built in a second clone from run 3's synthesis, floorplan and
+placement, whose inputs were unchanged, and reran from the clock tree. Its
+routed block missed setup by 6.0 ps and slew by 2 ps on extracted
+parasitics, so its repair stage added 23 cells and rerouted the block. That
+detailed route stopped in its third pass with DRT-1231 (a pin of an
+untouched net without an access point), so run 4 has no repaired database.
+Its routed database before repair was taken to GDS and signed off by hand
+(ORFS `do-finish` and `do-gds`, then `signoff run`), which gave the figures
+above. The repair stage now drops such a net's wires and routes again,
+which has not been run yet.
 
-Open, as listed in `signoff/pending`, are the items of run 3 whose fixes a
-complete sign-off run has not yet confirmed. The next work is to rerun the
-repair stage of run 4 (`make signoff` reruns from it, since only
-`flow/eco.tcl` changed) and to sign off on its result. The project's own checks
-(`make own-checks`) last passed on run 2's database (`runs/own_checks.rst`).
+Open, as listed in `signoff/pending`: the setup slack of two endpoints and
+the slew of one pin, which the repair stage is to close. The next work is to
+rerun `make signoff` in run 4's tree, which reruns from the repair stage
+since only `flow/eco.tcl` changed, and to sign off on its result. The
+project's own checks (`make own-checks`) last ran on run 2's database
+(`runs/own_checks.rst`) and were not run on run 3 or run 4.
 
 ## Building and testing
 
