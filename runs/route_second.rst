@@ -207,6 +207,9 @@ third pass (section 3).
 The repair stage's full round has not completed on any database, and its
 retry after DRT-1231 has not been run. Run 4's sign-off run judged the
 routed database before repair, which ``make signoff`` would not produce on
-its own. The project's own checks last ran on run 2's database and were not
-run on runs 3 and 4. Run 3's figures were not written to the run record
+its own. The project's own checks were not run on run 3. On run 4's final
+database before repair they passed 7 of 7 (utilization 51.2%, SLVT 8.6%,
+17 chains shifting, no unknown control output after reset, advance enable
++155.9 ps setup and +48.1 ps hold over 303 endpoints, cascade latency 4,
+floorplan rules). Run 3's figures were not written to the run record
 file, which still holds run 2's.

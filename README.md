@@ -36,7 +36,7 @@ view and its assumed 1.5 mW, so they are estimates.
 |---|---|---|---|
 | Core clock, setup at SS | 904.22 ps, slack >= 0 | -6.0 ps on 2 of 18,203 endpoints (TNS -7.1 ps); +4.3 ps in run 3 | open |
 | Setup at placement | within about 5% of the period | -32.1 ps (3.5%) | met (run 2, `runs/index.rst`) |
-| Advance enable, every endpoint | positive setup at SS and hold at FF | +174.6 ps and +48.5 ps over 303 endpoints | met in run 2 (`runs/advance_enable_run2.rpt`) |
+| Advance enable, every endpoint | positive setup at SS and hold at FF | +155.9 ps and +48.1 ps over 303 endpoints | met (`make own-checks`) |
 | Hold at SS and FF, both modes | slack >= 0 | +1.5 ps (FF) | met |
 | Scan shift | 10 ns | met in the slack check | met |
 | Port registers' clock skew | 45.2 ps of the mean | 30.7 ps | met |
@@ -45,11 +45,11 @@ view and its assumed 1.5 mW, so they are estimates.
 | Capacitance, port buffers | Liberty's and the SDC's limits, a buffer at every port | no miss | met |
 | Netlist structure and equivalence | no driver conflict, equal to synthesis and RTL | pass | met |
 | Throughput | 8 cycles per subcarrier | 8.000 | met (testbench `workload`, `runs/verification_first.rst`) |
-| Cascade latency | at most 4 enabled cycles | 4 | met (testbench; routed netlist of run 2 in `make own-checks`) |
-| Scan chains | 16 on `clk`, 1 on `ring_clk` | 17 chains shift correctly | met on run 2 (`make own-checks`) |
+| Cascade latency | at most 4 enabled cycles | 4 | met (testbench, and the routed netlist in `make own-checks`) |
+| Scan chains | 16 on `clk`, 1 on `ring_clk` | 17 chains of 193 to 532 flops shift correctly | met (`make own-checks`) |
 | Cells | about 50,000 | 53,139 at synthesis, 59,311 placed with tree and repair | `runs/lane_count.rst` |
 | Utilization | 52% | 51.2% | met |
-| SLVT share | at most 35% of cells | 8.4% | met on run 2 |
+| SLVT share | at most 35% of cells | 8.6% | met (`make own-checks`) |
 | Static IR drop | 2% per rail | 1.07% VDD, 1.07% VSS | met |
 | Routing | M1-M7 signals, M8-M9 supply | 0 router markers, DRC and LVS pass | met |
 | Power on the workload | (figure only) | 53.0 mW at TT | estimate |
@@ -83,8 +83,8 @@ Open, as listed in `signoff/pending`: the setup slack of two endpoints and
 the slew of one pin, which the repair stage is to close. The next work is to
 rerun `make signoff` in run 4's tree, which reruns from the repair stage
 since only `flow/eco.tcl` changed, and to sign off on its result. The
-project's own checks (`make own-checks`) last ran on run 2's database
-(`runs/own_checks.rst`) and were not run on run 3 or run 4.
+project's own checks (`make own-checks`, `runs/own_checks.rst`) passed 7 of
+7 on run 4's final database before repair.
 
 ## Building and testing
 
