@@ -36,7 +36,7 @@ view and its assumed 1.5 mW, so they are estimates.
 |---|---|---|---|
 | Core clock, setup at SS | 904.22 ps, slack >= 0 | -6.0 ps on 2 of 18,203 endpoints (TNS -7.1 ps); +4.3 ps in run 3 | open |
 | Setup at placement | within about 5% of the period | -32.1 ps (3.5%) | met (run 2, `runs/index.rst`) |
-| Advance enable, every endpoint | positive setup at SS and hold at FF | +155.9 ps and +48.1 ps over 303 endpoints | met (`make own-checks`) |
+| Advance enable, every endpoint | positive setup at SS and hold at FF | +155.9 ps and +48.1 ps over 303 endpoints | met (`runs/advance_enable_run4.rpt`) |
 | Hold at SS and FF, both modes | slack >= 0 | +1.5 ps (FF) | met |
 | Scan shift | 10 ns | met in the slack check | met |
 | Port registers' clock skew | 45.2 ps of the mean | 30.7 ps | met |
@@ -83,8 +83,8 @@ Open, as listed in `signoff/pending`: the setup slack of two endpoints and
 the slew of one pin, which the repair stage is to close. The next work is to
 rerun `make signoff` in run 4's tree, which reruns from the repair stage
 since only `flow/eco.tcl` changed, and to sign off on its result. The
-project's own checks (`make own-checks`, `runs/own_checks.rst`) passed 7 of
-7 on run 4's final database before repair.
+project's own checks (`make own-checks`, described in `runs/own_checks.rst`)
+passed 7 of 7 on run 4's final database before repair (`runs/signoff_run4.txt`).
 
 ## Building and testing
 
@@ -95,8 +95,9 @@ are what the model generates and that the supply feed points are what
 rules, testbench, coverage and mutants, runs the testbench again on seeds 2
 to 4, takes the flow through placement with its checks, and runs the
 sign-off tool's early check on the placed database and the floorplan rules.
-On commit 019658c it passed all nine steps in about 16 minutes from a fresh
-clone with an empty HOME.
+On commits 019658c and c8da999 it passed all nine steps in about 16 and 17
+minutes from a fresh clone with an empty HOME; the commits after c8da999
+change only the README and run records.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and runs the
 whole sign-off and the project's own checks. With 8 threads the flow takes
