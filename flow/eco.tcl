@@ -29,6 +29,8 @@ proc eco_read_spef {spef} {
     }
 }
 
+# The misses count after report_check_types, which the fanout count needs
+# first (it crashes otherwise)
 proc eco_report {label} {
     puts "eco: $label"
     report_worst_slack -max -digits 1
@@ -37,33 +39,20 @@ proc eco_report {label} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
 }
 
-# ------------------------------------------------------------------------------
-# 1. Timing on extracted parasitics
-# ------------------------------------------------------------------------------
-
-eco_read_spef $results/5_4_eco_before.spef
-eco_report "before repair"
-
-# A clean block is kept as routed, since the round reroutes the whole block
-set misses [dict create \
-    setup       [sta::endpoint_violation_count max] \
-    hold        [sta::endpoint_violation_count min] \
-    slew        [sta::max_slew_violation_count] \
-    capacitance [sta::max_capacitance_violation_count] \
-    fanout      [sta::max_fanout_violation_count]]
-utl::info FLW 973 "eco: misses before repair: $misses"
-if {[tcl::mathop::+ {*}[dict values $misses]] == 0} {
-    utl::info FLW 974 "eco: nothing to repair, the routed database is kept"
-    orfs_write_db $results/5_4_eco.odb
-    orfs_write_sdc $results/5_4_eco.sdc
-    exit
+proc eco_misses {} {
+    return [dict create \
+        setup       [sta::endpoint_violation_count max] \
+        hold        [sta::endpoint_violation_count min] \
+        slew        [sta::max_slew_violation_count] \
+        capacitance [sta::max_capacitance_violation_count] \
+        fanout      [sta::max_fanout_violation_count]]
 }
 
-# ------------------------------------------------------------------------------
-# 2. Repair
-# ------------------------------------------------------------------------------
+# State of a cell, and the pins of a net
+proc cell_state {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
 
-# State of every cell and the pins of every net before the repair
 proc net_signature {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -75,9 +64,145 @@ proc net_signature {net} {
     return [lsort $pins]
 }
 
-proc cell_state {inst} {
-    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+# ------------------------------------------------------------------------------
+# 1. Timing on extracted parasitics
+# ------------------------------------------------------------------------------
+
+eco_read_spef $results/5_4_eco_before.spef
+eco_report "before repair"
+
+# A clean block is kept as routed
+set misses [eco_misses]
+utl::info FLW 973 "eco: misses before repair: $misses"
+if {[tcl::mathop::+ {*}[dict values $misses]] == 0} {
+    utl::info FLW 974 "eco: nothing to repair, the routed database is kept"
+    orfs_write_db $results/5_4_eco.odb
+    orfs_write_sdc $results/5_4_eco.sdc
+    exit
 }
+
+set cells_before {}
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [cell_state $inst]
+}
+
+# ------------------------------------------------------------------------------
+# 2. Repair in place: threshold-voltage swaps only
+# ------------------------------------------------------------------------------
+
+# The router's callbacks on a swap need the global route in memory
+global_route -start_incremental
+
+# Setup: the resizer's VT swap move alone
+repair_timing -setup -verbose -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+    -sequence vt_swap -skip_last_gasp
+
+# The fastest flavor of a master with the same footprint and pins: ASAP7 names
+# its flavors by suffix (_R, _L, _SL) and draws them alike.
+proc eco_fastest_flavor {master} {
+    set name [$master getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem flavor]} {
+        return ""
+    }
+    if {$flavor eq "SL"} {
+        return ""
+    }
+    set db [ord::get_db]
+    set faster [$db findMaster "${stem}SL"]
+    if {$faster eq "NULL"} {
+        return ""
+    }
+    if {[$faster getWidth] != [$master getWidth] || [$faster getHeight] != [$master getHeight]} {
+        return ""
+    }
+    set pins {}
+    foreach mterm [$master getMTerms] {
+        lappend pins [$mterm getName]
+    }
+    set faster_pins {}
+    foreach mterm [$faster getMTerms] {
+        lappend faster_pins [$mterm getName]
+    }
+    if {[lsort $pins] ne [lsort $faster_pins]} {
+        return ""
+    }
+    return $faster
+}
+
+# Slew and capacitance: the driver of each violating pin's net takes its
+# fastest flavor, which drives harder from the same place. The violating
+# pins are read from the checks' report, one per line.
+proc eco_violating_pins {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+            lappend pins $name
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+set swapped_drivers {}
+set violating [eco_violating_pins]
+if {[llength $violating] != [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]} {
+    utl::warn FLW 983 "eco: [llength $violating] violating pins read from the report"
+}
+foreach name $violating {
+    set pin [get_pins $name]
+    set net [sta::Pin_net $pin]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+        set inst [sta::sta_to_db_inst [sta::Pin_instance $driver]]
+        if {[dict exists $swapped_drivers [$inst getName]]} {
+            continue
+        }
+        set faster [eco_fastest_flavor [$inst getMaster]]
+        if {$faster eq ""} {
+            utl::warn FLW 977 "eco: driver [$inst getName] of $name has no faster flavor"
+            continue
+        }
+        dict set swapped_drivers [$inst getName] "[[$inst getMaster] getName] -> [$faster getName]"
+        $inst swapMaster $faster
+    }
+}
+dict for {name change} $swapped_drivers {
+    utl::info FLW 978 "eco: driver $name $change"
+}
+
+# Only masters changed: check that no cell moved and every footprint held
+set changed_masters 0
+foreach inst [$block getInsts] {
+    set before [dict get $cells_before [$inst getName]]
+    set state [cell_state $inst]
+    if {[lrange $state 1 end] ne [lrange $before 1 end]} {
+        utl::error FLW 979 "eco: [$inst getName] moved in the in-place repair"
+    }
+    if {[lindex $state 0] ne [lindex $before 0]} {
+        set was [[ord::get_db] findMaster [lindex $before 0]]
+        if {[$was getWidth] != [[$inst getMaster] getWidth]} {
+            utl::error FLW 980 "eco: [$inst getName] changed footprint in the in-place repair"
+        }
+        incr changed_masters
+    }
+}
+global_route -end_incremental
+
+eco_report "after the in-place repair ($changed_masters masters swapped, wires unchanged)"
+set misses [eco_misses]
+utl::info FLW 981 "eco: misses after the in-place repair: $misses"
+if {[tcl::mathop::+ {*}[dict values $misses]] == 0} {
+    utl::info FLW 982 "eco: closed by $changed_masters flavor swaps; no cell moved and no wire changed"
+    report_design_area
+    orfs_write_db $results/5_4_eco.odb
+    orfs_write_sdc $results/5_4_eco.sdc
+    exit
+}
+
+# ------------------------------------------------------------------------------
+# 3. Repair with moves, then legalization and reroute
+# ------------------------------------------------------------------------------
 
 remove_fillers
 
@@ -99,10 +224,6 @@ repair_design_helper
 repair_timing -setup -verbose -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -verbose -hold_margin $::env(ECO_HOLD_MARGIN)
 
-# ------------------------------------------------------------------------------
-# 3. Legalization of new and resized cells only
-# ------------------------------------------------------------------------------
-
 # Locking every other cell here would change the status of every instance
 # inside the incremental route. A round that did so, after extracting in the
 # same session, saw 617,774 violations at 30% of its first detailed-route
@@ -111,10 +232,7 @@ repair_timing -hold -verbose -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement -incremental
 check_placement -verbose
 
-# ------------------------------------------------------------------------------
-# 4. Reroute of the nets that changed
-# ------------------------------------------------------------------------------
-
+# Reroute of the nets that changed
 set changed_cells 0
 set touched {}
 foreach inst [$block getInsts] {
@@ -158,42 +276,28 @@ if {[env_var_exists_and_non_empty OR_SEED]} {
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-# The router can stop with DRT-1231 on a pin of an untouched net that has
-# lost its access point, as run 4 did. The pin is named only in the log, so
-# it is read from there, its net's wires are dropped, and the route is run
-# again. This retry has not yet been run.
+
+# The incremental route can stop with DRT-1231 on a pin of an untouched net
+# (run 4, and twice in run 5 after that net's wires were dropped, with the
+# violations growing). On that error every signal wire is dropped and the
+# block is routed afresh from its global route, as the route stage routes
+# it. That fallback has not yet been run.
 proc eco_detailed_route {route_args} {
-    set log [file join $::env(LOG_DIR) 5_4_eco.log]
-    set dropped {}
-    for {set attempt 0} {$attempt < 4} {incr attempt} {
-        if {![catch {detailed_route {*}$route_args} message]} {
-            return
-        }
-        if {![string match *DRT-1231* $message] || ![file readable $log]} {
-            error $message
-        }
-        set stream [open $log]
-        set text [read $stream]
-        close $stream
-        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-        set pin [lindex $pins end]
-        if {$pin eq "" || $pin in $dropped} {
-            error $message
-        }
-        lappend dropped $pin
-        set name $pin
-        set split [string last / $name]
-        set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$split - 1}]]]
-        if {$inst eq "NULL"} {
-            error "eco: no instance for pin $pin after DRT-1231"
-        }
-        set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        utl::warn FLW 975 "eco: wires of [$net getName] dropped after DRT-1231 on $pin, routing again"
+    if {![catch {detailed_route {*}$route_args} message]} {
+        return
     }
-    error "eco: detailed route stopped with DRT-1231 on [llength $dropped] pins"
+    if {![string match *DRT-1231* $message]} {
+        error $message
+    }
+    set dropped 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr dropped
+        }
+    }
+    utl::warn FLW 976 "eco: DRT-1231; all $dropped signal wires dropped, routing the block from its global route"
+    detailed_route {*}$route_args
 }
 
 eco_detailed_route $route_args
@@ -213,7 +317,7 @@ check_placement
 global_connect
 
 # ------------------------------------------------------------------------------
-# 5. Timing after the round
+# 4. Timing after the round
 # ------------------------------------------------------------------------------
 
 # The database is written ahead of extraction, which reorders its wires
