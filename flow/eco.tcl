@@ -90,8 +90,26 @@ foreach inst [$block getInsts] {
 # 2. Repair in place: threshold-voltage swaps only
 # ------------------------------------------------------------------------------
 
-# The router's callbacks on a swap need the global route in memory
+# The global router's callbacks on a swap need its route in memory, so the
+# incremental route is opened here. It is closed only in section 3: closing
+# it drops the detailed wires of every net on a changed cell, which run 5's
+# first in-place repair did, leaving its 20 nets open at sign-off.
 global_route -start_incremental
+
+# Wire of every net, to check that the in-place repair changed none
+proc eco_wire_state {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return none
+    }
+    return [list [$wire getLength] [$wire count]]
+}
+set wires_before {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set wires_before [$net getName] [eco_wire_state $net]
+    }
+}
 
 # Setup: the resizer's VT swap move alone
 repair_timing -setup -verbose -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
@@ -187,7 +205,16 @@ foreach inst [$block getInsts] {
         incr changed_masters
     }
 }
-global_route -end_incremental
+set changed_wires 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [dict get $wires_before [$net getName]] ne [eco_wire_state $net]} {
+        utl::warn FLW 984 "eco: wire of [$net getName] changed in the in-place repair"
+        incr changed_wires
+    }
+}
+if {$changed_wires > 0} {
+    utl::error FLW 985 "eco: $changed_wires wires changed in the in-place repair"
+}
 
 eco_report "after the in-place repair ($changed_masters masters swapped, wires unchanged)"
 set misses [eco_misses]
@@ -204,6 +231,7 @@ if {[tcl::mathop::+ {*}[dict values $misses]] == 0} {
 # 3. Repair with moves, then legalization and reroute
 # ------------------------------------------------------------------------------
 
+# The incremental route opened in section 2 stays open for this round
 remove_fillers
 
 set cells_before {}
@@ -217,8 +245,6 @@ foreach net [$block getNets] {
     }
     dict set nets_before [$net getName] [net_signature $net]
 }
-
-global_route -start_incremental
 
 repair_design_helper
 repair_timing -setup -verbose -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
@@ -267,6 +293,8 @@ dict for {name net} $touched {
 }
 utl::info FLW 971 "eco: $changed_cells cells new, resized or moved; [dict size $touched] nets touched, $destroyed wires removed"
 
+# Closing the incremental route also drops the wires of the nets on the
+# cells swapped in section 2, which the detailed route then routes again
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
 set route_args [list -output_drc $reports/5_4_eco_drc.rpt -output_maze $results/eco_maze.log -verbose 1]
