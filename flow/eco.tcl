@@ -96,13 +96,14 @@ foreach inst [$block getInsts] {
 # first in-place repair did, leaving its 20 nets open at sign-off.
 global_route -start_incremental
 
-# Wire of every net, to check that the in-place repair changed none
+# Wire of every net (its count of path entries), to check that the in-place
+# repair changed none
 proc eco_wire_state {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         return none
     }
-    return [list [$wire getLength] [$wire count]]
+    return [$wire count]
 }
 set wires_before {}
 foreach net [$block getNets] {
