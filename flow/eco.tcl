@@ -112,10 +112,6 @@ foreach net [$block getNets] {
     }
 }
 
-# Setup: the resizer's VT swap move alone
-repair_timing -setup -verbose -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
-    -sequence vt_swap -skip_last_gasp
-
 # The fastest flavor of a master with the same footprint and pins: ASAP7 names
 # its flavors by suffix (_R, _L, _SL) and draws them alike.
 proc eco_fastest_flavor {master} {
@@ -147,6 +143,57 @@ proc eco_fastest_flavor {master} {
     }
     return $faster
 }
+
+# Setup: every combinational cell on a path under the margin takes its
+# fastest flavor, path by path, until no path is under the margin. The
+# resizer's own VT swap move is not used: it updates the global route as it
+# goes, which dropped the wires of 15 nets in run 5. A path lists its pins
+# from the endpoint back through the clock tree; the cells before its
+# startpoint are its data path.
+proc eco_swap_setup {margin} {
+    set swapped {}
+    for {set round 0} {$round < 20} {incr round} {
+        set ends [find_timing_paths -path_delay max -slack_max $margin \
+                      -group_path_count 1000 -endpoint_path_count 1]
+        set progress 0
+        foreach end $ends {
+            set path [sta::PathEnd_path $end]
+            set start [sta::Path_pin [sta::Path_start_path $path]]
+            foreach pin [sta::Path_pins $path] {
+                if {$pin eq $start} {
+                    break
+                }
+                if {![sta::Pin_is_driver $pin]} {
+                    continue
+                }
+                set inst [sta::sta_to_db_inst [sta::Pin_instance $pin]]
+                if {[dict exists $swapped [$inst getName]]} {
+                    continue
+                }
+                set master [$inst getMaster]
+                if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]} {
+                    continue
+                }
+                set faster [eco_fastest_flavor $master]
+                if {$faster eq ""} {
+                    continue
+                }
+                dict set swapped [$inst getName] "[$master getName] -> [$faster getName]"
+                $inst swapMaster $faster
+                set progress 1
+            }
+        }
+        if {!$progress} {
+            break
+        }
+    }
+    dict for {name change} $swapped {
+        utl::info FLW 986 "eco: setup $name $change"
+    }
+    return [dict size $swapped]
+}
+
+eco_swap_setup $::env(ECO_SETUP_MARGIN)
 
 # Slew and capacitance: the driver of each violating pin's net takes its
 # fastest flavor, which drives harder from the same place. The violating
