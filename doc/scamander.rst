@@ -233,16 +233,23 @@ the project's own steps in them are given in the table below.
    * - Global and detailed routing
      - Repair at global routing, filler cells
    * - Repair on the routed block
-     - Repair from extracted parasitics and a new detailed route, only when
-       the extracted timing shows a miss
+     - Repair from extracted parasitics, only when the extracted timing
+       shows a miss: first by threshold-voltage flavor swaps that keep every
+       cell and wire in place, then, if misses remain, by a repair with new
+       cells and a new detailed route
    * - Final
      - Metal fill, netlist, SPEF and GDS
 
 Repair after the tree and at global routing keeps 10 ps of setup margin and
 20% of slew and capacitance margin, because detailed routing lengthens wires
 that the estimates miss. The repair on the routed block works to 5 ps of
-setup and 10 ps of hold margin, and it reroutes the whole block, so it runs
-only when needed.
+setup margin. Its first step gives every RVT or LVT cell on a data path
+under that margin its SLVT flavor, and the driver of each net over the slew
+or capacitance limit likewise. ASAP7 draws the three flavors of a cell with
+the same footprint and pin shapes, so no cell moves and no wire changes, and
+the step checks both. Only misses that remain after it lead to the second
+step, which repairs with new and resized cells (10 ps of hold margin),
+legalizes them and routes the block in detail again, about an hour.
 
 A leaf buffer of the tree whose registers lie more than 50 um away is moved
 to the middle of their bounding box before the tree is timed, to keep the
