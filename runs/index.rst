@@ -120,3 +120,13 @@ is one. Area is the standard-cell area without taps and fill.
      - 0 (router and deck)
      - 8,672
      - Second full pass
+   * - Run 5, repair in place
+     - 68d81c6
+     - GDS and sign-off (PASS)
+     - +12.6
+     - 0
+     - +1.5
+     - 0
+     - 0 (router and deck)
+     - 8,672
+     - Repair in place

@@ -12,36 +12,35 @@ register ring on its own clock. The block is implemented flat on ASAP7 for
 
 ![Layout](runs/scamander_route.png)
 
-*Routed design of run 4 before its repair stage (`runs/route_second.rst`),
-flow of commit 1811289 with the RTL of commit 68d81c6, drawn by
-`scripts/layout_image.tcl`.*
+*Final layout of run 5 (`runs/repair_in_place.rst`), flow of commit
+6e03931 with the RTL of commit 68d81c6, drawn by `scripts/layout_image.tcl`.
+Its cells and wires are those of run 4's routed block; the repair changed
+only threshold-voltage flavors, which the picture does not show.*
 
-The block is **not signed off**. The latest sign-off run, on run 4's routed
-block before its repair stage (`runs/route_second.rst`, output in
-`runs/signoff_run4.txt`), ended SIGNOFF FAIL with 27 checks passed and two
-failed by small margins: setup at SS, -6.0 ps on 2 of 18,203 endpoints, and
-slew, 322 ps against 320 ps on one scan pin. The repair stage that was to
-close them stopped in its detailed route (DRT-1231); both items stand in
-`signoff/pending`.
+The block is **signed off**: `make signoff` on run 5 ended
+`SIGNOFF PASS scamander: 28 passed` with an empty `signoff/pending`, and the
+project's own checks passed 7 of 7 (`runs/signoff_run5.txt`). Run 5 is run
+4's routed block after the new first step of the repair stage, which swapped
+17 cells to their SLVT flavor and moved no cell and no wire.
 
 ## Targets and results
 
 The table below gives each target of the specification with the measured
 figure and the run that made it. Unless stated, the figures are from the
-sign-off run on run 4 before its repair stage (flow of commit 1811289, RTL
-68d81c6). Paths through the SRAMs rest on the macro's typical-only timing
-view and its assumed 1.5 mW, so they are estimates.
+sign-off run on run 5 (flow of commit 6e03931, RTL 68d81c6,
+`runs/signoff_run5.txt`). Paths through the SRAMs rest on the macro's
+typical-only timing view and its assumed 1.5 mW, so they are estimates.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock, setup at SS | 904.22 ps, slack >= 0 | -6.0 ps on 2 of 18,203 endpoints (TNS -7.1 ps); +4.3 ps in run 3 | open |
+| Core clock, setup at SS | 904.22 ps, slack >= 0 | +12.6 ps (18,203 endpoints) | met |
 | Setup at placement | within about 5% of the period | -32.1 ps (3.5%) | met (run 2, `runs/index.rst`) |
-| Advance enable, every endpoint | positive setup at SS and hold at FF | +155.9 ps and +48.1 ps over 303 endpoints | met (`runs/advance_enable_run4.rpt`) |
-| Hold at SS and FF, both modes | slack >= 0 | +1.5 ps (FF) | met |
-| Scan shift | 10 ns | met in the slack check | met |
+| Advance enable, every endpoint | positive setup at SS and hold at FF | +155.9 ps and +48.1 ps over 303 endpoints | met (`runs/advance_enable_run5.rpt`) |
+| Hold at SS and FF, both modes | slack >= 0 | +1.5 ps (FF, `scan_in[0]` to its chain's first flop) | met |
+| Scan shift | 10 ns | +4,567 ps at SS | met |
 | Port registers' clock skew | 45.2 ps of the mean | 30.7 ps | met |
 | Clock pin slew | 60 ps at TT | 48.9 ps | met |
-| Slew | 320 ps | 322 ps on 1 pin | open |
+| Slew | 320 ps | 288 ps | met |
 | Capacitance, port buffers | Liberty's and the SDC's limits, a buffer at every port | no miss | met |
 | Netlist structure and equivalence | no driver conflict, equal to synthesis and RTL | pass | met |
 | Throughput | 8 cycles per subcarrier | 8.000 | met (testbench `workload`, `runs/verification_first.rst`) |
@@ -49,7 +48,7 @@ view and its assumed 1.5 mW, so they are estimates.
 | Scan chains | 16 on `clk`, 1 on `ring_clk` | 17 chains of 193 to 532 flops shift correctly | met (`make own-checks`) |
 | Cells | about 50,000 | 53,139 at synthesis, 59,311 placed with tree and repair | `runs/lane_count.rst` |
 | Utilization | 52% | 51.2% | met |
-| SLVT share | at most 35% of cells | 8.6% | met (`make own-checks`) |
+| SLVT share | at most 35% of cells | 8.7% | met (`make own-checks`) |
 | Static IR drop | 2% per rail | 1.07% VDD, 1.07% VSS | met |
 | Routing | M1-M7 signals, M8-M9 supply | 0 router markers, DRC and LVS pass | met |
 | Power on the workload | (figure only) | 53.0 mW at TT | estimate |
@@ -60,31 +59,34 @@ Closed: the specification and review table, the bit-exact model and its
 tests, the RTL at full size (`LANES` = 3), the testbench (ten runs, every
 earlier reachable mutant caught, coverage above the bars, seeds 2 to 4 in
 CI), gate-level simulation, equivalence with the synthesized netlist and
-with the RTL, structure, crossings, routing, DRC and LVS, hold, clock tree,
-port skew, port buffers, power and static drop.
+with the RTL, structure, crossings, routing, DRC and LVS, setup, hold, slew,
+clock tree, port skew, port buffers, power and static drop.
 
-`make signoff` rebuilds the block from a clean checkout. Run 3 was built by
-it in a fresh clone, in two invocations because the first stopped in the
-clock tree stage on a fault of the scan-end step that was then fixed. Its
-sign-off run found two further faults (two drivers on `scan_out[1]` in the
-written netlist, and one clock pin at 63.6 ps), both fixed in the flow. Run
-4 was built in a second clone from run 3's synthesis, floorplan and
-placement, whose inputs were unchanged, and reran from the clock tree. Its
-routed block missed setup by 6.0 ps and slew by 2 ps on extracted
-parasitics, so its repair stage added 23 cells and rerouted the block. That
-detailed route stopped in its third pass with DRT-1231 (a pin of an
-untouched net without an access point), so run 4 has no repaired database.
-Its routed database before repair was taken to GDS and signed off by hand
-(ORFS `do-finish` and `do-gds`, then `signoff run`), which gave the figures
-above. The repair stage now drops such a net's wires and routes again,
-which has not been run yet.
+`make signoff` rebuilds the block from a clean checkout. Runs 3 to 5 were
+built in clones of the repository with 8 threads; the run records give how
+each was invoked (`runs/route_second.rst`, `runs/repair_in_place.rst`).
+Run 5 is run 4's build tree brought to the later commits, where
+`make signoff` reran only the repair stage and what follows. The repair
+round, which adds cells and reroutes the block, had stopped with DRT-1231 in
+its detailed route in run 4 and twice more in run 5's retry, with the
+violations growing; the repair stage
+now first swaps cells to a faster threshold-voltage flavor with the same
+footprint and pins, checks that no cell moved and no wire changed, and runs
+the round only if misses remain. That round and its fallback (a fresh
+detailed route of the whole block after DRT-1231) were not run after the
+change.
 
-Open, as listed in `signoff/pending`: the setup slack of two endpoints and
-the slew of one pin, which the repair stage is to close. The next work is to
-rerun `make signoff` in run 4's tree, which reruns from the repair stage
-since only `flow/eco.tcl` changed, and to sign off on its result. The
-project's own checks (`make own-checks`, described in `runs/own_checks.rst`)
-passed 7 of 7 on run 4's final database before repair (`runs/signoff_run4.txt`).
+A fresh clone of commit 9696034 reproduced run 4's routed database byte
+for byte through detailed routing, and was then brought to commit 4f2055f
+for its repair, final stage and sign-off (`runs/repair_in_place.rst`,
+section 5).
+
+Open items and weaknesses: hold at FF has 1.5 ps of margin on one scan
+input path; SRAM paths rest on a typical-only timing view; the bump lattice
+of the static drop check is an assumption (Scamander-ULC uplink beamforming
+combiner, section 5, Power grid); two surviving mutants are argued
+unreachable (Scamander-ULC verification plan, section 3, Coverage and
+mutants).
 
 ## Building and testing
 
@@ -101,8 +103,9 @@ change only the README and run records.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and runs the
 whole sign-off and the project's own checks. With 8 threads the flow takes
-about two hours, most of it in detailed routing, and the repair stage on the
-routed block adds about an hour when it has misses to repair.
+about two hours, most of it in detailed routing. The repair stage on the
+routed block takes about 90 s when flavor swaps close its misses, and adds
+about an hour when it has to reroute.
 `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to
 `runs/signoff.csv`.
 
