@@ -138,9 +138,13 @@ with ``make grt`` and ``make route`` (8 threads), split in two only so that
 its detailed route would not run beside the repair stage's. Every stage hash
 equalled run 4's, the global route guides were identical, and its routed
 database ``5_2_route.odb`` was byte for byte the one of run 4. The clone was
-then brought to commit 4f2055f, and ``make signoff`` ran its repair stage,
-which made the same 17 swaps with the same slack, the final stage and the
-sign-off; its result is given in the README.
+then brought to commit 4f2055f, and ``make signoff FLOW_THREADS=8
+SIGNOFF_FLAGS=--record`` ran its repair stage, which made the same 17 swaps
+with the same slack, the final stage, the sign-off and the own checks. It
+ended ``SIGNOFF PASS scamander: 28 passed`` with 7 of 7 own checks. Its
+final netlist is byte for byte run 5's, and the figures it wrote to
+``runs/signoff.csv`` equal run 5's; the two GDS files differ in their bytes
+and were not compared further.
 
 6 Not checked
 ==============================================================================
@@ -149,4 +153,6 @@ The second step of the repair stage, and its fallback of a fresh detailed
 route after DRT-1231, were not run after these changes; no run since run 4
 has needed them. The in-place step raises setup only through flavor swaps,
 so a larger miss would fall to that second step. Hold at FF has 1.5 ps of
-margin on one scan input path.
+margin on the path from ``scan_in[0]`` through its port buffer, which is
+already RVT, the slowest flavor; only a delay cell, and so the rerouting
+round, could widen it.

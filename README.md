@@ -77,12 +77,15 @@ detailed route of the whole block after DRT-1231) were not run after the
 change.
 
 A fresh clone of commit 9696034 reproduced run 4's routed database byte
-for byte through detailed routing, and was then brought to commit 4f2055f
-for its repair, final stage and sign-off (`runs/repair_in_place.rst`,
-section 5).
+for byte through detailed routing (`make grt`, then `make route`), and,
+brought to commit 4f2055f, `make signoff` ran its repair stage, final stage,
+sign-off and own checks: `SIGNOFF PASS` with 28 checks, 7 of 7 own checks,
+the same netlist and the same recorded figures as run 5
+(`runs/repair_in_place.rst`, section 5).
 
 Open items and weaknesses: hold at FF has 1.5 ps of margin on one scan
-input path; SRAM paths rest on a typical-only timing view; the bump lattice
+input path, through a port buffer that is already of the slowest flavor, so
+only a delay cell and a reroute could add to it; SRAM paths rest on a typical-only timing view; the bump lattice
 of the static drop check is an assumption (Scamander-ULC uplink beamforming
 combiner, section 5, Power grid); two surviving mutants are argued
 unreachable (Scamander-ULC verification plan, section 3, Coverage and
