@@ -146,13 +146,41 @@ final netlist is byte for byte run 5's, and the figures it wrote to
 ``runs/signoff.csv`` equal run 5's; the two GDS files differ in their bytes
 and were not compared further.
 
-6 Not checked
+6 Probe of the second step
 ==============================================================================
 
-The second step of the repair stage, and its fallback of a fresh detailed
-route after DRT-1231, were not run after these changes; no run since run 4
-has needed them. The in-place step raises setup only through flavor swaps,
-so a larger miss would fall to that second step. Hold at FF has 1.5 ps of
-margin on the path from ``scan_in[0]`` through its port buffer, which is
-already RVT, the slowest flavor; only a delay cell, and so the rerouting
-round, could widen it.
+The second step had not run since the in-place step was added ahead of it.
+It was probed once on a scratch copy of run 5's routed block (the fresh
+clone's ``5_3_fillcell.odb``, its SPEF and SDC), with the ``clk`` period in
+the copied SDC cut from 904.22 ps to 860 ps so that flavor swaps could not
+close it, and the detailed route capped at two passes
+(``DETAILED_ROUTE_END_ITERATION=1`` on the ORFS command line, with
+``RUN_SCRIPT`` set to ``flow/eco.tcl``). Nothing of it went into a
+committed database. On that tighter clock:
+
+- The in-place step swapped 1,549 cells and took the setup slack from
+  -50.3 ps (244 endpoints) to -31.5 ps (9 endpoints), with hold at +0.1 ps
+  and no wire changed.
+- The second step then ran to its end with the incremental route opened in
+  the first: 42 cells new, resized or moved, 151 nets touched, two passes of
+  detailed route (7,088 and 1,612 violations, as the cap left them), antenna
+  check, filler cells, the database written and extracted. Closing the
+  incremental route dropped the wires of the swapped cells' nets as well,
+  so the router's first pass reworked far more nets than the 151.
+- On its extracted parasitics the setup slack was -19.0 ps and hold +3.6 ps.
+
+The probe did not meet DRT-1231 in its two passes, so the fallback to a
+fresh detailed route was not exercised, and it says nothing of the
+router's convergence on a full pass count.
+
+7 Not checked
+==============================================================================
+
+The second step with an uncapped detailed route, and its fallback after
+DRT-1231, were not run; no run since run 4 has needed them. The in-place
+step raises setup only through flavor swaps, so a larger miss would fall to
+that second step. The in-place step keeps no hold margin: a swap that
+brings a hold path below zero only sends the stage to the second step, and
+in the probe 1,549 swaps brought hold to +0.1 ps. Hold at FF has 1.5 ps of margin on the path from
+``scan_in[0]`` through its port buffer, which is already RVT, the slowest
+flavor; only a delay cell, and so the rerouting round, could widen it.

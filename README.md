@@ -72,9 +72,13 @@ its detailed route in run 4 and twice more in run 5's retry, with the
 violations growing; the repair stage
 now first swaps cells to a faster threshold-voltage flavor with the same
 footprint and pins, checks that no cell moved and no wire changed, and runs
-the round only if misses remain. That round and its fallback (a fresh
-detailed route of the whole block after DRT-1231) were not run after the
-change.
+the round only if misses remain. After the change that round ran once, in a
+probe on a scratch copy with the clock cut to 860 ps and its detailed route
+capped at two passes, which it completed; its fallback (a fresh detailed
+route of the whole block after DRT-1231) has not run
+(`runs/repair_in_place.rst`, section 6). In that probe, 1,549 flavor swaps
+brought hold to +0.1 ps: the in-place step keeps no hold margin and relies
+on the miss count to pass hold misses to the round.
 
 A fresh clone of commit 9696034 reproduced run 4's routed database byte
 for byte through detailed routing (`make grt`, then `make route`), and,
