@@ -104,9 +104,9 @@ are what the model generates and that the supply feed points are what
 rules, testbench, coverage and mutants, runs the testbench again on seeds 2
 to 4, takes the flow through placement with its checks, and runs the
 sign-off tool's early check on the placed database and the floorplan rules.
-On commits 019658c, c8da999 and 0115a7e it passed all nine steps in about
-16, 17 and 14 minutes from a fresh clone with an empty HOME; the commits
-after 0115a7e change only the README and run records.
+On commits 019658c, c8da999, 0115a7e and c06c7e3 it passed all nine steps
+in about 16, 17, 14 and 14 minutes from a fresh clone with an empty HOME;
+the commit after c06c7e3 changes only this sentence.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and runs the
 whole sign-off and the project's own checks. With 8 threads the flow takes
