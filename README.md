@@ -19,7 +19,9 @@ only threshold-voltage flavors, which the picture does not show.*
 
 The block is **signed off**: `make signoff` on run 5 ended
 `SIGNOFF PASS scamander: 28 passed` with an empty `signoff/pending`, and the
-project's own checks passed 7 of 7 (`runs/signoff_run5.txt`). Run 5 is run
+project's own checks passed 7 of 7 (`runs/signoff_run5.txt`; the repair
+stage's log lines and the sign-off's slack, slew, clock and drop items are
+in `runs/repair_stage_run5.txt`). Run 5 is run
 4's routed block after the new first step of the repair stage, which swapped
 17 cells to their SLVT flavor and moved no cell and no wire.
 
@@ -106,7 +108,7 @@ to 4, takes the flow through placement with its checks, and runs the
 sign-off tool's early check on the placed database and the floorplan rules.
 On commits 019658c, c8da999, 0115a7e and c06c7e3 it passed all nine steps
 in about 16, 17, 14 and 14 minutes from a fresh clone with an empty HOME;
-the commit after c06c7e3 changes only this sentence.
+the commits after c06c7e3 change only the README and run records.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and runs the
 whole sign-off and the project's own checks. With 8 threads the flow takes
