@@ -96,3 +96,14 @@ load_ff    = 4.0
 [[goal]]
 figure = "bench_cycles_per_subcarrier"   # sustained workload run
 max    = 8.0
+
+[[goal]]
+figure = "bench_cascade_latency"         # enabled core cycles, csc_in to csc_out
+max    = 4
+
+# Outline fixed at RTL freeze: 2:1 die of 241.92 x 120.96 um (core
+# 237.60 x 116.64 um), which holds the final cells, taps and SRAMs at 52%.
+[[goal]]
+figure = "die_area_um2"
+min    = 29200.0
+max    = 29300.0
