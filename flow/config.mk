@@ -48,6 +48,12 @@ export ABC_AREA               = 0
 # Floorplan
 # ------------------------------------------------------------------------------
 
+# Fixed at RTL freeze: a 2:1 die that holds the cells, taps and SRAMs of the
+# first full pass at 52% of the core, with the core height on the 2.16 um
+# step that puts the north SRAM row's M4 pins on their tracks.
+export DIE_AREA               = 0 0 241.92 120.96
+export CORE_AREA              = 2.16 2.16 239.76 118.80
+
 export FOOTPRINT_TCL          = $(PROJECT_DIR)/flow/pins.tcl
 export POST_FLOORPLAN_TCL     = $(PROJECT_DIR)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL    = $(PROJECT_DIR)/flow/floorplan.tcl

@@ -17,6 +17,13 @@ set halo     $::scamander::macro_halo
 set pair     $::scamander::pair_channel
 set centre   $::scamander::centre_channel
 
+# The fixed outline must leave room for the row and a margin at each end
+set core_width [ord::dbu_to_microns [$core dx]]
+set row_width  [::scamander::sram_row_width]
+if {$row_width + 2 * $::scamander::row_end_margin > $core_width} {
+    utl::error FLW 903 "floorplan: the SRAM row needs [format %.2f $row_width] um and two $::scamander::row_end_margin um ends, the core is [format %.2f $core_width] um wide"
+}
+
 set srams [::scamander::srams]
 if {[llength $srams] != $::scamander::sram_count} {
     utl::error FLW 901 "floorplan: found [llength $srams] SRAMs, expected $::scamander::sram_count"

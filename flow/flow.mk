@@ -9,7 +9,6 @@ SCAMANDER_RTL  ?= $(wildcard rtl/*.sv)
 
 FLOW_STAGES    := $(FLOW_BUILD)/stages
 FLOW_RESULTS   := $(FLOW_BUILD)/results/asap7/scamander/base
-FLOW_OUTLINE   := $(FLOW_STAGES)/outline.mk
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command
 # line. DFFHQx4 has no scan twin and is kept out so that flops map to DFFHQN.
@@ -28,7 +27,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 SYNTH_INPUTS     = $(SCAMANDER_RTL) flow/clock_gate_icg.v flow/config.mk \
                    sdc/scamander_func.sdc
-FLOORPLAN_INPUTS = $(FLOW_STAGES)/synth.hash flow/setup.tcl flow/core_area.tcl \
+FLOORPLAN_INPUTS = $(FLOW_STAGES)/synth.hash flow/setup.tcl \
                    flow/pins.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl
 PLACE_INPUTS     = $(FLOW_STAGES)/floorplan.hash flow/scan_stitch.tcl flow/supplies.tcl
 CTS_INPUTS       = $(FLOW_STAGES)/place.hash flow/config_route.mk flow/clock_prepare.tcl \
@@ -89,11 +88,7 @@ $(FLOW_STAGES)/synth.done: $(FLOW_STAGES)/synth.hash
 
 $(FLOW_STAGES)/floorplan.done: $(FLOW_STAGES)/floorplan.hash
 	@date +%s > $(FLOW_STAGES)/floorplan.start
-	RESULTS_DIR=$(abspath $(FLOW_RESULTS)) SCAMANDER_OUTLINE=$(abspath $(FLOW_OUTLINE)) \
-	    openroad -no_init -exit -threads $(FLOW_THREADS) flow/core_area.tcl
-	$(ORFS) DIE_AREA="$$(sed -n 's/^DIE_AREA *= *//p' $(FLOW_OUTLINE))" \
-	        CORE_AREA="$$(sed -n 's/^CORE_AREA *= *//p' $(FLOW_OUTLINE))" \
-	        do-floorplan
+	$(ORFS) do-floorplan
 	$(call flow_timed,floorplan)
 	@touch $@
 
@@ -167,7 +162,7 @@ eco: $(FLOW_STAGES)/eco.done
 final: $(FLOW_STAGES)/final.done
 
 check-floorplan: $(FLOW_STAGES)/place.done
-	SCAMANDER_ODB=$(FLOW_RESULTS)/3_place.odb SCAMANDER_OUTLINE=$(FLOW_OUTLINE) \
+	SCAMANDER_ODB=$(FLOW_RESULTS)/3_place.odb \
 	    openroad -no_init -exit scripts/check_floorplan.tcl
 
 # The SDC's names must all match, as its warnings in the placement logs show

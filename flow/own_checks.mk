@@ -5,7 +5,6 @@
 
 OWN_DIR      ?= build/own
 OWN_ODB      ?= $(FLOW_RESULTS)/6_final.odb
-OWN_OUTLINE  ?= $(FLOW_OUTLINE)
 OWN_SDC      ?= sdc/scamander_func.sdc
 OWN_SPEF_DIR ?= build/signoff/scamander/parasitics
 OWN_THREADS  ?= 3
@@ -71,7 +70,7 @@ own-checks:
 	[ $$failed -eq 0 ]
 
 own-utilization:
-	$(call own_check,utilization,OWN_ODB=$(OWN_ODB) OWN_OUTLINE=$(OWN_OUTLINE) OWN_FIGURE=$(OWN_DIR)/utilization.txt \
+	$(call own_check,utilization,OWN_ODB=$(OWN_ODB) OWN_FIGURE=$(OWN_DIR)/utilization.txt \
 	    $(OWN_OPENROAD) scripts/own/utilization.tcl)
 
 own-slvt_share:
@@ -96,10 +95,10 @@ own-cascade_latency: $(OWN_NETLIST) $(OWN_MODELS)/built
 	    --work $(OWN_DIR)/cascade_latency --figure $(OWN_DIR)/cascade_latency.txt)
 
 own-floorplan:
-	$(call own_check,floorplan,SCAMANDER_ODB=$(OWN_ODB) SCAMANDER_OUTLINE=$(OWN_OUTLINE) \
+	$(call own_check,floorplan,SCAMANDER_ODB=$(OWN_ODB) \
 	    $(OWN_OPENROAD) scripts/check_floorplan.tcl)
 
 # Each check once on a broken input, which it must fail
 own-bad-inputs: $(OWN_NETLIST)
-	OWN_ODB=$(OWN_ODB) OWN_NETLIST=$(OWN_NETLIST) OWN_OUTLINE=$(OWN_OUTLINE) OWN_WORK=$(OWN_DIR)/bad \
+	OWN_ODB=$(OWN_ODB) OWN_NETLIST=$(OWN_NETLIST) OWN_WORK=$(OWN_DIR)/bad \
 	    bash tests/own/bad_inputs.sh

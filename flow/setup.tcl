@@ -13,8 +13,6 @@ namespace eval scamander {
     variable sram_width     16.72
     variable sram_height    42.0
     variable sram_count     8
-    variable cell_growth    1.25
-    variable utilization    0.52
     variable pair_channel   16.0
     variable centre_channel 12.0
     variable macro_halo     2.0

@@ -11,13 +11,13 @@ import sys
 from pathlib import Path
 
 # ------------------------------------------------------------------------------
-# Die and M9 straps (um), as flow/pdn.tcl and flow/core_area.tcl build them
+# Die and M9 straps (um), as flow/pdn.tcl and the outline in flow/config.mk give them
 # ------------------------------------------------------------------------------
 
-DIE_WIDTH    = 241.38
-DIE_HEIGHT   = 123.12
+DIE_WIDTH    = 241.92
+DIE_HEIGHT   = 120.96
 STRAP_BOTTOM = 2.151
-STRAP_TOP    = 120.969
+STRAP_TOP    = 118.809
 STRAP_WIDTH  = 1.6
 STRAP_PITCH  = 10.0
 STRAP_FIRST  = {"VSS": 6.16, "VDD": 8.96}

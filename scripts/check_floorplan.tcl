@@ -8,17 +8,15 @@ proc setting {name default} {
 }
 
 set odb_file     [setting SCAMANDER_ODB     build/flow/results/asap7/scamander/base/3_place.odb]
-set outline_file [setting SCAMANDER_OUTLINE build/flow/stages/outline.mk]
 set config_file  [setting SCAMANDER_CONFIG  flow/config.mk]
 
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
 
-set target_utilization 52.0
-set utilization_margin 5.0
-set cell_growth        1.25
-set sram_outline_area  702.24
+set die_width          241.92
+set die_height         120.96
+set die_margin         2.16
 set sram_master        fakeram_256x64
 set sram_count         8
 set sram_halo          2.0
@@ -74,7 +72,6 @@ proc read_settings {file} {
 }
 
 set settings [read_settings $config_file]
-set outline  [read_settings $outline_file]
 
 set max_layer [dict get $settings MAX_ROUTING_LAYER]
 set min_layer [dict get $settings MIN_ROUTING_LAYER]
@@ -85,56 +82,48 @@ if {[layer_number $max_layer] > [layer_number $top_signal_layer] || [layer_numbe
 }
 
 # ------------------------------------------------------------------------------
-# Utilization
+# Outline
 # ------------------------------------------------------------------------------
 
+proc box_microns {box} {
+    return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %.3f [um $value]}]
+}
+
+proc setting_microns {settings name} {
+    return [lmap value [dict get $settings $name] {format %.3f $value}]
+}
+
+# The database, the flow's settings and the frozen outline must all agree
+set die_box  [box_microns $die]
+set core_box [box_microns $core]
+set frozen_die  [lmap value [list 0 0 $die_width $die_height] {format %.3f $value}]
+set frozen_core [lmap value [list $die_margin $die_margin [expr {$die_width - $die_margin}] \
+    [expr {$die_height - $die_margin}]] {format %.3f $value}]
+set outline_failures $failures
+if {$die_box ne $frozen_die} {
+    fail "die is $die_box um, the frozen outline is $frozen_die"
+}
+if {$core_box ne $frozen_core} {
+    fail "core is $core_box um, the frozen outline is $frozen_core"
+}
+if {[setting_microns $settings DIE_AREA] ne $frozen_die || [setting_microns $settings CORE_AREA] ne $frozen_core} {
+    fail "flow settings give DIE_AREA [dict get $settings DIE_AREA] and CORE_AREA [dict get $settings CORE_AREA], not the frozen outline"
+}
+set ratio [expr {[um [$die dx]] / [um [$die dy]]}]
+if {abs($ratio - 2.0) > 1e-6} {
+    fail [format "die is %.3f x %.3f um, a ratio of %.4f and not 2:1" [um [$die dx]] [um [$die dy]] $ratio]
+}
+if {$failures == $outline_failures} {
+    pass [format "die %.2f x %.2f um (2:1), core %.2f x %.2f um inside a %.2f um margin" \
+        [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]] $die_margin]
+}
+
+# The utilization band is the own utilization check's, on the final database
 set macros {}
-set cell_area  0.0
-set macro_area 0.0
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
+    if {[[$inst getMaster] isBlock]} {
         lappend macros $inst
-    } elseif {[$master getType] eq "CORE_SPACER" || [$master isFiller]} {
-        # Fill and decap cells fill the rows and are not utilization
-        continue
-    } elseif {[$master isCore] || [$master getType] eq "CORE_WELLTAP"} {
-        set cell_area [expr {$cell_area + $area}]
     }
-}
-set core_width  [um [$core dx]]
-set core_height [um [$core dy]]
-set core_area   [expr {$core_width * $core_height}]
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-
-# The outline follows (synthesized cell area x 1.25 + 8 SRAMs) / 0.52 as a
-# 2:1 rectangle, unless the SRAM row needs a wider core.
-set synth_area   [dict get $outline SYNTH_CELL_AREA]
-set formula_area [expr {($synth_area * $cell_growth + $sram_count * $sram_outline_area) / ($target_utilization / 100.0)}]
-set row_limited  [expr {$core_area > 1.03 * $formula_area}]
-set ratio        [expr {$core_width / $core_height}]
-if {abs($ratio - 2.0) > 0.02} {
-    fail [format "core is %.2f x %.2f um, not 2:1" $core_width $core_height]
-} elseif {$core_area < 0.97 * $formula_area} {
-    fail [format "core of %.0f um2 is smaller than the formula's %.0f um2" $core_area $formula_area]
-} else {
-    pass [format "core %.2f x %.2f um against the formula's %.0f um2%s" $core_width $core_height $formula_area \
-        [expr {$row_limited ? ", widened for the SRAM row" : ""}]]
-}
-
-# Repair, scan and taps move the figure a few points either way from the target.
-set low    [expr {$target_utilization - $utilization_margin}]
-set high   [expr {$target_utilization + $utilization_margin}]
-set figure [format "utilization %.1f%% (cells and taps %.0f um2, SRAMs %.0f um2, core %.0f um2)" \
-    $utilization $cell_area $macro_area $core_area]
-if {$utilization > $high || ($utilization < $low && !$row_limited)} {
-    fail "$figure, outside $low to $high%"
-} elseif {$utilization < $low} {
-    pass "$figure, below $low% because the SRAM row sets the core width"
-} else {
-    pass $figure
 }
 
 # ------------------------------------------------------------------------------

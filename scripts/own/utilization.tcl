@@ -4,20 +4,17 @@
 # =============================================================================
 
 set odb_file     $::env(OWN_ODB)
-set outline_file $::env(OWN_OUTLINE)
 set figure_file  $::env(OWN_FIGURE)
 
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
 
-# The band is the one that the floorplan check applies at placement, and
-# it covers about 0.2 either way on the cell growth factor.
+# The outline was fixed at RTL freeze to hold the final cells, taps and
+# SRAMs at 52%. One point is about 280 um2 of cells, or 3% of their area, so
+# a change of outline or a real growth of the netlist breaks the band.
 set target      52.0
-set tolerance   5.0
-set cell_growth 1.25
-set sram_area   702.24
-set sram_count  8
+set tolerance   1.0
 
 proc verdict {status message} {
     global figure_file
@@ -29,10 +26,8 @@ proc verdict {status message} {
     exit [expr {$status eq "pass" ? 0 : 1}]
 }
 
-foreach file [list $odb_file $outline_file] {
-    if {![file exists $file]} {
-        verdict FAIL "cannot run, no file $file"
-    }
+if {![file exists $odb_file]} {
+    verdict FAIL "cannot run, no file $odb_file"
 }
 
 # ------------------------------------------------------------------------------
@@ -69,36 +64,16 @@ if {$core_area <= 0 || $cell_area <= 0} {
 }
 set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
 
-# ------------------------------------------------------------------------------
-# Expected figure of this outline
-# ------------------------------------------------------------------------------
-
-# The outline formula gives the target when the cells grow by the planned
-# factor. A core widened for the SRAM row scales the figure down with it.
-set synth_area ""
-set channel [open $outline_file]
-foreach line [split [read $channel] "\n"] {
-    regexp {^\s*SYNTH_CELL_AREA\s*=\s*([0-9.]+)} $line -> synth_area
-}
-close $channel
-if {$synth_area eq ""} {
-    verdict FAIL "cannot run, no SYNTH_CELL_AREA in $outline_file"
-}
-
-set formula_area [expr {($synth_area * $cell_growth + $sram_count * $sram_area) / ($target / 100.0)}]
-set row_limited  [expr {$core_area > 1.03 * $formula_area}]
-set expected     [expr {$row_limited ? $target * $formula_area / $core_area : $target}]
-set low          [expr {$expected - $tolerance}]
-set high         [expr {$expected + $tolerance}]
+set low  [expr {$target - $tolerance}]
+set high [expr {$target + $tolerance}]
 
 puts [format "      standard cells %9.1f um2" $cell_area]
 puts [format "      taps           %9.1f um2" $tap_area]
 puts [format "      macros         %9.1f um2" $macro_area]
-puts [format "      core           %9.1f um2 (outline formula %.1f um2%s)" $core_area $formula_area \
-    [expr {$row_limited ? ", widened for the SRAM row" : ""}]]
+puts [format "      core           %9.1f um2" $core_area]
 
 set message [format "%.1f%% of the core (cells %.0f, taps %.0f, SRAMs %.0f over %.0f um2), expected %.1f%% +/- %.1f" \
-    $utilization $cell_area $tap_area $macro_area $core_area $expected $tolerance]
+    $utilization $cell_area $tap_area $macro_area $core_area $target $tolerance]
 if {$utilization < $low || $utilization > $high} {
     verdict FAIL $message
 }

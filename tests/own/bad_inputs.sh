@@ -9,7 +9,6 @@ cd "$(dirname "$0")/../.."
 
 odb=${OWN_ODB:?}
 netlist=${OWN_NETLIST:?}
-outline=${OWN_OUTLINE:?}
 work=$(realpath -m "${OWN_WORK:?}")
 rm -rf "$work"
 mkdir -p "$work"
@@ -37,7 +36,7 @@ expect_failure() {
 }
 
 own() {
-    make --no-print-directory "own-$1" OWN_DIR="$work/$1" OWN_OUTLINE="$outline" "${@:2}"
+    make --no-print-directory "own-$1" OWN_DIR="$work/$1" "${@:2}"
 }
 
 rtl_list() {
@@ -52,6 +51,10 @@ rtl_list() {
 
 OWN_ODB=$odb OWN_BAD_ODB=$work/extra_srams.odb openroad -no_init -exit tests/own/extra_srams.tcl \
     > "$work/extra_srams.log" 2>&1 || stop "extra_srams.tcl failed, see $work/extra_srams.log"
+OWN_ODB=$odb OWN_BAD_ODB=$work/wider_outline.odb openroad -no_init -exit tests/own/wider_outline.tcl \
+    > "$work/wider_outline.log" 2>&1 || stop "wider_outline.tcl failed, see $work/wider_outline.log"
+OWN_ODB=$odb OWN_BAD_ODB=$work/extra_cells.odb openroad -no_init -exit tests/own/extra_cells.tcl \
+    > "$work/extra_cells.log" 2>&1 || stop "extra_cells.tcl failed, see $work/extra_cells.log"
 OWN_ODB=$odb OWN_BAD_ODB=$work/slvt_swap.odb openroad -no_init -exit tests/own/slvt_swap.tcl \
     > "$work/slvt_swap.log" 2>&1 || stop "slvt_swap.tcl failed, see $work/slvt_swap.log"
 python3 tests/own/break_scan.py "$netlist" "$work/broken_scan.v" || stop "break_scan.py failed"
@@ -72,6 +75,8 @@ patch -s -o "$work/rtl_latency/cascade.sv" rtl/cascade.sv tests/own/cascade_extr
 # ------------------------------------------------------------------------------
 
 expect_failure utilization     own utilization OWN_ODB="$work/extra_srams.odb"
+expect_failure utilization_outline own utilization OWN_ODB="$work/wider_outline.odb"
+expect_failure utilization_cells   own utilization OWN_ODB="$work/extra_cells.odb"
 expect_failure slvt_share      own slvt_share OWN_ODB="$work/slvt_swap.odb"
 expect_failure scan_shift      own scan_shift OWN_ODB="$odb" OWN_NETLIST="$work/broken_scan.v"
 expect_failure reset_x_rtl     own reset_x OWN_ODB="$odb" OWN_NETLIST="$netlist" OWN_RTL="$(rtl_list reset)"
@@ -80,6 +85,7 @@ expect_failure advance_enable  own advance_enable OWN_ODB="$odb" OWN_SDC=tests/o
 expect_failure cascade_latency python3 scripts/own/cascade_latency.py --rtl $(rtl_list latency) \
                                    --work "$work/cascade_latency" --figure "$work/cascade_latency.txt"
 expect_failure floorplan       own floorplan OWN_ODB="$work/extra_srams.odb"
+expect_failure floorplan_outline own floorplan OWN_ODB="$work/wider_outline.odb"
 
 echo "bad inputs: $caught caught, $missed missed"
 [ "$missed" -eq 0 ]
