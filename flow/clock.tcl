@@ -80,12 +80,25 @@ estimate_parasitics -placement
 # delay cell mends such a hop with fewer cells than BUFx2.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
-# Slew, capacitance and fanout first (to the margins of config_route.mk),
-# then setup and hold
+# Repair on global-route parasitics. Nets that cross over an SRAM of the
+# north row detour on extraction, and the placement estimate saw one such
+# path 103 ps better than extraction did in runs 4 and 5, where the global
+# route saw 72 ps of that loss. Slew, capacitance and fanout go first (to
+# the margins of config_route.mk), then setup and hold.
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
 repair_design_helper
-estimate_parasitics -placement
-repair_timing_helper
+
+global_route -start_incremental
 detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing_helper
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 check_placement -verbose
 
 # ------------------------------------------------------------------------------

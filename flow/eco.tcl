@@ -144,6 +144,33 @@ proc eco_fastest_flavor {master} {
     return $faster
 }
 
+# Worst hold slack (ps) of the paths through a driver pin
+proc eco_hold_through {pin} {
+    set ends [find_timing_paths -path_delay min -through $pin -group_path_count 1]
+    if {[llength $ends] == 0} {
+        return 1e9
+    }
+    return [sta::time_sta_ui [sta::PathEnd_slack [lindex $ends 0]]]
+}
+
+# A faster flavor shortens hold paths too. A swap that takes the hold slack
+# through its cell below ECO_HOLD_MARGIN, and lower than it was, is undone,
+# so that the in-place step never spends the hold margin that the clock tree
+# and global route stages left.
+proc eco_swap_keeping_hold {inst pin faster} {
+    set master [$inst getMaster]
+    set before [eco_hold_through $pin]
+    $inst swapMaster $faster
+    set after [eco_hold_through $pin]
+    if {$after < $::env(ECO_HOLD_MARGIN) && $after < $before} {
+        $inst swapMaster $master
+        utl::info FLW 987 [format "eco: %s kept as %s, hold through it would fall from %.1f to %.1f ps" \
+            [$inst getName] [$master getName] $before $after]
+        return 0
+    }
+    return 1
+}
+
 # Setup: every combinational cell on a path under the margin takes its
 # fastest flavor, path by path, until no path is under the margin. The
 # resizer's own VT swap move is not used: it updates the global route as it
@@ -152,6 +179,7 @@ proc eco_fastest_flavor {master} {
 # startpoint are its data path.
 proc eco_swap_setup {margin} {
     set swapped {}
+    set kept {}
     for {set round 0} {$round < 20} {incr round} {
         set ends [find_timing_paths -path_delay max -slack_max $margin \
                       -group_path_count 1000 -endpoint_path_count 1]
@@ -178,8 +206,14 @@ proc eco_swap_setup {margin} {
                 if {$faster eq ""} {
                     continue
                 }
+                if {[dict exists $kept [$inst getName]]} {
+                    continue
+                }
+                if {![eco_swap_keeping_hold $inst $pin $faster]} {
+                    dict set kept [$inst getName] 1
+                    continue
+                }
                 dict set swapped [$inst getName] "[$master getName] -> [$faster getName]"
-                $inst swapMaster $faster
                 set progress 1
             }
         }
@@ -229,8 +263,10 @@ foreach name $violating {
             utl::warn FLW 977 "eco: driver [$inst getName] of $name has no faster flavor"
             continue
         }
-        dict set swapped_drivers [$inst getName] "[[$inst getMaster] getName] -> [$faster getName]"
-        $inst swapMaster $faster
+        set change "[[$inst getMaster] getName] -> [$faster getName]"
+        if {[eco_swap_keeping_hold $inst $driver $faster]} {
+            dict set swapped_drivers [$inst getName] $change
+        }
     }
 }
 dict for {name change} $swapped_drivers {
@@ -349,9 +385,9 @@ set route_args [list -output_drc $reports/5_4_eco_drc.rpt -output_maze $results/
 if {[env_var_exists_and_non_empty OR_SEED]} {
     lappend route_args -or_seed $::env(OR_SEED)
 }
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
+# The round has a bounded number of passes and must end clean, so that one
+# that does not converge stops here with an error instead of passing on.
+lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
 
 # The incremental route can stop with DRT-1231 on a pin of an untouched net
 # (run 4, and twice in run 5 after that net's wires were dropped, with the
@@ -385,6 +421,12 @@ for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
 
 if {![design_is_routed]} {
     utl::error FLW 972 "eco: the block has unrouted nets after the round"
+}
+set channel [open $reports/5_4_eco_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $channel]]
+close $channel
+if {$violations > 0} {
+    utl::error FLW 988 "eco: $violations routing violations after $::env(ECO_ROUTE_END_ITERATION) passes, the round did not converge"
 }
 check_antennas -report_file $reports/eco_antennas.log
 

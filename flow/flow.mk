@@ -117,6 +117,9 @@ $(FLOW_STAGES)/route.done: $(FLOW_STAGES)/route.hash
 	$(call flow_timed,route)
 	@touch $@
 
+# A rerouting round that does not converge must stop, never hang
+ECO_TIME_LIMIT ?= 3h
+
 # Repair from extracted parasitics on the routed block, and reroute of the
 # nets that it changed. The result replaces 5_route.odb, which is otherwise
 # the router's own; the stage reads only 5_3_fillcell.odb, so it can rerun.
@@ -125,7 +128,8 @@ $(FLOW_STAGES)/eco.done: $(FLOW_STAGES)/eco.hash
 	rm -f $(FLOW_RESULTS)/5_4_eco*
 	$(ORFS) SCAMANDER_EXTRACT_ODB=5_3_fillcell.odb SCAMANDER_EXTRACT_SPEF=5_4_eco_before.spef \
 	        RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract run
-	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	timeout -s TERM $(ECO_TIME_LIMIT) $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run \
+	    || { echo "eco: the repair stage failed or ran over $(ECO_TIME_LIMIT)"; exit 1; }
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
 	$(call flow_timed,eco)
