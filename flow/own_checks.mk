@@ -8,6 +8,8 @@ OWN_ODB      ?= $(FLOW_RESULTS)/6_final.odb
 OWN_SDC      ?= sdc/scamander_func.sdc
 OWN_SPEF_DIR ?= build/signoff/scamander/parasitics
 OWN_THREADS  ?= 3
+# The enable's paths are timed on sign-off's extraction of the same database
+OWN_REQUIRE_SPEF ?= 1
 OWN_RTL      ?=
 
 # The netlist is named after its database, so that a check on another
@@ -53,7 +55,7 @@ $(OWN_MODELS)/built: scripts/own/cell_models.sh
 # Checks
 # ------------------------------------------------------------------------------
 
-.PHONY: own-checks own-bad-inputs $(addprefix own-,$(OWN_CHECKS))
+.PHONY: own-checks own-bad-inputs own-advance-bad $(addprefix own-,$(OWN_CHECKS))
 
 own-checks:
 	@passed=0; failed=0; \
@@ -86,7 +88,7 @@ own-reset_x: $(OWN_NETLIST) $(OWN_MODELS)/built
 	    $(if $(OWN_RTL),--rtl $(OWN_RTL)) --work $(OWN_DIR)/reset_x --figure $(OWN_DIR)/reset_x.txt)
 
 own-advance_enable:
-	$(call own_check,advance_enable,OWN_ODB=$(OWN_ODB) OWN_SDC=$(OWN_SDC) OWN_SPEF_DIR=$(OWN_SPEF_DIR) \
+	$(call own_check,advance_enable,OWN_ODB=$(OWN_ODB) OWN_SDC=$(OWN_SDC) OWN_SPEF_DIR=$(OWN_SPEF_DIR) OWN_REQUIRE_SPEF=$(OWN_REQUIRE_SPEF) \
 	    OWN_THREADS=$(OWN_THREADS) OWN_WORK=$(OWN_DIR)/advance_enable OWN_FIGURE=$(OWN_DIR)/advance_enable.txt \
 	    bash scripts/own/advance_enable.sh)
 
@@ -102,3 +104,8 @@ own-floorplan:
 own-bad-inputs: $(OWN_NETLIST)
 	OWN_ODB=$(OWN_ODB) OWN_NETLIST=$(OWN_NETLIST) OWN_WORK=$(OWN_DIR)/bad \
 	    bash tests/own/bad_inputs.sh
+
+# The enable's check on its own broken inputs
+own-advance-bad:
+	OWN_ODB=$(OWN_ODB) OWN_SPEF_DIR=$(OWN_SPEF_DIR) OWN_THREADS=$(OWN_THREADS) OWN_WORK=$(OWN_DIR)/advance_bad \
+	    bash tests/own/advance_bad.sh

@@ -82,6 +82,7 @@ expect_failure scan_shift      own scan_shift OWN_ODB="$odb" OWN_NETLIST="$work/
 expect_failure reset_x_rtl     own reset_x OWN_ODB="$odb" OWN_NETLIST="$netlist" OWN_RTL="$(rtl_list reset)"
 expect_failure reset_x_netlist own reset_x OWN_ODB="$odb" OWN_NETLIST="$work/no_reset.v"
 expect_failure advance_enable  own advance_enable OWN_ODB="$odb" OWN_SDC=tests/own/tight_setup.sdc
+expect_failure advance_input   own advance_enable OWN_ODB="$odb" OWN_SDC=tests/own/advance_late_input.sdc
 expect_failure cascade_latency python3 scripts/own/cascade_latency.py --rtl $(rtl_list latency) \
                                    --work "$work/cascade_latency" --figure "$work/cascade_latency.txt"
 expect_failure floorplan       own floorplan OWN_ODB="$work/extra_srams.odb"
