@@ -5,6 +5,7 @@
 
 include flow/flow.mk
 include flow/own_checks.mk
+include flow/handoff.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -200,8 +200,8 @@ SIGNOFF_OUT   ?= build/signoff/scamander
 # --record on a run whose figures are to become runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-# The project's own checks run after the sign-off run whatever its verdict,
-# and the target fails if either fails.
+# The project's own checks and the hand-off views follow the sign-off run
+# whatever its verdict, and the target fails if any of them fails.
 .PHONY: signoff
 signoff: $(FLOW_STAGES)/final.done
 	status=0; \
@@ -210,5 +210,10 @@ signoff: $(FLOW_STAGES)/final.done
 	    $(MAKE) own-checks || status=1; \
 	else \
 	    echo "signoff: no own-checks target, the project's own checks were not run"; \
+	fi; \
+	if grep -qs '^handoff:' $(MAKEFILE_LIST); then \
+	    { $(MAKE) handoff && $(MAKE) handoff-check; } || status=1; \
+	else \
+	    echo "signoff: no handoff target, the hand-off views were not built"; \
 	fi; \
 	exit $$status

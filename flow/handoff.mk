@@ -1,0 +1,139 @@
+# ==============================================================================
+# handoff.mk
+# Integration views of the signed-off block
+# ==============================================================================
+
+HANDOFF_DIR      ?= build/handoff
+HANDOFF_RESULTS  ?= $(FLOW_RESULTS)
+HANDOFF_ODB      ?= $(HANDOFF_RESULTS)/6_final.odb
+HANDOFF_GDS      ?= $(HANDOFF_RESULTS)/6_final.gds
+HANDOFF_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+HANDOFF_THREADS  ?= 2
+
+HANDOFF_CORNERS  := SS TT FF
+HANDOFF_MODES    := func shift
+
+# Platform names of the corners' NLDM library lists
+HANDOFF_LIB_SET_SS := WC
+HANDOFF_LIB_SET_TT := TC
+HANDOFF_LIB_SET_FF := BC
+
+# Liberty files of one corner, for the threshold-voltage flavors that the
+# flow uses, as the platform lists them. Each list is asked of ORFS once, on
+# first use, and HANDOFF_LIBS_SS and so on can be given instead.
+handoff_libs = $(or $(HANDOFF_LIBS_$(1)),$(eval HANDOFF_LIBS_$(1) := $(shell MAKEFLAGS= \
+    $(ORFS) print-$(HANDOFF_LIB_SET_$(1))_NLDM_LIB_FILES print-ADDITIONAL_LIBS | sed 's/^[A-Z_]*: *//'))$(HANDOFF_LIBS_$(1)))
+
+HANDOFF_OPENROAD  = openroad -no_init -exit -threads $(HANDOFF_THREADS)
+HANDOFF_LOGS     := $(HANDOFF_DIR)/logs
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/, \
+    scamander.gds scamander.v scamander_physical.v scamander.lef \
+    $(foreach corner,$(HANDOFF_CORNERS),scamander_$(corner).lib scamander_$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),scamander_$(mode)_$(corner).sdc)))
+
+# A step writes one view, logs it and records its time. A view of a failed
+# step is removed, so that make never takes it as up to date.
+define handoff_step
+	@mkdir -p $(HANDOFF_LOGS)
+	@start=$$(date +%s); \
+	if { $(1) ; } > $(HANDOFF_LOGS)/$(notdir $@).log 2>&1; then \
+	    echo "$(notdir $@): $$(( $$(date +%s) - start )) s" | tee $(HANDOFF_LOGS)/$(notdir $@).seconds; \
+	else \
+	    rm -f $@; \
+	    echo "$(notdir $@): FAIL, see $(HANDOFF_LOGS)/$(notdir $@).log"; \
+	    grep -v 'STA-1212' $(HANDOFF_LOGS)/$(notdir $@).log | tail -n 3; \
+	    exit 1; \
+	fi
+endef
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+# The list of inputs, with their sizes and dates, is rewritten only when it
+# changes, so that the views follow a database given by another path as well
+# as a newer one.
+HANDOFF_INPUTS := $(HANDOFF_LOGS)/inputs.txt
+
+.PHONY: handoff-force
+handoff-force:
+
+$(HANDOFF_INPUTS): handoff-force
+	@mkdir -p $(HANDOFF_LOGS)
+	@stat -L -c '%n %s %Y' $(abspath $(HANDOFF_ODB) $(HANDOFF_GDS)) \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(abspath $(HANDOFF_SPEF_DIR)/$(corner).spef)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Sign-off's parasitics are taken only when its last run read this very
+# database, so that a database closed again after it never meets old ones.
+HANDOFF_SAME_LAYOUT := $(HANDOFF_LOGS)/same_layout.ok
+
+$(HANDOFF_SAME_LAYOUT): $(HANDOFF_INPUTS) scripts/handoff/same_layout.sh
+	bash scripts/handoff/same_layout.sh $(HANDOFF_ODB) $(HANDOFF_SPEF_DIR) $(HANDOFF_CORNERS)
+	@touch $@
+
+# ------------------------------------------------------------------------------
+# Layout, netlists and parasitics
+# ------------------------------------------------------------------------------
+
+$(HANDOFF_DIR)/scamander.gds: $(HANDOFF_INPUTS)
+	$(call handoff_step,cp $(HANDOFF_GDS) $@)
+
+$(HANDOFF_DIR)/scamander.v: $(HANDOFF_INPUTS) scripts/handoff/write_netlist.tcl
+	$(call handoff_step,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_OUTPUT=$@ HANDOFF_PHYSICAL=0 \
+	    $(HANDOFF_OPENROAD) scripts/handoff/write_netlist.tcl)
+
+$(HANDOFF_DIR)/scamander_physical.v: $(HANDOFF_INPUTS) scripts/handoff/write_netlist.tcl
+	$(call handoff_step,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_OUTPUT=$@ HANDOFF_PHYSICAL=1 \
+	    $(HANDOFF_OPENROAD) scripts/handoff/write_netlist.tcl)
+
+$(HANDOFF_DIR)/scamander.lef: $(HANDOFF_INPUTS) scripts/handoff/write_lef.tcl
+	$(call handoff_step,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_OUTPUT=$@ \
+	    $(HANDOFF_OPENROAD) scripts/handoff/write_lef.tcl)
+
+$(HANDOFF_DIR)/scamander_%.spef: $(HANDOFF_SAME_LAYOUT)
+	$(call handoff_step,cp $(HANDOFF_SPEF_DIR)/$*.spef $@)
+
+# ------------------------------------------------------------------------------
+# Constraints and timing models
+# ------------------------------------------------------------------------------
+
+$(HANDOFF_DIR)/scamander_func_%.sdc: $(HANDOFF_SAME_LAYOUT) sdc/scamander_func.sdc scripts/handoff/write_sdc.tcl
+	$(call handoff_step,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_SPEF_DIR)/$*.spef HANDOFF_SDC=sdc/scamander_func.sdc \
+	    HANDOFF_MODE=func HANDOFF_CORNER=$* HANDOFF_OUTPUT=$@ HANDOFF_LIBS="$(call handoff_libs,$*)" \
+	    $(HANDOFF_OPENROAD) scripts/handoff/write_sdc.tcl)
+
+$(HANDOFF_DIR)/scamander_shift_%.sdc: $(HANDOFF_SAME_LAYOUT) sdc/scamander_shift.sdc scripts/handoff/write_sdc.tcl
+	$(call handoff_step,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_SPEF_DIR)/$*.spef HANDOFF_SDC=sdc/scamander_shift.sdc \
+	    HANDOFF_MODE=shift HANDOFF_CORNER=$* HANDOFF_OUTPUT=$@ HANDOFF_LIBS="$(call handoff_libs,$*)" \
+	    $(HANDOFF_OPENROAD) scripts/handoff/write_sdc.tcl)
+
+# The model is timed with the functional constraints of its corner
+$(HANDOFF_DIR)/scamander_%.lib: $(HANDOFF_DIR)/scamander_func_%.sdc $(HANDOFF_SAME_LAYOUT) scripts/handoff/write_liberty.tcl
+	$(call handoff_step,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_SPEF_DIR)/$*.spef HANDOFF_SDC=$< \
+	    HANDOFF_CORNER=$* HANDOFF_OUTPUT=$@ HANDOFF_LIBS="$(call handoff_libs,$*)" \
+	    $(HANDOFF_OPENROAD) scripts/handoff/write_liberty.tcl)
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+.PHONY: handoff handoff-check handoff-bad-inputs clean-handoff
+
+handoff: $(HANDOFF_VIEWS)
+	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR)"
+
+handoff-check:
+	python3 scripts/handoff/check_views.py --views $(HANDOFF_DIR) --odb $(HANDOFF_ODB) \
+	    --liberty SS "$(call handoff_libs,SS)" --liberty TT "$(call handoff_libs,TT)" \
+	    --liberty FF "$(call handoff_libs,FF)" --work $(HANDOFF_DIR)/check
+
+# The check once on each broken copy of the views, which it must fail
+handoff-bad-inputs:
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF_DIR=$(HANDOFF_SPEF_DIR) HANDOFF_WORK=$(HANDOFF_DIR)/bad \
+	HANDOFF_LIBS_SS="$(call handoff_libs,SS)" HANDOFF_LIBS_TT="$(call handoff_libs,TT)" \
+	HANDOFF_LIBS_FF="$(call handoff_libs,FF)" bash tests/own/handoff_bad.sh
+
+clean-handoff:
+	rm -rf $(HANDOFF_DIR)

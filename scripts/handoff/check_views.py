@@ -1,0 +1,608 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# check_views.py
+# Hand-off views held to each other and the database
+# ==============================================================================
+
+import argparse
+import gzip
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+CORNERS = ["SS", "TT", "FF"]
+MODES   = ["func", "shift"]
+TOP     = "scamander"
+
+# Edge of each port, by name
+SIDES = [
+    (r"smp_.*|clk|rst_n|ring_clk|ring_rst_n|scan_.*", "south"),
+    (r"wld_.*|seq_.*",                                 "north"),
+    (r"csc_in_.*|ring_in_.*",                          "west"),
+    (r"csc_out_.*|ring_out_.*",                        "east"),
+]
+CENTRE_CHANNEL = 12.0
+SUPPLY_LAYERS  = {"M8", "M9"}
+TOLERANCE      = 0.0005
+
+failures = []
+
+
+def ok(message):
+    print(f"ok    {message}")
+
+
+def fail(message):
+    print(f"FAIL  {message}")
+    failures.append(message)
+
+
+def check(condition, message, detail=""):
+    if condition:
+        ok(message)
+    else:
+        fail(f"{message}{': ' + detail if detail else ''}")
+    return condition
+
+
+def listed(names, count=6):
+    names = sorted(names)
+    more = f" and {len(names) - count} more" if len(names) > count else ""
+    return ", ".join(names[:count]) + more
+
+
+# ------------------------------------------------------------------------------
+# Database
+# ------------------------------------------------------------------------------
+
+DATABASE_SCRIPT = r"""
+read_db $::env(HANDOFF_ODB)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+puts "die [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]"
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]]}]
+    puts "port [$bterm getName] [$bterm getIoType] [$bterm getSigType] $loads"
+}
+set physical {}
+set logical 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set type [$master getType]
+    if {$type in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || [string match ENDCAP* $type]} {
+        dict incr physical [$master getName]
+    } else {
+        incr logical
+    }
+}
+dict for {name count} $physical {
+    puts "physical $name $count"
+}
+puts "logical $logical"
+puts "database read"
+"""
+
+
+def read_database(odb, work):
+    if not odb.is_file():
+        raise RuntimeError(f"no database {odb}")
+    script = work / "database.tcl"
+    script.write_text(DATABASE_SCRIPT)
+    result = subprocess.run(["openroad", "-no_init", "-exit", "-threads", "1", str(script)],
+                            env={**os.environ, "HANDOFF_ODB": str(odb)},
+                            capture_output=True, text=True, timeout=600)
+    lines = result.stdout.splitlines()
+    if result.returncode != 0 or "database read" not in lines:
+        errors = [line for line in (result.stdout + result.stderr).splitlines() if re.search(r"error", line, re.I)]
+        raise RuntimeError(f"openroad could not read {odb}: {(errors or ['no error message'])[-1][:200]}")
+    database = {"ports": {}, "physical": {}, "logical": 0}
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["die"]:
+            database["die"] = [float(value) for value in words[1:5]]
+        elif words[:1] == ["port"]:
+            name, direction, kind, loads = words[1:5]
+            database["ports"][name] = {"direction": direction.lower(), "supply": kind in ("POWER", "GROUND"),
+                                       "loads": int(loads)}
+        elif words[:1] == ["physical"]:
+            database["physical"][words[1]] = int(words[2])
+        elif words[:1] == ["logical"]:
+            database["logical"] = int(words[1])
+    if "die" not in database or not database["ports"]:
+        raise RuntimeError(f"no die or no ports in {odb}")
+    return database
+
+
+# ------------------------------------------------------------------------------
+# LEF
+# ------------------------------------------------------------------------------
+
+def read_lef(path):
+    macros = {}
+    macro = pin = pin_name = None
+    section = None
+    layer = None
+    for raw in path.read_text().splitlines():
+        words = raw.replace(";", " ").split()
+        if not words:
+            continue
+        keyword = words[0]
+        if keyword == "MACRO":
+            macro = {"pins": {}, "size": None, "class": None}
+            macros[words[1]] = macro
+        elif macro is None:
+            continue
+        elif keyword == "PIN":
+            pin_name = words[1]
+            pin = {"direction": None, "use": "SIGNAL", "rects": []}
+            macro["pins"][pin_name] = pin
+            section = "pin"
+        elif keyword == "OBS":
+            section = "obs"
+        elif keyword == "END":
+            if (section == "pin" and words[1:] == [pin_name]) or section == "obs":
+                section = None
+        elif keyword == "SIZE" and section is None:
+            macro["size"] = (float(words[1]), float(words[3]))
+        elif keyword == "CLASS" and section is None:
+            macro["class"] = words[1]
+        elif keyword == "DIRECTION" and section == "pin":
+            pin["direction"] = words[1].lower()
+        elif keyword == "USE" and section == "pin":
+            pin["use"] = words[1]
+        elif keyword == "LAYER":
+            layer = words[1]
+        elif keyword == "RECT" and section == "pin":
+            pin["rects"].append((layer, *[float(value) for value in words[1:5]]))
+    return macros
+
+
+def side_of(name):
+    for pattern, side in SIDES:
+        if re.fullmatch(pattern, name):
+            return side
+    return None
+
+
+def pin_centre(rects):
+    return (sum(r[1] + r[3] for r in rects) / (2 * len(rects)),
+            sum(r[2] + r[4] for r in rects) / (2 * len(rects)))
+
+
+def check_lef(path, database):
+    macros = read_lef(path)
+    if not check(list(macros) == [TOP], f"LEF holds the one macro {TOP}", f"found {listed(macros)}"):
+        return None
+    macro = macros[TOP]
+    left, bottom, right, top = database["die"]
+    width, height = right - left, top - bottom
+    check(macro["class"] == "BLOCK", "LEF macro is of class BLOCK", f"class {macro['class']}")
+    size = macro["size"]
+    check(size is not None and abs(size[0] - width) < TOLERANCE and abs(size[1] - height) < TOLERANCE,
+          f"LEF SIZE equals the die, {width:.3f} x {height:.3f} um", f"SIZE {size}")
+
+    signal = {name: pin for name, pin in macro["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    ports = {name: port["direction"] for name, port in database["ports"].items() if not port["supply"]}
+    difference = {(name, pin["direction"]) for name, pin in signal.items()} ^ set(ports.items())
+    check(not difference, f"LEF signal pins equal the database's {len(ports)} signal ports",
+          listed(name for name, _ in difference))
+
+    # Pin sides
+    wrong = []
+    for name, pin in signal.items():
+        side = side_of(name)
+        rects = pin["rects"]
+        if side is None or not rects:
+            wrong.append(f"{name} ({'no side' if side is None else 'no shape'})")
+            continue
+        edges = {"south": min(r[2] for r in rects) < TOLERANCE,
+                 "north": max(r[4] for r in rects) > height - TOLERANCE,
+                 "west":  min(r[1] for r in rects) < TOLERANCE,
+                 "east":  max(r[3] for r in rects) > width - TOLERANCE}
+        if not edges[side] or sum(edges.values()) != 1:
+            wrong.append(f"{name} (not on the {side} edge alone)")
+    check(not wrong, f"every one of {len(signal)} signal pins lies on its edge", listed(wrong))
+
+    # Abutment
+    unlevel = []
+    for name, pin in signal.items():
+        if side_of(name) != "west":
+            continue
+        partner = name.replace("_in_", "_out_")
+        if partner not in signal or not pin["rects"] or not signal[partner]["rects"]:
+            unlevel.append(f"{partner} missing")
+        elif abs(pin_centre(pin["rects"])[1] - pin_centre(signal[partner]["rects"])[1]) > TOLERANCE:
+            unlevel.append(name)
+    check(not unlevel, "every east pin has the y of its west counterpart", listed(unlevel))
+
+    north = [pin_centre(pin["rects"])[0] for name, pin in signal.items() if side_of(name) == "north" and pin["rects"]]
+    centre = (left + right) / 2
+    check(north and max(abs(x - centre) for x in north) <= CENTRE_CHANNEL / 2,
+          f"the {len(north)} weight-load and sequencer pins lie in the {CENTRE_CHANNEL:g} um centre channel",
+          f"farthest {max((abs(x - centre) for x in north), default=0):.3f} um from the centre")
+    samples = [pin_centre(pin["rects"])[0] for name, pin in signal.items() if name.startswith("smp_") and pin["rects"]]
+    check(samples and min(samples) < centre < max(samples), "the sample pins straddle the south centre",
+          f"x from {min(samples, default=0):.3f} to {max(samples, default=0):.3f} um")
+
+    supply = {name: pin for name, pin in macro["pins"].items() if pin["use"] in ("POWER", "GROUND")}
+    check(set(supply) == {name for name, port in database["ports"].items() if port["supply"]},
+          f"LEF supply pins equal the database's", f"LEF has {listed(supply)}")
+    layers = {r[0] for pin in supply.values() for r in pin["rects"]}
+    check(supply and layers <= SUPPLY_LAYERS, f"supply pins {listed(supply)} lie on {listed(SUPPLY_LAYERS)}",
+          f"layers {listed(layers)}")
+    return macro
+
+
+# ------------------------------------------------------------------------------
+# Verilog
+# ------------------------------------------------------------------------------
+
+def read_verilog(path):
+    text = path.read_text()
+    match = re.search(rf"^module\s+{TOP}\s*\((.*?)\);(.*?)^endmodule", text, re.S | re.M)
+    if not match:
+        raise RuntimeError(f"no module {TOP} in {path}")
+    body = match.group(2)
+    ports = {}
+    for direction, low, high, names in re.findall(
+            r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([^;]+);", body, re.M):
+        for name in (n.strip() for n in names.split(",")):
+            if low == "":
+                ports[name] = direction
+            else:
+                first, last = sorted((int(low), int(high)))
+                for bit in range(first, last + 1):
+                    ports[f"{name}[{bit}]"] = direction
+    masters = {}
+    for master in re.findall(r"^\s*([A-Za-z_]\w*)\s+(?:\\\S+|[A-Za-z_][\w$\[\].]*)\s*\(", body, re.M):
+        if master not in ("input", "output", "inout", "wire", "assign"):
+            masters[master] = masters.get(master, 0) + 1
+    return ports, masters
+
+
+def check_netlists(views, database):
+    signal = {name: port["direction"] for name, port in database["ports"].items() if not port["supply"]}
+    every = {name: port["direction"] for name, port in database["ports"].items()}
+    physical_count = sum(database["physical"].values())
+    for file, expected, physical in [("scamander.v", signal, 0), ("scamander_physical.v", every, physical_count)]:
+        ports, masters = read_verilog(views / file)
+        difference = set(ports.items()) ^ set(expected.items())
+        check(not difference, f"{file} ports equal the database's {len(expected)} ports",
+              listed(name for name, _ in difference))
+        count = sum(masters.get(name, 0) for name in database["physical"])
+        check(count == physical, f"{file} holds {physical} tap, decap and filler cells", f"found {count}")
+        total = sum(masters.values())
+        check(total == database["logical"] + physical, f"{file} holds {database['logical'] + physical} instances",
+              f"found {total}")
+
+
+# ------------------------------------------------------------------------------
+# Liberty
+# ------------------------------------------------------------------------------
+
+TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[(){};:,]|[^\s(){};:,"]+')
+
+
+def parse_liberty(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S).replace("\\\n", " ")
+    tokens = TOKEN.findall(text)
+    position = 0
+
+    def statements():
+        nonlocal position
+        group = {"attributes": {}, "groups": []}
+        while position < len(tokens) and tokens[position] != "}":
+            name = tokens[position]
+            position += 1
+            if tokens[position] == ":":
+                group["attributes"][name] = tokens[position + 1].strip('"')
+                position += 2
+                if position < len(tokens) and tokens[position] == ";":
+                    position += 1
+            elif tokens[position] == "(":
+                end = tokens.index(")", position)
+                arguments = [t.strip('"') for t in tokens[position + 1:end] if t != ","]
+                position = end + 1
+                if position < len(tokens) and tokens[position] == "{":
+                    position += 1
+                    child = statements()
+                    position += 1
+                    child.update(kind=name, arguments=arguments)
+                    group["groups"].append(child)
+                else:
+                    group["attributes"].setdefault(name, arguments)
+                    if position < len(tokens) and tokens[position] == ";":
+                        position += 1
+            else:
+                raise RuntimeError(f"unexpected '{tokens[position]}' after '{name}'")
+        return group
+
+    top = statements()
+    if position != len(tokens) or len(top["groups"]) != 1:
+        raise RuntimeError("unbalanced groups")
+    return top["groups"][0]
+
+
+def library_pins(cell):
+    pins = {}
+    for group in cell["groups"]:
+        if group["kind"] == "pin":
+            pins[group["arguments"][0]] = group
+        elif group["kind"] == "bus":
+            for member in group["groups"]:
+                if member["kind"] == "pin":
+                    member["attributes"].setdefault("direction", group["attributes"].get("direction"))
+                    pins[member["arguments"][0]] = member
+    return pins
+
+
+def arcs_of(pin):
+    found = {}
+    for group in pin["groups"]:
+        if group["kind"] == "timing":
+            key = (group["attributes"].get("related_pin", ""), group["attributes"].get("timing_type", ""))
+            found[key] = {table["kind"]: [float(v) for v in ",".join(table["attributes"].get("values", [])).split(",") if v.strip()]
+                          for table in group["groups"]}
+    return found
+
+
+def corner_voltage(files):
+    for file in files:
+        opener = gzip.open if file.endswith(".gz") else open
+        with opener(file, "rt") as handle:
+            for _, line in zip(range(400), handle):
+                match = re.search(r"nom_voltage\s*:\s*([0-9.]+)", line)
+                if match:
+                    return float(match.group(1))
+    return None
+
+
+def read_constraints(path):
+    text = re.sub(r"\\\n\s*", " ", path.read_text())
+    clocks = set(re.findall(r"^create_clock .*\[get_ports \{([^}]+)\}\]", text, re.M))
+    constant = set(re.findall(r"^set_case_analysis \S+ \[get_ports \{([^}]+)\}\]", text, re.M))
+    no_hold = set()
+    for line in re.findall(r"^set_false_path -hold (.*)$", text, re.M):
+        if "-to" not in line and "-through" not in line:
+            no_hold |= set(re.findall(r"get_ports \{([^}]+)\}", line))
+    return clocks, constant, no_hold
+
+
+def check_liberties(views, database, lef_area, voltages):
+    signal = {name: port["direction"] for name, port in database["ports"].items() if not port["supply"]}
+    supply = {name for name, port in database["ports"].items() if port["supply"]}
+    models = {}
+    for corner in CORNERS:
+        path = views / f"scamander_{corner}.lib"
+        try:
+            library = parse_liberty(path.read_text())
+        except (OSError, RuntimeError, ValueError, IndexError) as error:
+            fail(f"{path.name} cannot be read: {error}")
+            continue
+        check(library["arguments"] == [f"scamander_{corner}"], f"{path.name} is library scamander_{corner}",
+              f"named {library['arguments']}")
+        voltage = float(library["attributes"].get("nom_voltage", "nan"))
+        check(voltage == voltages.get(corner), f"{path.name} is at {voltages.get(corner)} V, as the {corner} cell libraries",
+              f"nom_voltage {voltage}")
+        cells = [group for group in library["groups"] if group["kind"] == "cell"]
+        if not check([c["arguments"] for c in cells] == [[TOP]], f"{path.name} holds the one cell {TOP}"):
+            continue
+        cell = cells[0]
+        area = float(cell["attributes"].get("area", "nan"))
+        check(lef_area is not None and abs(area - lef_area) < 0.01, f"{path.name} area equals the LEF footprint",
+              f"area {area}, LEF {lef_area}")
+        pins = library_pins(cell)
+        directions = {name: pin["attributes"].get("direction") for name, pin in pins.items()}
+        difference = set(directions.items()) ^ set(signal.items())
+        check(not difference, f"{path.name} pins equal the {len(signal)} signal ports", listed(n for n, _ in difference))
+        pg_pins = {group["arguments"][0] for group in cell["groups"] if group["kind"] == "pg_pin"}
+        check(pg_pins == supply, f"{path.name} supply pins are {listed(supply)}", f"found {listed(pg_pins)}")
+        models[corner] = {name: arcs_of(pin) for name, pin in pins.items()}
+        models[corner]["_clocks"] = {name for name, pin in pins.items() if pin["attributes"].get("clock") == "true"}
+    return models
+
+
+def check_arcs(models, database, clocks, constant, no_hold):
+    for corner, model in models.items():
+        missing = []
+        if model["_clocks"] != clocks:
+            missing.append(f"clock pins {listed(model['_clocks'])}")
+        for name, port in database["ports"].items():
+            if port["supply"] or name not in model:
+                continue
+            kinds = {kind for _, kind in model[name]}
+            related = {pin for pin, _ in model[name]} - {""}
+            if name in clocks:
+                needed = {"min_clock_tree_path", "max_clock_tree_path"}
+            elif port["direction"] == "output":
+                needed = {"rising_edge"}
+            elif name in constant or port["loads"] == 0:
+                needed = set()
+            else:
+                needed = {"setup_rising"} | (set() if name in no_hold else {"hold_rising"})
+            if not needed <= kinds or not related <= clocks:
+                missing.append(name)
+        check(not missing, f"scamander_{corner}.lib has the arcs that the ports and func SDC call for",
+              listed(missing))
+
+    if len(models) != len(CORNERS):
+        fail("arcs not compared across corners, a model is missing")
+        return
+    shapes = {corner: {(name, key) for name, arcs in model.items() if name != "_clocks" for key in arcs}
+              for corner, model in models.items()}
+    check(shapes["SS"] == shapes["TT"] == shapes["FF"], "the three models have the same arcs",
+          listed({f"{name} {pin} {kind}" for name, (pin, kind) in shapes["SS"] ^ shapes["FF"] | shapes["SS"] ^ shapes["TT"]}))
+
+    slower = []
+    compared = 0
+    for name, arcs in models["SS"].items():
+        if name == "_clocks":
+            continue
+        for key, tables in arcs.items():
+            if key[1] != "rising_edge":
+                continue
+            for table in ("cell_rise", "cell_fall"):
+                slow = tables.get(table, [])
+                fast = models["FF"].get(name, {}).get(key, {}).get(table, [])
+                compared += 1
+                if not slow or len(slow) != len(fast) or any(f >= s for f, s in zip(fast, slow)):
+                    slower.append(f"{name} {table}")
+    check(compared and not slower, f"FF clock-to-output is below SS in all {compared} tables", listed(slower))
+
+
+# ------------------------------------------------------------------------------
+# SDC
+# ------------------------------------------------------------------------------
+
+READBACK_SCRIPT = r"""
+foreach library $::env(HANDOFF_LIBS) {
+    read_liberty $library
+}
+read_verilog $::env(HANDOFF_NETLIST)
+link_design scamander
+puts "libraries read"
+read_sdc $::env(HANDOFF_SDC)
+puts "clocks [llength [all_clocks]]"
+puts "sdc read"
+"""
+
+FORBIDDEN = [r"^\s*source\b", r"^\s*read_sdc\b", r"-reference_pin", r"/opt/", r"\$::env", r"\binfo exists\b",
+             r"\bat_mean_arrival\b"]
+
+
+def check_constraints(views, work, libraries):
+    script = work / "readback.tcl"
+    script.write_text(READBACK_SCRIPT)
+    for mode in MODES:
+        for corner in CORNERS:
+            path = views / f"scamander_{mode}_{corner}.sdc"
+            if not path.is_file() or path.stat().st_size == 0:
+                fail(f"{path.name} missing")
+                continue
+            text = path.read_text()
+            found = [pattern for pattern in FORBIDDEN if re.search(pattern, text, re.M)]
+            if not re.search(r"^set_units -time \S+ -capacitance \S+$", text, re.M):
+                found.append("no set_units")
+            check(not found, f"{path.name} stands alone", f"matches {listed(found)}")
+            result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(script)],
+                                    env={**os.environ, "HANDOFF_LIBS": libraries[corner],
+                                         "HANDOFF_NETLIST": str(views / "scamander.v"), "HANDOFF_SDC": str(path)},
+                                    capture_output=True, text=True, timeout=600)
+            output = (result.stdout + result.stderr).splitlines()
+            after = output[output.index("libraries read") + 1:] if "libraries read" in output else output
+            complaints = [line for line in after if re.search(r"error|warning", line, re.I)]
+            clocks = [int(line.split()[1]) for line in after if line.startswith("clocks ")]
+            check(result.returncode == 0 and "sdc read" in after and not complaints and clocks and clocks[0] > 0,
+                  f"{path.name} reads back in a fresh sta session with {clocks[0] if clocks else 0} clocks",
+                  (complaints or after[-1:] or ["no output"])[0][:200])
+
+
+# ------------------------------------------------------------------------------
+# GDS and SPEF
+# ------------------------------------------------------------------------------
+
+def check_gds(path, database):
+    try:
+        import klayout.db as kdb
+    except ImportError:
+        fail("GDS not checked, the klayout Python module is missing")
+        return
+    layout = kdb.Layout()
+    layout.read(str(path))
+    tops = [cell.name for cell in layout.top_cells()]
+    if not check(tops == [TOP], f"{path.name} has the one top cell {TOP}", f"top cells {listed(tops)}"):
+        return
+    box = layout.top_cells()[0].dbbox()
+    die = database["die"]
+    check(all(abs(a - b) < TOLERANCE for a, b in zip((box.left, box.bottom, box.right, box.top), die)),
+          f"{path.name} extent equals the die", f"extent {box}")
+
+
+def check_spef(path):
+    with open(path, "rb") as handle:
+        head = handle.read(4096).decode(errors="replace")
+        handle.seek(max(0, path.stat().st_size - 4096))
+        tail = handle.read().decode(errors="replace")
+    design = re.search(r'^\*DESIGN\s+"([^"]*)"', head, re.M)
+    check(design and design.group(1) == TOP and "*D_NET" in tail and tail.rstrip().endswith("*END"),
+          f"{path.name} is a complete SPEF of {TOP}")
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--views", type=Path, required=True)
+    parser.add_argument("--odb", type=Path, required=True)
+    parser.add_argument("--liberty", nargs=2, action="append", default=[], metavar=("CORNER", "FILES"))
+    parser.add_argument("--work", type=Path, required=True)
+    arguments = parser.parse_args()
+    views = arguments.views
+    arguments.work.mkdir(parents=True, exist_ok=True)
+
+    libraries = {corner: files for corner, files in arguments.liberty}
+    for corner in CORNERS:
+        files = libraries.get(corner, "").split()
+        if not files or not all(Path(file).is_file() for file in files):
+            print(f"FAIL  no cell libraries for {corner}")
+            print("handoff-check: FAIL, cannot run")
+            return 1
+
+    expected = ["scamander.gds", "scamander.v", "scamander_physical.v", "scamander.lef"] + \
+        [f"scamander_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")] + \
+        [f"scamander_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
+    absent = [name for name in expected if not (views / name).is_file() or (views / name).stat().st_size == 0]
+    check(not absent, f"all {len(expected)} views are in {views}", f"missing {listed(absent)}")
+
+    try:
+        database = read_database(arguments.odb, arguments.work)
+    except (RuntimeError, subprocess.TimeoutExpired, FileNotFoundError) as error:
+        fail(str(error))
+        print(f"handoff-check: FAIL, {len(failures)} failed, the database could not be read")
+        return 1
+    ok(f"database {arguments.odb.name}: {len(database['ports'])} ports")
+
+    steps = [
+        ("scamander.lef",        lambda: check_lef(views / "scamander.lef", database)),
+        ("scamander.v",          lambda: check_netlists(views, database)),
+        ("scamander.gds",        lambda: check_gds(views / "scamander.gds", database)),
+    ]
+    results = {}
+    for name, step in steps:
+        if name in absent:
+            continue
+        try:
+            results[name] = step()
+        except (OSError, RuntimeError, ValueError, IndexError, KeyError) as error:
+            fail(f"{name} could not be checked: {error}")
+
+    for corner in CORNERS:
+        if f"scamander_{corner}.spef" not in absent:
+            check_spef(views / f"scamander_{corner}.spef")
+
+    macro = results.get("scamander.lef")
+    lef_area = macro["size"][0] * macro["size"][1] if macro and macro["size"] else None
+    voltages = {corner: corner_voltage(libraries[corner].split()) for corner in CORNERS}
+    models = check_liberties(views, database, lef_area, voltages)
+    if "scamander_func_SS.sdc" in absent:
+        fail("arcs not checked, scamander_func_SS.sdc is missing")
+    else:
+        check_arcs(models, database, *read_constraints(views / "scamander_func_SS.sdc"))
+
+    if "scamander.v" in absent:
+        fail("SDCs not read back, scamander.v is missing")
+    else:
+        check_constraints(views, arguments.work, libraries)
+
+    verdict = "pass" if not failures else f"FAIL, {len(failures)} failed"
+    print(f"handoff-check: {verdict}")
+    return 0 if not failures else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
