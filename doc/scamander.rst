@@ -140,15 +140,18 @@ pins through the local-sum FIFO at the centre to its east pins, and the ring
 node sits beside the registers at the centre. Every east pin has the y of its
 west counterpart, so that instances abut.
 
-The first core area is (synthesized cell area x 1.25 + 8 x 702 um2) / 0.52,
-with 702 um2 for each SRAM and its halo. At ``LANES`` = 3 synthesis gives
-7,192 um2 of standard cells, so the core is 237.060 x 118.800 um (the height
-rounded to whole 2.16 um row pairs, so that the SRAM row ends exactly on the
-north core edge with its pins on the M4 tracks), inside a die with a
-2.16 um margin. The row of SRAMs and channels fits this width, and the cells
-added by the clock tree and repair bring the placed utilization near the
-52% target. The outline is fixed at RTL freeze from the final standard-cell
-area, which the run records give.
+The outline is fixed at RTL freeze from the first full pass (run 5), which
+ended with 8,672 um2 of standard cells including the clock tree and repair
+buffers, 119 um2 of taps and 5,618 um2 of SRAMs. At the 52% target these
+need a core of 27,711 um2, which as a 2:1 rectangle is 235.4 x 117.7 um.
+With its height a whole number of 2.16 um row pairs, so that the SRAM row
+ends exactly on the north core edge with its pins on the M4 tracks, the
+core is 237.60 x 116.64 um. A 2.16 um margin gives a die of
+241.92 x 120.96 um (29,263 um2). The SRAM row with its channels and halos
+is 221.76 um wide and leaves 7.9 um at each end of the core. The row takes
+the top 42 um, so 74.64 um of rows lie below it for the logic, the cascade
+band and the pin channels. The own utilization check holds the final block
+to 52% within one point, and the floorplan check holds the die to this size.
 
 5 Power grid
 ==============================================================================
@@ -222,14 +225,14 @@ the project's own steps in them are given in the table below.
      - Clock gates mapped to the ICG cell, no FSM recoding, LVT, RVT and
        SLVT cells
    * - Floorplan
-     - Outline from the synthesized area, pins, SRAM row, flop swap to SDFH,
-       power grid
+     - Fixed outline, pins, SRAM row, flop swap to SDFH, power grid
    * - Placement
      - Scan chains stitched by location after global placement
    * - Clock tree
      - SRAM clock pins on the register tree, leaf buffers moved to the
        middle of distant registers, SDC read again after the tree, scan
-       chain ends and port buffers, repair of slew, setup and hold
+       chain ends and port buffers, repair of slew and setup on
+       global-route parasitics and of hold on the placement estimate
    * - Global and detailed routing
      - Repair at global routing, filler cells
    * - Repair on the routed block
@@ -240,16 +243,30 @@ the project's own steps in them are given in the table below.
    * - Final
      - Metal fill, netlist, SPEF and GDS
 
-Repair after the tree and at global routing keeps 10 ps of setup margin and
-20% of slew and capacitance margin, because detailed routing lengthens wires
-that the estimates miss. The repair on the routed block works to 5 ps of
-setup margin. Its first step gives every RVT or LVT cell on a data path
-under that margin its SLVT flavor, and the driver of each net over the slew
-or capacitance limit likewise. ASAP7 draws the three flavors of a cell with
-the same footprint and pin shapes, so no cell moves and no wire changes, and
-the step checks both. Only misses that remain after it lead to the second
-step, which repairs with new and resized cells (10 ps of hold margin),
-legalizes them and routes the block in detail again, about an hour.
+Repair of slew and setup after the tree runs on the parasitics of a global
+route, not on the placement estimate. Nets that cross over an SRAM of the
+north row detour once routed, and the placement estimate missed 103 ps of
+one such path in runs 4 and 5, where the global-route estimate caught 72 ps
+of it. Hold after the tree is repaired on the placement estimate, which is
+much faster for its thousands of endpoints, to 22 ps. Repair at global
+routing keeps 35 ps of setup margin and 20 ps of hold margin, and both
+stages keep 20% of slew and capacitance margin. Between the
+global-route estimate and extraction, the worst 1,000 setup endpoints at SS
+lost up to 34.0 ps and the worst 1,000 hold endpoints at FF up to 14.2 ps
+in runs 4 and 5, and the hold margin leaves 5 ps on the routed block above
+that loss (run record "Closure at the fixed outline").
+
+The repair on the routed block works to 5 ps of setup margin. Its first
+step gives every RVT or LVT cell on a data path under that margin its SLVT
+flavor, and the driver of each net over the slew or capacitance limit
+likewise. ASAP7 draws the three flavors of a cell with the same footprint
+and pin shapes, so no cell moves and no wire changes, and the step checks
+both. A swap that would take the hold slack through its cell below 5 ps is
+undone. Only misses that remain after this step lead to the second step,
+which repairs with new and resized cells (5 ps of hold margin), legalizes
+them and routes the block in detail again. That route is limited to 30
+passes and the stage to three hours, and the stage fails unless the route
+ends with no violation.
 
 A leaf buffer of the tree whose registers lie more than 50 um away is moved
 to the middle of their bounding box before the tree is timed, to keep the

@@ -75,16 +75,17 @@ source [file join [file dirname [info script]] scan_ends.tcl]
 detailed_placement
 estimate_parasitics -placement
 
-# Hold repair may use the kit's delay cells, which the platform's *xp*
-# pattern bars. The scan hops miss hold by up to 50 ps after the tree, and a
-# delay cell mends such a hop with fewer cells than BUFx2.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+# Hold repair may use the kit's smallest delay cell, which the platform's
+# *xp* pattern bars. The scan hops miss hold by up to 50 ps after the tree,
+# and a delay cell mends such a hop with fewer cells than BUFx2. Given all
+# four, the resizer took HB4xp67 (7 sites) for each of 7,625 fixes at a
+# 22 ps margin, 5.6% of the cell area, which the fixed outline cannot hold.
+unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
 
-# Repair on global-route parasitics. Nets that cross over an SRAM of the
-# north row detour on extraction, and the placement estimate saw one such
-# path 103 ps better than extraction did in runs 4 and 5, where the global
-# route saw 72 ps of that loss. Slew, capacitance and fanout go first (to
-# the margins of config_route.mk), then setup and hold.
+# Slew, capacitance, fanout and setup are repaired on the parasitics of a
+# global route. Nets that cross over an SRAM of the north row detour once
+# routed, and the placement estimate missed 103 ps of one such path in runs
+# 4 and 5, where the global-route estimate caught 72 ps of it.
 global_route -congestion_iterations 30
 estimate_parasitics -global_routing
 repair_design_helper
@@ -93,12 +94,21 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing_helper
+repair_timing_helper -setup
 
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
-estimate_parasitics -global_routing
+
+# Hold is repaired on the placement estimate: on global-route parasitics the
+# resizer took about a second for each of the 8,459 hold endpoints. The
+# margin is 2 ps above the global-route stage's, so that the endpoints that
+# this repair leaves at its margin stay above that stage's after the global
+# route. Of the worst 1,000 hold endpoints in runs 4 and 5, 90% lost less
+# than 0.8 ps between the two stages, and none more than 5.0 ps.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(CTS_HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+detailed_placement
 check_placement -verbose
 
 # ------------------------------------------------------------------------------

@@ -16,6 +16,7 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 # repair aims 20% inside the limits, which left 288 ps of slew in run 5.
 export SETUP_SLACK_MARGIN     = 35
 export HOLD_SLACK_MARGIN      = 20
+export CTS_HOLD_SLACK_MARGIN  = 22
 export SLEW_MARGIN            = 20
 export CAP_MARGIN             = 20
 export SKIP_CTS_REPAIR_TIMING = 1

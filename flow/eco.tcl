@@ -20,7 +20,7 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
 # As in the clock tree stage: hold repair may use the kit's delay cells
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
 
 # The corners that the platform's read_liberty.tcl defined
 proc eco_read_spef {spef} {
