@@ -227,7 +227,12 @@ proc eco_swap_setup {margin} {
     return [dict size $swapped]
 }
 
-eco_swap_setup $::env(ECO_SETUP_MARGIN)
+# ECO_IN_PLACE = 0 skips the swaps, so that the rerouting round can be
+# probed on a routed block whose misses the swaps would close
+set in_place [expr {![info exists ::env(ECO_IN_PLACE)] || $::env(ECO_IN_PLACE) != 0}]
+if {$in_place} {
+    eco_swap_setup $::env(ECO_SETUP_MARGIN)
+}
 
 # Slew and capacitance: the driver of each violating pin's net takes its
 # fastest flavor, which drives harder from the same place. The violating
@@ -246,8 +251,11 @@ proc eco_violating_pins {} {
 }
 
 set swapped_drivers {}
-set violating [eco_violating_pins]
-if {[llength $violating] != [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]} {
+set violating {}
+if {$in_place} {
+    set violating [eco_violating_pins]
+}
+if {$in_place && [llength $violating] != [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]} {
     utl::warn FLW 983 "eco: [llength $violating] violating pins read from the report"
 }
 foreach name $violating {
@@ -389,12 +397,125 @@ if {[env_var_exists_and_non_empty OR_SEED]} {
 # that does not converge stops here with an error instead of passing on.
 lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
 
-# The incremental route can stop with DRT-1231 on a pin of an untouched net
-# (run 4, and twice in run 5 after that net's wires were dropped, with the
-# violations growing). On that error every signal wire is dropped and the
-# block is routed afresh from its global route, as the route stage routes
-# it. That fallback has not yet been run.
+# Pin shape of a placed cell, in the row orientations
+proc eco_pin_box {inst box} {
+    set master [$inst getMaster]
+    set width  [$master getWidth]
+    set height [$master getHeight]
+    set xl [$box xMin]
+    set yl [$box yMin]
+    set xh [$box xMax]
+    set yh [$box yMax]
+    switch [$inst getOrient] {
+        R0 {}
+        MX {
+            lassign [list [expr {$height - $yh}] [expr {$height - $yl}]] yl yh
+        }
+        MY {
+            lassign [list [expr {$width - $xh}] [expr {$width - $xl}]] xl xh
+        }
+        R180 {
+            lassign [list [expr {$width - $xh}] [expr {$width - $xl}]] xl xh
+            lassign [list [expr {$height - $yh}] [expr {$height - $yl}]] yl yh
+        }
+        default {
+            utl::error FLW 990 "eco: [$inst getName] has orientation [$inst getOrient]"
+        }
+    }
+    lassign [$inst getLocation] x y
+    return [list [expr {$xl + $x}] [expr {$yl + $y}] [expr {$xh + $x}] [expr {$yh + $y}]]
+}
+
+# Nets whose wire has a point on a gcell edge inside one of their pins
+proc eco_split_pin_nets {block} {
+    set grid [$block getGCellGrid]
+    set edges_x {}
+    foreach x [$grid getGridX] {
+        dict set edges_x $x 1
+    }
+    set edges_y {}
+    foreach y [$grid getGridY] {
+        dict set edges_y $y 1
+    }
+
+    set layer_codes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                         $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE \
+                         $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]
+    set point_codes [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
+    set split {}
+    set decoder [odb::dbWireDecoder]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set points {}
+        set layer ""
+        $decoder begin [$net getWire]
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode in $layer_codes} {
+                set layer [$decoder getLayer]
+            } elseif {$opcode in $point_codes} {
+                lassign [$decoder getPoint] x y
+                if {[dict exists $edges_x $x] || [dict exists $edges_y $y]} {
+                    lappend points $layer $x $y
+                }
+            }
+        }
+        if {$points eq {}} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach box [$mpin getGeometry] {
+                    lassign [eco_pin_box $inst $box] xl yl xh yh
+                    foreach {layer x y} $points {
+                        if {$layer ne [$box getTechLayer]} {
+                            continue
+                        }
+                        if {([dict exists $edges_x $x] && $x > $xl && $x < $xh && $y >= $yl && $y <= $yh)
+                            || ([dict exists $edges_y $y] && $y > $yl && $y < $yh && $x >= $xl && $x <= $xh)} {
+                            dict set split [$net getName] $net
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return $split
+}
+
+# Wires that the router cannot take back as they are. It holds the tapered
+# pin connections of a routed clock net to the clock rule's double spacing,
+# which kept 538 M1 and 784 M2 violations at the rails through both passes
+# of run 4's round. It stops with DRT-1231 on a pin whose wire an earlier
+# route split on a gcell edge inside that pin, once a later pass puts a
+# worker edge there (pass 3 in runs 4 and 5, on the D and SI pins of two scan
+# flops). Both kinds are dropped ahead of every detailed route and routed
+# afresh.
+proc eco_drop_wires {} {
+    set block [ord::get_db_block]
+    set split [eco_split_pin_nets $block]
+    set clock 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr clock
+        } elseif {[dict exists $split [$net getName]]} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    utl::info FLW 989 "eco: wires of $clock clock-rule nets and [dict size $split] nets split in a pin dropped"
+}
+
+# Should DRT-1231 still stop the route, every signal wire is dropped and the
+# block is routed afresh from its global route, as the route stage routes it.
+# That fallback has not yet been run.
 proc eco_detailed_route {route_args} {
+    eco_drop_wires
     if {![catch {detailed_route {*}$route_args} message]} {
         return
     }
