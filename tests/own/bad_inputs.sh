@@ -61,7 +61,7 @@ python3 tests/own/break_scan.py "$netlist" "$work/broken_scan.v" || stop "break_
 python3 tests/own/remove_reset.py "$netlist" "$work/no_reset.v" || stop "remove_reset.py failed"
 
 rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-for name in reset latency; do
+for name in reset latency latency_tail; do
     mkdir -p "$work/rtl_$name"
     cp $rtl_files "$work/rtl_$name/"
 done
@@ -69,6 +69,8 @@ patch -s -o "$work/rtl_reset/wload.sv" rtl/wload.sv tests/own/wload_count_withou
     || stop "wload_count_without_reset.patch no longer applies to rtl/wload.sv"
 patch -s -o "$work/rtl_latency/cascade.sv" rtl/cascade.sv tests/own/cascade_extra_input_stage.patch \
     || stop "cascade_extra_input_stage.patch no longer applies to rtl/cascade.sv"
+patch -s -o "$work/rtl_latency_tail/cascade.sv" rtl/cascade.sv tests/own/cascade_tail_round_stage.patch \
+    || stop "cascade_tail_round_stage.patch no longer applies to rtl/cascade.sv"
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -85,6 +87,8 @@ expect_failure advance_enable  own advance_enable OWN_ODB="$odb" OWN_SDC=tests/o
 expect_failure advance_input   own advance_enable OWN_ODB="$odb" OWN_SDC=tests/own/advance_late_input.sdc
 expect_failure cascade_latency python3 scripts/own/cascade_latency.py --rtl $(rtl_list latency) \
                                    --work "$work/cascade_latency" --figure "$work/cascade_latency.txt"
+expect_failure cascade_tail    python3 scripts/own/cascade_latency.py --rtl $(rtl_list latency_tail) \
+                                   --work "$work/cascade_tail" --figure "$work/cascade_tail.txt"
 expect_failure floorplan       own floorplan OWN_ODB="$work/extra_srams.odb"
 expect_failure floorplan_outline own floorplan OWN_ODB="$work/wider_outline.odb"
 
