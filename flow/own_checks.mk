@@ -19,7 +19,9 @@ OWN_WRITTEN  := $(OWN_DIR)/$(basename $(notdir $(OWN_ODB))).v
 OWN_NETLIST  ?= $(OWN_WRITTEN)
 OWN_MODELS   := $(OWN_DIR)/models
 
-OWN_CHECKS   := utilization slvt_share scan_shift reset_x advance_enable cascade_latency floorplan
+OWN_CHECKS   := utilization slvt_share scan_shift reset_x advance_enable cascade_latency floorplan random_enable
+# Seed of the random enable pattern in the random_enable check
+OWN_SEED     ?= 1
 
 OWN_OPENROAD  = openroad -no_init -exit -threads $(OWN_THREADS)
 
@@ -96,13 +98,17 @@ own-cascade_latency: $(OWN_NETLIST) $(OWN_MODELS)/built
 	$(call own_check,cascade_latency,python3 scripts/own/cascade_latency.py --netlist $(OWN_NETLIST) --models $(OWN_MODELS) \
 	    --work $(OWN_DIR)/cascade_latency --figure $(OWN_DIR)/cascade_latency.txt)
 
+own-random_enable: $(OWN_NETLIST) $(OWN_MODELS)/built
+	$(call own_check,random_enable,python3 scripts/own/random_enable.py --netlist $(OWN_NETLIST) --models $(OWN_MODELS) \
+	    --seed $(OWN_SEED) --work $(OWN_DIR)/random_enable --figure $(OWN_DIR)/random_enable.txt)
+
 own-floorplan:
 	$(call own_check,floorplan,SCAMANDER_ODB=$(OWN_ODB) \
 	    $(OWN_OPENROAD) scripts/check_floorplan.tcl)
 
 # Each check once on a broken input, which it must fail
-own-bad-inputs: $(OWN_NETLIST)
-	OWN_ODB=$(OWN_ODB) OWN_NETLIST=$(OWN_NETLIST) OWN_WORK=$(OWN_DIR)/bad \
+own-bad-inputs: $(OWN_NETLIST) $(OWN_MODELS)/built
+	OWN_ODB=$(OWN_ODB) OWN_NETLIST=$(OWN_NETLIST) OWN_MODELS=$(OWN_MODELS) OWN_WORK=$(OWN_DIR)/bad \
 	    bash tests/own/bad_inputs.sh
 
 # The enable's check on its own broken inputs

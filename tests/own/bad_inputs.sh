@@ -59,6 +59,7 @@ OWN_ODB=$odb OWN_BAD_ODB=$work/slvt_swap.odb openroad -no_init -exit tests/own/s
     > "$work/slvt_swap.log" 2>&1 || stop "slvt_swap.tcl failed, see $work/slvt_swap.log"
 python3 tests/own/break_scan.py "$netlist" "$work/broken_scan.v" || stop "break_scan.py failed"
 python3 tests/own/remove_reset.py "$netlist" "$work/no_reset.v" || stop "remove_reset.py failed"
+python3 tests/own/random_enable_tie.py "$netlist" "$work/tied_advance.v" || stop "random_enable_tie.py failed"
 
 rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 for name in reset latency latency_tail; do
@@ -89,6 +90,9 @@ expect_failure cascade_latency python3 scripts/own/cascade_latency.py --rtl $(rt
                                    --work "$work/cascade_latency" --figure "$work/cascade_latency.txt"
 expect_failure cascade_tail    python3 scripts/own/cascade_latency.py --rtl $(rtl_list latency_tail) \
                                    --work "$work/cascade_tail" --figure "$work/cascade_tail.txt"
+expect_failure random_enable   python3 scripts/own/random_enable.py --netlist "$work/tied_advance.v" \
+                                   --models "${OWN_MODELS:-build/own/models}" \
+                                   --work "$work/random_enable" --figure "$work/random_enable.txt"
 expect_failure floorplan       own floorplan OWN_ODB="$work/extra_srams.odb"
 expect_failure floorplan_outline own floorplan OWN_ODB="$work/wider_outline.odb"
 
