@@ -47,7 +47,8 @@ if {[info exists ::env(SCAMANDER_PATHS_TO)]} {
     }
 }
 
-# Wire capacitance and bounding box of every signal net at the slow corner
+# Wire capacitance (fF) and pin bounding box (um) of every signal net at the
+# slow corner
 if {[info exists ::env(SCAMANDER_NET_CAPS)]} {
     set corner [sta::find_scene slow]
     set channel [open $::env(SCAMANDER_NET_CAPS) w]
@@ -61,8 +62,10 @@ if {[info exists ::env(SCAMANDER_NET_CAPS)]} {
         }
         set box [$net getTermBBox]
         set hpwl [expr {[ord::dbu_to_microns [$box dx]] + [ord::dbu_to_microns [$box dy]]}]
-        puts $channel [format "%s %.2f %.4f %d" [$net getName] $hpwl \
-            [expr {1e15 * [$sta_net wire_capacitance $corner max]}] [$net getITermCount]]
+        puts $channel [format "%s %.2f %.4f %d %.3f %.3f %.3f %.3f" [$net getName] $hpwl \
+            [expr {1e15 * [$sta_net wire_capacitance $corner max]}] [$net getITermCount] \
+            [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+            [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
     }
     close $channel
 }
