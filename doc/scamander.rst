@@ -270,7 +270,9 @@ ends with no violation.
 
 A leaf buffer of the tree whose registers lie more than 50 um away is moved
 to the middle of their bounding box before the tree is timed, to keep the
-clock pin slew within 60 ps at TT.
+clock pin slew within 60 ps at TT. Where a register still lies more than
+50 um from the middle, the leaf is split in two along its longer side, and
+each half gets its own buffer at its middle.
 
 The first and last flops of each scan chain are port registers, and their
 clock arrival must lie within 5% of the period of the mean. Chains are

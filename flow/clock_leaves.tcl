@@ -7,7 +7,11 @@
 # run 3 had a cascade leaf whose farthest register lay 79 um from the buffer,
 # and that register's clock pin missed the 60 ps slew limit at TT. A leaf
 # buffer whose registers lie more than 50 um away is moved to the middle of
-# their bounding box, which roughly halves the longest branch.
+# their bounding box, which roughly halves the longest branch. Where the
+# registers still lie more than 50 um from the middle, the leaf is split in
+# two along its longer side, each half with its own buffer at its middle:
+# run 6 had a ring_clk leaf of 11 registers over 108 um, whose far pins
+# reached 61.2 ps at TT with the buffer in the middle.
 
 namespace eval clock_leaves {
     variable reach [ord::microns_to_dbu 50.0]
@@ -30,6 +34,7 @@ proc clock_leaves::drives_anything {inst} {
 proc clock_leaves::move {} {
     variable reach
     set moved 0
+    set split 0
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK"} {
             continue
@@ -69,16 +74,80 @@ proc clock_leaves::move {} {
             continue
         }
 
-        set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-        set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-        set box [$driver getBBox]
-        $driver setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
-        $driver setPlacementStatus PLACED
+        place_at_middle $driver $sinks
         utl::info FLW 946 [format "clock_leaves: %s moved, farthest register %.1f um away before" \
                                [$driver getName] [ord::dbu_to_microns $farthest]]
         incr moved
+
+        set farthest [farthest_from $driver $sinks]
+        if {$farthest > $reach} {
+            split $driver $net $sinks
+            utl::info FLW 948 [format "clock_leaves: %s split, farthest register %.1f um from the middle" \
+                                   [$driver getName] [ord::dbu_to_microns $farthest]]
+            incr split
+        }
     }
-    utl::info FLW 947 "clock_leaves: $moved leaf buffers moved"
+    utl::info FLW 947 "clock_leaves: $moved leaf buffers moved, $split of them split"
+}
+
+proc clock_leaves::place_at_middle {inst sinks} {
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lassign [centre $sink] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set box [$inst getBBox]
+    $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+    $inst setPlacementStatus PLACED
+}
+
+proc clock_leaves::farthest_from {inst sinks} {
+    lassign [centre $inst] inst_x inst_y
+    set farthest 0
+    foreach sink $sinks {
+        lassign [centre $sink] x y
+        set farthest [expr {max($farthest, abs($x - $inst_x) + abs($y - $inst_y))}]
+    }
+    return $farthest
+}
+
+# The registers beyond the median of the longer side move to a twin of the
+# buffer, fed from the same net
+proc clock_leaves::split {driver net sinks} {
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lassign [centre $sink] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set ranked [lsort -integer -index 1 [lmap sink $sinks {list $sink [lindex [centre $sink] $axis]}]]
+    set half [expr {[llength $ranked] / 2}]
+    set near [lmap entry [lrange $ranked 0 [expr {$half - 1}]] {lindex $entry 0}]
+    set far  [lmap entry [lrange $ranked $half end] {lindex $entry 0}]
+
+    set block [ord::get_db_block]
+    set twin [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split"]
+    set twin_net [odb::dbNet_create $block "[$net getName]_split"]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$driver findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    foreach sink $far {
+        foreach iterm [$sink getITerms] {
+            if {[$iterm getNet] eq $net} {
+                $iterm disconnect
+                $iterm connect $twin_net
+            }
+        }
+    }
+    place_at_middle $driver $near
+    place_at_middle $twin $far
 }
 
 clock_leaves::move
