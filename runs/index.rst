@@ -130,3 +130,13 @@ is one. Area is the standard-cell area without taps and fill.
      - 0 (router and deck)
      - 8,672
      - Repair in place
+   * - Run 6, fixed outline, repair on global-route parasitics
+     - 68d81c6
+     - GDS and sign-off (FAIL: clocks, clock pin slew 61.2 ps at TT)
+     - +20.4
+     - 0
+     - +8.5
+     - 0
+     - 0 (router and deck)
+     - 8,792
+     - Closure at the fixed outline

@@ -27,7 +27,8 @@ applies.
      - Rule
    * - ``utilization``
      - ``scripts/own/utilization.tcl``
-     - Standard cells, taps and SRAMs within 5 points of 52% of the core
+     - Standard cells, taps and SRAMs within 1 point of 52% of the core
+       (5 points before the outline was fixed, section 7)
    * - ``slvt_share``
      - ``scripts/own/slvt_share.tcl``
      - SLVT cells at most 35% of the standard cells, fill and taps excluded
@@ -41,15 +42,21 @@ applies.
        ``ring_out_sof`` never X or Z after reset, in the RTL and the netlist
    * - ``advance_enable``
      - ``scripts/own/advance_enable.sh``
-     - No negative setup slack at SS or hold slack at FF on any endpoint of
-       the ``seq_adv_en`` registers
+     - Positive setup slack at SS and hold slack at FF on the paths from
+       ``seq_adv_en`` to its registers, against the port's 50% budget, and
+       on every endpoint of those registers, and a register count that
+       places every register and clock gate in a class and adds up
+       (section 7)
    * - ``cascade_latency``
      - ``scripts/own/cascade_latency.py``
      - At most 4 enabled edges from ``csc_in`` to ``csc_out`` in the middle
-       role, measured on the netlist
+       and tail roles, and head beat l at e + 9 + l, measured on the netlist
+       (the tail and head since section 7)
    * - ``floorplan``
      - ``scripts/check_floorplan.tcl``
-     - The floorplan and scan rules of that script
+     - The floorplan and scan rules of that script, and since the outline
+       was fixed, a die of 241.92 x 120.96 um (2:1) and a core of
+       237.60 x 116.64 um in the database and the flow's settings
 
 2 Method
 ==============================================================================
@@ -281,3 +288,58 @@ sign-off run's parasitics, then ended::
 
 The enable's report, with every endpoint, is ``advance_enable_run2.rpt`` in
 this folder.
+
+7 Fixed outline and release checks
+==============================================================================
+
+The outline was fixed at RTL freeze (run record "Closure at the fixed
+outline"), so the flow no longer writes an outline file and the checks no
+longer use the outline formula. ``utilization`` compares the final block
+with 52% within one point, which is about 280 um2 of cells or 3% of their
+area. ``floorplan`` holds the die to 241.92 x 120.96 um (2:1) and the core
+to 237.60 x 116.64 um, in the database and in the flow's settings, and
+reports utilization without judging it.
+
+``advance_enable`` now starts at the ``seq_adv_en`` port. It times the
+input paths to the nine registers against the port's budget (50% of the
+period outside at SS, 0 at FF, from the register nearest the mean clock
+arrival, as the SDC gives it), then every endpoint of the registers as
+before, and counts every register and clock gate of the database into one
+class: gated (behind a clock gate whose enable an advance register
+reaches), data enable, the advance registers themselves, or a class of
+registers that the interface specification leaves running (the ring_clk
+domain, reset synchronizers, the SRAMs, the weight-load port, the SRAM
+read return of section 5.3, the ECC counters and register access). A
+register in no class, a count that does not add up, a missing section, an
+input delay looser than the budget or a slack of zero or less fails the
+check, and in ``make signoff`` so do estimated parasitics. Its short report
+is committed as ``runs/advance_enable_release.rpt``.
+
+``cascade_latency`` now also writes ``CTRL`` over the register ring, reads
+it back, and measures the tail role (shift 4, expected beats from the
+model), and for the head it checks that ``csc_in`` is ignored and that beat
+``l`` is loaded at ``e + 9 + l``.
+
+``random_enable`` runs the routed netlist in Verilator (5.046 or later) on
+the workload case: its ring accesses, all 1,686 weight loads as timed in
+the workload run, three empty symbols and one whole symbol at 8 enabled
+edges per subcarrier. It runs twice, with ``seq_adv_en`` steady and with
+the stall pattern of the RTL ``stall`` run (30% low at random plus stalls of
+20 to 150 cycles) and random values on the frozen inputs while the enable
+is low. Every ``csc_out`` beat of both runs must equal the other's and the
+model's, in order, with none missing or extra. It states the seed, the low
+fraction, the longest low run and the times. On run 5's netlist (seed 1)
+it compared 9,828 beats, with the enable low in 39.7% of 55,917 cycles and
+a longest low run of 152 cycles, in 8.5 minutes.
+
+``make handoff-check`` (not one of the own checks, but run by ``make
+signoff`` after them) holds the hand-off views to each other, and
+``make handoff-bad-inputs`` runs it on nine broken copies.
+
+The new broken inputs are a copy 10.8 um wider (``utilization`` and
+``floorplan``), a copy with 8% more cell area (``utilization``), an SDC with
+the enable's input delay at 95% of the period (``advance_enable``), an RTL
+copy with a second round register in the tail path only
+(``cascade_latency``), and a netlist copy whose cascade advance register
+has its D input tied high (``random_enable``). Their results on the release
+database are given in the run record "Release 1.0".

@@ -1,0 +1,444 @@
+==============================================================================
+Scamander-ULC integration notes
+==============================================================================
+
+1 Design
+==============================================================================
+
+Scamander-ULC is the uplink beamforming combiner of a 64T64R radio unit. One
+instance weights the samples of eight antennas for three uplink layers
+(``LANES`` = 3) and adds the result into a cascade of eight instances, which
+together cover the 64 antennas. The block is a flat hard macro on ASAP7 with
+eight ``fakeram_256x64`` SRAMs, one supply and two clocks, closed at
+1105.92 MHz at SS (0.63 V, 100 C). Its ports, formats and registers are given
+in the Scamander-ULC interface specification, and its floorplan, clocking and
+budgets in the Scamander-ULC uplink beamforming combiner specification.
+
+Measured figures in this document come from run 6, the first full run at
+the fixed outline of section 2 (commit 51272b2, RTL 68d81c6), unless a
+section names another run. The release run's figures are given in the run
+record "Release 1.0".
+
+2 Outline and pins
+==============================================================================
+
+2.1 Outline
+------------------------------------------------------------------------------
+
+The outline was fixed at RTL freeze and is given in the table below. The
+origin is the lower left corner of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 241.92 x 120.96 um (2:1, 29,262.6 um2)
+   * - Core
+     - 237.60 x 116.64 um, inside a 2.16 um margin on all four sides
+   * - SRAM row
+     - Eight macros of 16.72 x 42.0 um against the north core edge, from
+       x = 12.08 to 229.84 um and y = 76.80 to 118.80 um
+   * - Supply pins
+     - ``VDD`` and ``VSS`` straps on M8 (horizontal) and M9 (vertical),
+       1.6 um wide, in pairs at a 10 um pitch
+
+Signals route on M1 to M7. No chip routing across the block was planned, and
+the LEF abstract gives its blockages. The M8 and M9 straps end at the core
+edge, 2.16 um inside the die. The straps of abutted instances therefore do
+not touch, and each instance is fed through its M9 straps.
+
+2.2 Pins
+------------------------------------------------------------------------------
+
+Each signal pin is 0.024 x 0.240 um and lies on a routing track, on M5 at
+the north and south edges and on M4 at the west and east edges. The table
+below gives the order, pitch and span of the pin centres that
+``flow/pins.tcl`` places on the fixed outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order
+     - Pitch (um)
+     - Span (um)
+   * - South
+     - ``scan_in`` bits 0 to 16, ``scan_en``, ``ring_rst_n``, ``ring_clk``,
+       ``rst_n``, ``smp_data`` bits 31 to 0, ``smp_valid``, ``clk``,
+       ``smp_sym``, ``smp_sc``, ``scan_out`` bits 0 to 16 (74 pins, west
+       to east)
+     - 0.288
+     - x = 110.46 to 131.48
+   * - North
+     - ``wld_data`` bits 0 to 31, ``wld_valid``, ``seq_adv_en``,
+       ``seq_sym``, ``wld_ready``, ``wld_data`` bits 32 to 63 (68 pins, west
+       to east)
+     - 0.144
+     - x = 116.12 to 125.77
+   * - West
+     - ``csc_in_valid``, ``csc_in_data`` bits 63 to 0, ``ring_in_sof``,
+       ``ring_in_valid``, ``ring_in_data`` bits 15 to 0 (83 pins, north to
+       south)
+     - 0.432
+     - y = 55.21 to 19.79
+   * - East
+     - ``csc_out_*`` and ``ring_out_*`` in the order of the west edge
+     - 0.432
+     - y = 55.21 to 19.79
+
+Each east pin has the y of its west counterpart, so two instances placed side
+by side connect by abutment with no wire between.
+
+3 Chains
+==============================================================================
+
+3.1 Instance count
+------------------------------------------------------------------------------
+
+``LANES`` was set to 3 at the first synthesis, which gave 53,011 cells
+against 62,148 at ``LANES`` = 4 (run record "Lane count from the first
+synthesis"). Run 6 has 53,139 cells at synthesis and 65,390 placed, of which about
+11,600 are hold delay cells.
+
+A radio unit of 16 layers then needs six chains of eight instances, 48 in
+all, which take 1.40 mm2 of die at the fixed outline. Five chains carry three
+layers each, one per lane, and the sixth carries the last layer on lane 0.
+Lanes 1 and 2 of the sixth chain still produce beats 1 and 2 of each
+subcarrier, and the chip discards them.
+
+3.2 Abutment and roles
+------------------------------------------------------------------------------
+
+The eight instances of a chain stand in one row in R0 orientation, each
+abutting the next at a pitch of 241.92 um. A chain is 1,935.36 x 120.96 um
+with the head at the west end. The role is set by ``CTRL.head`` and
+``CTRL.tail`` over the register ring, and each role needs what the table below
+gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Position
+     - ``CTRL``
+     - ``csc_in_*``
+     - ``csc_out_*``
+   * - Head
+     - 0 (west end)
+     - ``head`` = 1, ``tail`` = 0
+     - Ignored. Tie low at the chip level
+     - To position 1
+   * - Middle
+     - 1 to 6
+     - ``head`` = 0, ``tail`` = 0
+     - From the western neighbour
+     - To the eastern neighbour
+   * - Tail
+     - 7 (east end)
+     - ``head`` = 0, ``tail`` = 1, ``shift`` as the layer needs
+     - From position 6
+     - Rounded 16-bit I and Q, sign-extended in each 32-bit half, to the
+       chip's layer output
+
+A core reset returns ``CTRL`` to 0x0100, which is the middle role with a shift
+of 0. Software must therefore write ``CTRL`` of the head and the tail after
+each release of ``rst_n`` and before cascade traffic starts, because the role
+and shift may change only while no cascade traffic or predictor update is in
+flight. In functional mode ``scan_en`` is held low.
+
+The ring ports abut in the same way. A node passes each beat on after
+8 ``ring_clk`` cycles and is addressed by a 6-bit hop count, so one ring can
+address up to 64 nodes and all 48 instances fit on one ring, which a frame
+then passes in 384 ring cycles (1.92 us). How the six chains are joined into
+rings, and where the ring controller sits, is left to the chip.
+
+4 Clocks, resets and the advance enable
+==============================================================================
+
+4.1 Clocks
+------------------------------------------------------------------------------
+
+The clocks are given in the table below with the mean clock arrival at the
+port registers in run 6, which is the insertion delay that the port budgets
+see.
+
+============  ============================  ============  =====================
+Clock         Mode ``func``                 Mode          Mean arrival, SS / FF
+                                            ``shift``     (run 6)
+============  ============================  ============  =====================
+``clk``       904.22 ps (1105.92 MHz)       10 ns         295.3 ps / 170.0 ps
+``ring_clk``  5.0 ns (200 MHz),             10 ns         138.4 ps / 83.8 ps
+              asynchronous to ``clk``
+============  ============================  ============  =====================
+
+Both clocks carry 27 ps of setup and 8 ps of hold uncertainty. Port budgets
+are counted from the mean arrival at the port registers. The chip must
+therefore give the ``clk`` pins of a chain equal arrival, and any skew between
+two neighbours comes out of the margins in section 5.2. In run 6 the port
+registers lie within 28.9 ps of the mean at SS, against a limit of 45.2 ps (5%
+of the period).
+
+4.2 Resets
+------------------------------------------------------------------------------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring node. Each is asserted
+asynchronously and released through a two-flop synchronizer in the block, and
+either pin may be driven from any domain. Both must be held low for at least
+20 ns (4 ``ring_clk`` cycles), because the ring node must also see a core
+reset. While the core is in reset ``wld_ready`` and ``csc_out_valid`` are 0,
+and the ring node refuses all frames addressed to the instance.
+
+4.3 Advance enable
+------------------------------------------------------------------------------
+
+``seq_adv_en`` is registered at the north edge, and when it is low all
+datapath registers hold at the next edge. The sequencer holds ``seq_adv_en``
+and ``seq_sym`` low from the assertion of ``rst_n`` until at least 4 ``clk``
+cycles after its release. An instance that leaves reset a cycle late would
+otherwise miss the first strobe and keep a symbol number one lower than its
+neighbours.
+
+The cascade schedule is counted from the enabled edge at which the instances
+of a chain take antenna 7 of a subcarrier (interface specification,
+section 8.2). The samples, strobes and ``seq_adv_en`` must therefore reach
+the eight instances of a chain in the same ``clk`` cycle, and any pipeline
+registers that the chip adds on the way must be equal in number for each.
+
+Inside the block the pin feeds nine parallel registers, which reach 303
+endpoints. In run 6 the paths from the pin to the nine registers and from
+them to every endpoint have at worst +83.7 ps of setup at SS and +20.9 ps of
+hold at FF, the hold on the input path, against the pin's 50% budget
+(own check ``advance_enable``).
+
+5 Port timing
+==============================================================================
+
+5.1 Budgets
+------------------------------------------------------------------------------
+
+The share of the period that each interface leaves outside the block is given
+in the table below. Inputs are modelled as driven by ``BUFx2_ASAP7_75t_L`` and
+outputs as loading 4 fF, and each port is buffered inside the block.
+
+==========================  ======================  ========
+Ports                       Outside                 Inside
+==========================  ======================  ========
+``smp_*``                   45% (407 ps)            497 ps
+``wld_*``, ``seq_*``        50% (452 ps)            452 ps
+``csc_*``, in and out       65% (588 ps)            316 ps
+``ring_*``, in and out      40% of 5 ns (2.0 ns)    3.0 ns
+``scan_*``, shift mode      50% of 10 ns            5 ns
+==========================  ======================  ========
+
+All hold budgets are 0 from the mean clock edge. In run 6 the worst setup
+slack is +20.4 ps at SS and the worst hold slack +8.5 ps at FF, the latter
+from ``scan_in[16]`` to the first flop of the ``ring_clk`` chain.
+
+5.2 Cascade joint
+------------------------------------------------------------------------------
+
+The cascade registers sit next to the west and east pins. With hold budgets
+of 0, an output does not change before the mean edge of its block, and an
+input accepts data that changes right at the mean edge of its block. When
+both neighbours meet their port checks and see the same mean edge, the joint
+holds, and any hold repair that it needs is made inside the block on
+``csc_in_*`` and ``ring_in_*`` (design review, DR-9). The two insides of a
+``csc_*`` joint add up to 632 ps, so the joint keeps 272 ps of the period
+for setup beyond the slacks below.
+
+Timed on run 6's database with sign-off's SS and FF parasitics and the
+``func`` constraints (``scripts/joint_slack.tcl``), the worst slacks of the
+joint ports are given in the table below.
+
+==============  ==================  =================
+Ports           Setup at SS (ps)    Hold at FF (ps)
+==============  ==================  =================
+``csc_in_*``    +38.9               +18.3
+``csc_out_*``   +84.9               +57.4
+``ring_in_*``   +2,755              +24.3
+``ring_out_*``  +2,742              +69.3
+==============  ==================  =================
+
+An upstream neighbour whose ``clk`` arrives up to about 75 ps (57.4 + 18.3)
+before that of its downstream neighbour at FF therefore still meets hold at
+the cascade joint, and up to about 93 ps at the ring joint.
+
+6 Scan
+==============================================================================
+
+Scan is full. All flops are scan flops except the four of the two reset
+synchronizers. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, and
+the chains of run 6 are given in the table below.
+
+=========  ============  =====================
+Chains     Clock         Flops in each (run 6)
+=========  ============  =====================
+0 to 15    ``clk``       531 or 532
+16         ``ring_clk``  193
+=========  ============  =====================
+
+In shift mode ``scan_en`` is 1, which also opens all clock gates, and both
+clocks run at 10 ns from separate tester pins. The kit's scan flop has only
+an inverted output, so a chain inverts at each flop. A chain of odd length
+(531 or 193 flops) returns its pattern inverted, and one of even length
+returns it true. The chains are stitched by location after placement
+(``flow/scan_stitch.tcl``), and their order is given only by the final
+netlist.
+
+The transitions of ``scan_en`` are not timed at sign-off, because it is held
+by case analysis in both modes. The flow bounds its paths at 5 ns, and the
+test program must let it settle for half a shift period before the next edge.
+
+In run 6 all 17 chains shift a pattern through and back (own check
+``scan_shift``), with +4,596 ps of setup at SS in shift mode. The hold slack
+of +8.5 ps at FF on ``scan_in[16]`` is what the chip's driver of that pin
+may use after the block's mean ``ring_clk`` edge.
+
+7 Supply and power
+==============================================================================
+
+The block has one supply, 0.70 V nominal (0.63 V at SS and 0.77 V at FF). The
+static drop is judged at TT with the workload's power and the chip's bumps as
+feed points. Until the chip's bump map is known, flip-chip bumps of 16 um on a
+50 um pitch are assumed for each rail, VDD and VSS in a checkerboard, at the
+centres given below.
+
+=======  ==============  ============
+Rail     x (um)          y (um)
+=======  ==============  ============
+``VDD``  14.96 + 50 i    35, 85
+``VSS``  39.96 + 50 i    10, 60, 110
+=======  ==============  ============
+
+This puts 10 VDD and 12 VSS bumps over the block. ``scripts/bump_sources.py``
+writes their feed points into the sign-off configuration, 4 um apart under
+each pad on both M9 straps of its rail. The results of run 6 are given in the
+table below.
+
+============================  ===============================  ===========
+Figure                        Run 6                            Limit
+============================  ===============================  ===========
+Static drop, ``VDD``          0.96% (6.74 mV)                  2%
+Static drop, ``VSS``          0.98% (6.89 mV), east SRAM       2%
+Power on the workload at TT   52.7 mW                          figure only
+============================  ===============================  ===========
+
+The 2% limit is shared with the chip level above, because the drops add. The
+block's figure holds only for the assumed lattice, and the chip's bump map
+must be checked against it. At the same workload the 48 instances take
+about 2.5 W.
+
+8 Cascade latency
+==============================================================================
+
+A beat at ``csc_in`` reaches ``csc_out`` in 4 enabled ``clk`` edges, which is
+the limit of the chain's latency budget. The measurements are given in the
+table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measurement
+     - Role
+     - View and run
+     - Result
+   * - Testbench, all beats of the chained symbols
+     - Middle and tail
+     - RTL, in the sign-off run of run 6
+     - 4
+   * - Own check ``cascade_latency``, 8 beats under a random enable
+     - Middle
+     - Final netlist of run 6
+     - 4
+   * - Own check ``cascade_latency``, 8 beats each under a random enable,
+       ``CTRL`` written over the ring
+     - Middle and tail, head timing
+     - Final netlist of the release run (run record "Release 1.0")
+     - 4 in both roles; the head ignores ``csc_in`` and loads beat ``l``
+       at ``e + 9 + l``
+
+A head loads beat ``l`` of a subcarrier into its output register at enabled
+edge ``e + 9 + l``, where ``e`` is the edge that took antenna 7, and each
+later position adds 4, so the tail loads it at ``e + 37 + l``. This chain
+figure follows from the specification and was not simulated on eight
+instances.
+
+9 Estimates
+==============================================================================
+
+The following figures rest on estimates:
+
+* Paths into and out of the SRAMs use the macro's typical-only timing view at
+  all corners, derated by 10% where the cells are derated by 5%, and so do
+  the Liberty views of section 10.
+* Of the 52.7 mW, 36.8 mW is the SRAMs' power from their view, 4.6 mW each.
+  In runs 5 and 6 the static drop took each SRAM at that figure, which is
+  above the 1.5 mW that the specification assumes. Glitch power is left out, because
+  the activity comes from a simulation without cell delays.
+* The static drop assumes the bump lattice of section 7.
+* The chain latency of section 8 is derived, not measured.
+
+10 Hand-off views
+==============================================================================
+
+``make handoff`` builds the views below into ``build/handoff/`` from the
+final database, its netlist and sign-off's parasitics, without running the
+flow again. They are build products and are not committed. The enable report
+(``runs/advance_enable_release.rpt``) and the cascade latency of section 8 go
+with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - The final layout
+   * - Netlist with physical cells
+     - All instances, including taps, decaps and fillers
+   * - Netlist without physical cells
+     - Logic only, for simulation and timing
+   * - LEF abstract
+     - Size, pins and blockages of the block
+   * - Liberty at SS, TT and FF
+     - Timing model of the routed block at 0.63 V and 100 C, 0.70 V and
+       25 C, and 0.77 V and 0 C, with that corner's parasitics
+   * - SPEF at SS, TT and FF
+     - Sign-off's extracted parasitics
+   * - SDC, ``func`` and ``shift``, each at SS, TT and FF
+     - Constraints of each mode with port delays as numbers that include
+       that corner's mean clock arrival, readable without the sign-off tool
+
+Each Liberty view is written in a separate session with only its corner's
+libraries loaded. Its constraints leave out the driving cell of the clock
+ports, because the chip's clock tree drives them and the model would otherwise
+carry a buffer delay in each arc.
+
+``make handoff-check`` holds the views to each other. It checks the LEF
+size and pin sides against the die and section 2.2, and the pins of the LEF
+and the Liberty views against the ports of both netlists. It also checks
+that each Liberty view has its timing arcs, that the clock-to-output is
+shorter at FF than at SS, and that both SDCs read back. A missing view or
+section fails it.
+
+11 Not checked
+==============================================================================
+
+The following was not checked:
+
+* No chain of eight instances was simulated or timed. The joint rests on
+  each instance meeting its port checks (section 5.2).
+* The hand-off views have not been read by a chip-level flow. The LEF
+  abstract has not been placed in abutment, and the Liberty views have not
+  been compared with flat timing beyond ``make handoff-check``.
+* The bump lattice is an assumption. Dynamic drop and electromigration were
+  not analysed.
+* Antennas were not checked, because the kit has no antenna rules.
+* Only the shift of the chains was simulated. No test patterns, fault
+  coverage or scan description were produced.
+* The SRAM has no slow or fast view.
+* The LEF abstract marks ``clk`` as a signal pin, not a clock pin, and the
+  Liberty views cover the ``func`` mode only (``scan_en`` at 0, so it has
+  no arcs).
