@@ -14,10 +14,9 @@ eight ``fakeram_256x64`` SRAMs, one supply and two clocks, closed at
 in the Scamander-ULC interface specification, and its floorplan, clocking and
 budgets in the Scamander-ULC uplink beamforming combiner specification.
 
-Measured figures in this document come from run 6, the first full run at
-the fixed outline of section 2 (commit 51272b2, RTL 68d81c6), unless a
-section names another run. The release run's figures are given in the run
-record "Release 1.0".
+Measured figures in this document come from the release run of Release 1.0
+(commit 01f9f3f, RTL 68d81c6, run record "Release 1.0") at the fixed
+outline of section 2, unless a section names another run.
 
 2 Outline and pins
 ==============================================================================
@@ -99,8 +98,8 @@ by side connect by abutment with no wire between.
 
 ``LANES`` was set to 3 at the first synthesis, which gave 53,011 cells
 against 62,148 at ``LANES`` = 4 (run record "Lane count from the first
-synthesis"). Run 6 has 53,139 cells at synthesis and 65,390 placed, of which about
-11,600 are hold delay cells.
+synthesis"). The release run has 53,139 cells at synthesis and 65,397 placed, of which
+about 11,600 are hold delay cells.
 
 A radio unit of 16 layers then needs six chains of eight instances, 48 in
 all, which take 1.40 mm2 of die at the fixed outline. Five chains carry three
@@ -161,24 +160,25 @@ rings, and where the ring controller sits, is left to the chip.
 ------------------------------------------------------------------------------
 
 The clocks are given in the table below with the mean clock arrival at the
-port registers in run 6, which is the insertion delay that the port budgets
+port registers in the release run, which is the insertion delay that the port budgets
 see.
 
 ============  ============================  ============  =====================
 Clock         Mode ``func``                 Mode          Mean arrival, SS / FF
-                                            ``shift``     (run 6)
+                                            ``shift``     (release)
 ============  ============================  ============  =====================
-``clk``       904.22 ps (1105.92 MHz)       10 ns         295.3 ps / 170.0 ps
-``ring_clk``  5.0 ns (200 MHz),             10 ns         138.4 ps / 83.8 ps
+``clk``       904.22 ps (1105.92 MHz)       10 ns         294.9 ps / 169.8 ps
+``ring_clk``  5.0 ns (200 MHz),             10 ns         139.0 ps / 84.2 ps
               asynchronous to ``clk``
 ============  ============================  ============  =====================
 
 Both clocks carry 27 ps of setup and 8 ps of hold uncertainty. Port budgets
 are counted from the mean arrival at the port registers. The chip must
 therefore give the ``clk`` pins of a chain equal arrival, and any skew between
-two neighbours comes out of the margins in section 5.2. In run 6 the port
-registers lie within 28.9 ps of the mean at SS, against a limit of 45.2 ps (5%
-of the period).
+two neighbours comes out of the margins in section 5.2. In the release run
+the ``clk`` port registers lie within 28.7 ps of the mean at SS, against a
+limit of 45.2 ps (5% of the period), and the ``ring_clk`` ones within
+31.1 ps, against 250 ps.
 
 4.2 Resets
 ------------------------------------------------------------------------------
@@ -207,10 +207,10 @@ the eight instances of a chain in the same ``clk`` cycle, and any pipeline
 registers that the chip adds on the way must be equal in number for each.
 
 Inside the block the pin feeds nine parallel registers, which reach 303
-endpoints. In run 6 the paths from the pin to the nine registers and from
-them to every endpoint have at worst +83.7 ps of setup at SS and +20.9 ps of
-hold at FF, the hold on the input path, against the pin's 50% budget
-(own check ``advance_enable``).
+endpoints. In the release run the paths from the pin to the nine registers
+and from them to every endpoint have at worst +85.3 ps of setup at SS and
++20.5 ps of hold at FF, the hold on the input path, against the pin's 50%
+budget (``runs/advance_enable_release.rpt``).
 
 5 Port timing
 ==============================================================================
@@ -232,9 +232,10 @@ Ports                       Outside                 Inside
 ``scan_*``, shift mode      50% of 10 ns            5 ns
 ==========================  ======================  ========
 
-All hold budgets are 0 from the mean clock edge. In run 6 the worst setup
-slack is +20.4 ps at SS and the worst hold slack +8.5 ps at FF, the latter
-from ``scan_in[16]`` to the first flop of the ``ring_clk`` chain.
+All hold budgets are 0 from the mean clock edge. In the release run the
+worst setup slack is +25.5 ps at SS and the worst hold slack +12.4 ps at FF,
+on a scan hop inside the block. ``scan_in[16]``, the worst port in run 6
+(+8.5 ps), is no longer the worst.
 
 5.2 Cascade joint
 ------------------------------------------------------------------------------
@@ -248,32 +249,32 @@ holds, and any hold repair that it needs is made inside the block on
 ``csc_*`` joint add up to 632 ps, so the joint keeps 272 ps of the period
 for setup beyond the slacks below.
 
-Timed on run 6's database with sign-off's SS and FF parasitics and the
+Timed on the release database with sign-off's SS and FF parasitics and the
 ``func`` constraints (``scripts/joint_slack.tcl``), the worst slacks of the
 joint ports are given in the table below.
 
 ==============  ==================  =================
 Ports           Setup at SS (ps)    Hold at FF (ps)
 ==============  ==================  =================
-``csc_in_*``    +38.9               +18.3
-``csc_out_*``   +84.9               +57.4
-``ring_in_*``   +2,755              +24.3
-``ring_out_*``  +2,742              +69.3
+``csc_in_*``    +42.6               +18.4
+``csc_out_*``   +86.4               +56.7
+``ring_in_*``   +2,740              +27.2
+``ring_out_*``  +2,744              +69.2
 ==============  ==================  =================
 
-An upstream neighbour whose ``clk`` arrives up to about 75 ps (57.4 + 18.3)
+An upstream neighbour whose ``clk`` arrives up to about 75 ps (56.7 + 18.4)
 before that of its downstream neighbour at FF therefore still meets hold at
-the cascade joint, and up to about 93 ps at the ring joint.
+the cascade joint, and up to about 96 ps at the ring joint.
 
 6 Scan
 ==============================================================================
 
 Scan is full. All flops are scan flops except the four of the two reset
 synchronizers. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, and
-the chains of run 6 are given in the table below.
+the chains of the release run are given in the table below.
 
 =========  ============  =====================
-Chains     Clock         Flops in each (run 6)
+Chains     Clock         Flops in each
 =========  ============  =====================
 0 to 15    ``clk``       531 or 532
 16         ``ring_clk``  193
@@ -291,10 +292,10 @@ The transitions of ``scan_en`` are not timed at sign-off, because it is held
 by case analysis in both modes. The flow bounds its paths at 5 ns, and the
 test program must let it settle for half a shift period before the next edge.
 
-In run 6 all 17 chains shift a pattern through and back (own check
-``scan_shift``), with +4,596 ps of setup at SS in shift mode. The hold slack
-of +8.5 ps at FF on ``scan_in[16]`` is what the chip's driver of that pin
-may use after the block's mean ``ring_clk`` edge.
+In the release run all 17 chains shift a pattern through and back (own
+check ``scan_shift``), with +4,586 ps of setup at SS in shift mode. Hold
+at FF is at least +12.4 ps in shift mode, which is what the tester's
+drivers of the scan inputs may use after the block's mean clock edge.
 
 7 Supply and power
 ==============================================================================
@@ -314,11 +315,11 @@ Rail     x (um)          y (um)
 
 This puts 10 VDD and 12 VSS bumps over the block. ``scripts/bump_sources.py``
 writes their feed points into the sign-off configuration, 4 um apart under
-each pad on both M9 straps of its rail. The results of run 6 are given in the
-table below.
+each pad on both M9 straps of its rail. The results of the release run are
+given in the table below.
 
 ============================  ===============================  ===========
-Figure                        Run 6                            Limit
+Figure                        Release run                      Limit
 ============================  ===============================  ===========
 Static drop, ``VDD``          0.96% (6.74 mV)                  2%
 Static drop, ``VSS``          0.98% (6.89 mV), east SRAM       2%
@@ -346,16 +347,12 @@ table below.
      - Result
    * - Testbench, all beats of the chained symbols
      - Middle and tail
-     - RTL, in the sign-off run of run 6
-     - 4
-   * - Own check ``cascade_latency``, 8 beats under a random enable
-     - Middle
-     - Final netlist of run 6
+     - RTL, in the sign-off of the release run
      - 4
    * - Own check ``cascade_latency``, 8 beats each under a random enable,
        ``CTRL`` written over the ring
      - Middle and tail, head timing
-     - Final netlist of the release run (run record "Release 1.0")
+     - Final netlist of the release run
      - 4 in both roles; the head ignores ``csc_in`` and loads beat ``l``
        at ``e + 9 + l``
 

@@ -250,3 +250,39 @@ fallback after DRT-1231 (every signal wire dropped and the block routed
 from its global route) stays as a last resort. ``ECO_IN_PLACE = 0`` skips
 the in-place swaps, so that the round can be probed on a routed block whose
 misses the swaps would close.
+
+7 The release run
+==============================================================================
+
+The release run (run record "Release 1.0") is the first with the leaf
+split, and the first full run of commit 01f9f3f. It split the same three
+leaves, routed clean in seven passes with +25.5 ps of setup and +12.4 ps of
+hold on extraction, needed no repair, and sign-off passed every check
+(``SIGNOFF PASS scamander: 28 passed``), with the clock pin slew at 41.6 ps
+at TT. The table below gives the figures that the issue tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 5
+     - Release
+   * - Setup at SS on the routed block, before any repair
+     - -6.0 ps
+     - +25.5 ps
+   * - Hold at FF
+     - +1.5 ps
+     - +12.4 ps
+   * - Worst slew
+     - 288 ps
+     - 284.7 ps
+   * - Port skew, ``clk``
+     - 30.7 ps
+     - 28.7 ps
+   * - Clock pin slew at TT
+     - 48.9 ps
+     - 41.6 ps
+
+The ``ring_clk`` port skew rose from 6.3 ps to 31.1 ps, against that
+clock's 250 ps limit, because the split moved the registers of one half of a
+ring leaf onto a buffer that arrives later.

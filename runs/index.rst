@@ -140,3 +140,13 @@ is one. Area is the standard-cell area without taps and fill.
      - 0 (router and deck)
      - 8,792
      - Closure at the fixed outline
+   * - Release 1.0, clock leaves split
+     - 68d81c6
+     - GDS and sign-off (PASS), one make signoff from a clean checkout
+     - +25.5
+     - 0
+     - +12.4
+     - 0
+     - 0 (router and deck)
+     - 8,794
+     - Release 1.0

@@ -12,56 +12,59 @@ register ring on its own clock. The block is implemented flat on ASAP7 for
 
 ![Layout](runs/scamander_route.png)
 
-*Final layout of run 6 (`runs/closure_fixed_outline.rst`), made by
-`make signoff` in a fresh clone of commit 51272b2 at the fixed outline,
-drawn by `scripts/layout_image.tcl`.*
+*Final layout of the release run (`runs/release_1_0.rst`), made by one
+`make signoff` in a fresh clone of commit 01f9f3f (Release 1.0), drawn by
+`scripts/layout_image.tcl`.*
 
-Release 1.0 is the block at the outline fixed at RTL freeze (die
-241.92 x 120.96 um, core 237.60 x 116.64 um), on the RTL of commit 68d81c6
-with `LANES` = 3. Its release run, one `make signoff` in a fresh clone of
-the release commit, is recorded in `runs/release_1_0.rst`.
+Release 1.0 is commit 01f9f3f: the block at the outline fixed at RTL freeze
+(die 241.92 x 120.96 um, core 237.60 x 116.64 um), on the RTL of commit
+68d81c6 with `LANES` = 3. The block is **signed off**: one `make signoff`
+in a fresh clone of that commit ended
+`SIGNOFF PASS scamander: 28 passed`, with both goals of the fixed outline
+met and an empty `signoff/pending`, then passed all eight own checks and
+built and checked the hand-off views, in 6,897 s (`runs/release_1_0.rst`,
+`runs/signoff_release.txt`).
 
 ## Targets and results
 
 The table below gives each target of the specification with the measured
-figure and the run that made it. The figures are from the sign-off run of
-run 6 (commit 51272b2, `runs/closure_fixed_outline.rst`), the first full
-run at the fixed outline, unless stated; the release run's figures are in
-`runs/release_1_0.rst`. Paths through the SRAMs rest on the macro's
-typical-only timing view, so they are estimates.
+figure of the release run (commit 01f9f3f, `runs/release_1_0.rst`).
+Paths through the SRAMs rest on the macro's typical-only timing view, so
+they are estimates.
 
-| Target | Limit | Run 6 | Status |
+| Target | Limit | Release run | Status |
 |---|---|---|---|
 | Die area | 29,200 to 29,300 um2 | 29,262.6 um2 (241.92 x 120.96 um) | met |
-| Core clock, setup at SS | 904.22 ps, slack >= 0 | +20.4 ps, with no repair on the routed block | met |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +8.5 ps (FF, `scan_in[16]` to its chain's first flop) | met |
-| Scan shift | 10 ns | +4,595.6 ps at SS | met |
-| Port registers' clock skew | 45.2 ps of the mean | 28.9 ps | met |
-| Clock pin slew | 60 ps at TT | 61.2 ps on five ring-node pins | missed in run 6, leaf split since |
-| Slew | 320 ps | 254.5 ps | met |
-| Advance enable, from the port to every endpoint | positive setup at SS and hold at FF | +83.7 ps and +20.9 ps over 9 input paths and 303 endpoints | met (`make own-checks`) |
+| Core clock, setup at SS | 904.22 ps, slack >= 0 | +25.5 ps, with no repair on the routed block | met |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +12.4 ps at FF (+37.9 at SS, +23.7 at TT) | met |
+| Scan shift | 10 ns | +4,586 ps at SS | met |
+| Port registers' clock skew | 45.2 ps of the mean (`clk`) | 28.7 ps (`ring_clk`: 31.1 ps of 250) | met |
+| Clock pin slew | 60 ps at TT | 41.6 ps | met |
+| Slew | 320 ps | 284.7 ps | met |
+| Advance enable, from the port to every endpoint | positive setup at SS and hold at FF | +85.3 ps and +20.5 ps over 9 input paths and 303 endpoints | met (`runs/advance_enable_release.rpt`) |
+| Random enable, whole symbol on the routed netlist | bit-identical to the uninterrupted run and the model | 9,828 beats equal, seed 1, enable low 39.7% of 55,917 cycles, longest low run 152 | met (`make own-checks`) |
 | Netlist structure and equivalence | no driver conflict, equal to synthesis and RTL | pass | met |
 | Throughput | 8 cycles per subcarrier | 8.000 | met (testbench `workload`) |
-| Cascade latency | at most 4 enabled cycles | 4 (testbench; middle role on the routed netlist) | met |
+| Cascade latency | at most 4 enabled cycles | 4 in the testbench; 4 in the middle and tail roles on the routed netlist | met |
 | Scan chains | 16 on `clk`, 1 on `ring_clk` | 17 chains of 193 to 532 flops shift correctly | met (`make own-checks`) |
-| Cells | about 50,000 | 53,139 at synthesis, 65,390 placed with tree, hold cells and repair | `runs/lane_count.rst` |
+| Cells | about 50,000 | 53,139 at synthesis, 65,397 placed with tree, hold cells and repair | `runs/lane_count.rst` |
 | Utilization | 52% within one point | 52.4% | met (`make own-checks`) |
-| SLVT share | at most 35% of cells | 7.8% | met (`make own-checks`) |
+| SLVT share | at most 35% of cells | 7.7% | met (`make own-checks`) |
 | Static IR drop | 2% per rail | 0.96% VDD, 0.98% VSS | met |
 | Routing | M1-M7 signals, M8-M9 supply | 0 router markers, DRC and LVS pass | met |
 | Power on the workload | (figure only) | 52.7 mW at TT | estimate |
 
 ## Status
 
-Run 6 (commit 51272b2) was the first full run at the fixed outline. It
-reached the routed stage clean, with no repair needed, and sign-off passed
-every check except the clock pin slew at TT: five ring-node registers on
-one 108 um ring_clk leaf reached 61.2 ps against 60 ps. The clock tree stage
-now splits a leaf whose registers still lie more than 50 um from its
-buffer after the buffer is centred (`flow/clock_leaves.tcl`), which the
-release run is the first to use.
+Run 6 (commit 51272b2, `runs/closure_fixed_outline.rst`) was the first full
+run at the fixed outline. It reached the routed stage clean, with no repair
+needed, and sign-off passed every check except the clock pin slew at TT:
+five ring-node registers on one 108 um `ring_clk` leaf reached 61.2 ps
+against 60 ps. The clock tree stage now splits a leaf whose registers still
+lie more than 50 um from its centred buffer (`flow/clock_leaves.tcl`), and
+the release run, the first with the split, gave 41.6 ps.
 
-Closed at this commit:
+Closed in this release:
 
 - The fixed outline, held by the floorplan check (die size and 2:1 ratio)
   and the utilization check (52% within one point), each seen failing on a
@@ -71,8 +74,9 @@ Closed at this commit:
   came out up to 1.45 times the placement estimate at the 90th percentile.
   The margins of 35 ps for setup and 20 ps for hold are derived from the
   change between the global-route estimate and extraction on runs 4 and 5
-  (`runs/stage_deltas_run5.txt`). Run 6 routed with +20.4 ps of setup and
-  +8.5 ps of hold, and its repair stage had nothing to do.
+  (`runs/stage_deltas_run5.txt`). Run 6 and the release run routed with
+  +20.4 and +25.5 ps of setup and +8.5 and +12.4 ps of hold, and their
+  repair stages had nothing to do.
 - DRT-1231 in the rerouting round: the router stopped on pins whose wires
   an earlier route had split on a gcell edge inside the pin, after it had
   ripped up untouched clock nets that it read back at their rule's double
