@@ -286,3 +286,38 @@ at TT. The table below gives the figures that the issue tracks.
 The ``ring_clk`` port skew rose from 6.3 ps to 31.1 ps, against that
 clock's 250 ps limit, because the split moved the registers of one half of a
 ring leaf onto a buffer that arrives later.
+
+8 The rerouting round on a real routed block
+==============================================================================
+
+After the release run's detailed route, the round was probed on run 4's
+routed block, whose misses (setup -6.0 ps on two endpoints, slew on one
+pin) the in-place swaps would otherwise close. ``flow/eco.tcl`` of commit
+01f9f3f ran with ``ECO_IN_PLACE=0`` and 6 threads in a scratch tree. The
+repair changed the same 23 cells as run 4's round, and the route dropped
+the wires of the 454 clock-rule nets and 36 split nets first. The route
+converged where run 4's had stopped, with no DRT-1231
+(``runs/repair_round_probe.txt``)::
+
+    [INFO FLW-0971] eco: 23 cells new, resized or moved; 53 nets touched, 36 wires removed
+    [INFO FLW-0989] eco: wires of 454 clock-rule nets and 36 nets split in a pin dropped
+    [INFO DRT-0199]   Number of violations = 1492.
+    [INFO DRT-0199]   Number of violations = 147.
+    [INFO DRT-0199]   Number of violations = 61.
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 04:12:39, elapsed time = 00:45:00, memory = 23486.98 (MB), peak = 24875.27 (MB)
+    eco: after repair
+    worst slack max 6.5
+    worst slack min 3.6
+    probe: exit 0 after 3057 s
+
+Run 4's round had 1,719 and 1,351 violations after its first two passes
+and stopped in the third. The whole stage took 51 minutes. Its result was
+not signed off, and the extracted hold after the round (+3.6 ps) is below
+the 5 ps that the round's own hold repair aimed for, because the reroute
+changed the wires after that repair. An earlier attempt of the same probe,
+started while the release run was in its early stages, was stopped in its
+second pass (at 739 violations) so that two detailed routes would not run
+at once. The fallback after DRT-1231 has still never run.

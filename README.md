@@ -103,9 +103,9 @@ are what the model generates and that the supply feed points are what
 rules, testbench, coverage and mutants, runs the testbench again on seeds 2
 to 4, takes the flow through placement with its checks, and runs the
 sign-off tool's early check on the placed database and the floorplan rules.
-On commits 019658c, c8da999, 0115a7e and c06c7e3 it passed all nine steps
-in about 16, 17, 14 and 14 minutes from a fresh clone with an empty HOME.
-Its run on the release commit is given in `runs/release_1_0.rst`.
+On the release commit 01f9f3f it passed all nine steps in 810 s from a
+fresh clone with an empty HOME (`runs/release_1_0.rst`), as it had on
+commits 019658c, c8da999, 0115a7e and c06c7e3 before.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and runs the
 whole sign-off, then the project's own checks (`runs/own_checks.rst`) and
