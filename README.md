@@ -80,7 +80,11 @@ Closed in this release:
 - DRT-1231 in the rerouting round: the router stopped on pins whose wires
   an earlier route had split on a gcell edge inside the pin, after it had
   ripped up untouched clock nets that it read back at their rule's double
-  spacing. The round now drops both kinds of wire first.
+  spacing. The round now drops both kinds of wire first. Probed on run 4's
+  routed block with the in-place swaps skipped, its detailed route went from
+  1,492 violations to 0 in six passes and 45 minutes, with no DRT-1231
+  (`runs/closure_fixed_outline.rst`, section 8). It is limited to 30
+  passes and three hours and fails unless it ends clean.
 - The enable report from the `seq_adv_en` port, the random-enable symbol
   run on the routed netlist, the cascade latency in the middle and tail
   roles, the hand-off views (`make handoff`) and the integration notes
