@@ -188,11 +188,11 @@ The cascade latency on the final netlist is 4 enabled edges from
 4 Broken inputs
 ==============================================================================
 
-The project's own checks were run on their broken inputs on run 6's final
-database with the checks of this commit (``make own-bad-inputs``,
-``make own-advance-bad`` and ``make handoff-bad-inputs``; the first took
-877 s, the other two were not timed), not on the release database. The table below gives the
-results.
+After the run, the project's own checks were run on their broken inputs
+made from the release database (``make own-bad-inputs``, 872 s;
+``make own-advance-bad``, 131 s; ``make handoff-bad-inputs`` on a copy of
+its views, 231 s). They had been run on run 6's final database before,
+with the same result. The table below gives the results.
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +227,6 @@ all nine steps in 810 s (``ci: 9 passed, 0 failed``).
 6 Not done
 ==============================================================================
 
-The broken inputs ran on run 6's database, not on the release database.
 The hand-off views were built and checked against each other only; no
 chip-level flow read them. The random-enable run used one seed in the
 release run. The release figures come from the run itself, so the README,
