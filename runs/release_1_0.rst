@@ -222,7 +222,8 @@ with the same result. The table below gives the results.
 ==============================================================================
 
 ``.ci/run`` in a fresh clone of commit 01f9f3f with an empty HOME passed
-all nine steps in 810 s (``ci: 9 passed, 0 failed``).
+all nine steps in 810 s (``ci: 9 passed, 0 failed``). On commit 3dc26f4,
+which adds only run records and documents to it, it passed again in 816 s.
 
 6 Not done
 ==============================================================================

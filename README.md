@@ -108,7 +108,8 @@ rules, testbench, coverage and mutants, runs the testbench again on seeds 2
 to 4, takes the flow through placement with its checks, and runs the
 sign-off tool's early check on the placed database and the floorplan rules.
 On the release commit 01f9f3f it passed all nine steps in 810 s from a
-fresh clone with an empty HOME (`runs/release_1_0.rst`), as it had on
+fresh clone with an empty HOME (`runs/release_1_0.rst`), and again in
+816 s on commit 3dc26f4, the last before this README change, as it had on
 commits 019658c, c8da999, 0115a7e and c06c7e3 before.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and runs the
