@@ -11,22 +11,28 @@ set block [ord::get_db_block]
 # SRAM clock pins
 # ------------------------------------------------------------------------------
 
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
-# that clocks the gate of its input register, so that the macro is clocked
-# about one gate delay ahead of that register. This gives its inputs their
-# 50 ps of hold, where a shared leaf net (25 fF a macro) made it 160 ps late.
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+# Each SRAM's clock gate (u_macro_gate) is fed from the net that clocks the
+# gate of its input register and placed beside the macro's clock pin, so
+# that the macro is clocked about one gate delay ahead of that register.
+# This gives its inputs their 50 ps of hold, where a shared leaf net (25 fF
+# a macro) made it 160 ps late. The gate drives the pin's 25 fF alone:
+# ICGx8DC gives about 30 ps of slew there at TT, where the ICGx1 of
+# synthesis gives over 100.
+set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+if {$gate_master eq "NULL"} {
+    utl::error FLW 947 "clock: no master ICGx8DC_ASAP7_75t_L"
+}
 set row_height [ord::microns_to_dbu $::scamander::row_height]
-set index 0
 dict for {name root_name} $::scamander::sram_clocks {
     set inst    [$block findInst $name]
     set wrapper [string range $name 0 end-[string length .u_macro]]
-    set gate    [$block findInst "$wrapper.u_input_gate.u_icg"]
-    if {$gate eq "NULL"} {
-        utl::error FLW 943 "clock: no input register gate found for $name"
+    set input   [$block findInst "$wrapper.u_input_gate.u_icg"]
+    set gate    [$block findInst "$wrapper.u_macro_gate.u_icg"]
+    if {$input eq "NULL" || $gate eq "NULL"} {
+        utl::error FLW 943 "clock: no input register gate or macro gate found for $name"
     }
-    set source [[$gate findITerm CLK] getNet]
-    if {[::scamander::clock_root [$gate findITerm CLK]] ne $root_name} {
+    set source [[$input findITerm CLK] getNet]
+    if {[::scamander::clock_root [$input findITerm CLK]] ne $root_name} {
         utl::error FLW 945 "clock: the gate of $wrapper is not clocked from $root_name"
     }
 
@@ -42,17 +48,13 @@ dict for {name root_name} $::scamander::sram_clocks {
     }
     set y [expr {$pin_y - 2 * $row_height}]
 
-    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram_$index"]
-    set net    [odb::dbNet_create $block "clknet_sram_$index"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    $gate swapMaster $gate_master
+    [$gate findITerm CLK] connect $source
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
 
-    utl::info FLW 944 "clock: $name on clkbuf_sram_$index from [$source getName]"
-    incr index
+    utl::info FLW 944 "clock: $name on [$gate getName] from [$source getName]"
 }
 
 source [file join [file dirname [info script]] clock_leaves.tcl]

@@ -13,18 +13,33 @@ set_wire_rc -clock -layer M5
 # SRAM clock pins
 # ------------------------------------------------------------------------------
 
-# The tree builder would put the SRAMs on a macro tree of their own, which
-# clocks them well before the registers around them. Their pins are taken off
-# here and hung on the register tree in the post-CTS hook.
+# Each SRAM's clock pin is driven by a clock gate of its own in the wrapper
+# (u_macro_gate), which passes an edge only in the cycles of an access. The
+# tree builder would balance that gate's single load like a register's, or
+# put the macro on a macro tree of its own; either clocks the macro late
+# against its input registers (hold at FF on the macro inputs was -206 ps
+# when the pins were balanced like register leaves). The gates' clock pins
+# are taken off here, and the post-CTS hook feeds each from the net that
+# clocks the gate of its wrapper's input register, beside the macro's pin.
 set ::scamander::sram_clocks {}
 foreach inst [::scamander::srams] {
-    set pin [$inst findITerm clk]
+    set name    [$inst getName]
+    set wrapper [string range $name 0 end-[string length .u_macro]]
+    set gate    [[ord::get_db_block] findInst "$wrapper.u_macro_gate.u_icg"]
+    if {$gate eq "NULL"} {
+        utl::error FLW 940 "clock_prepare: no clock gate found for $name"
+    }
+    set gclk [[$gate findITerm GCLK] getNet]
+    if {$gclk eq "NULL" || [[$inst findITerm clk] getNet] ne $gclk} {
+        utl::error FLW 946 "clock_prepare: the clock pin of $name is not driven by [$gate getName]"
+    }
+    set pin [$gate findITerm CLK]
     set net [$pin getNet]
     if {$net eq "NULL"} {
-        utl::error FLW 941 "clock_prepare: [$inst getName] has no clock net"
+        utl::error FLW 941 "clock_prepare: [$gate getName] has no clock net"
     }
-    dict set ::scamander::sram_clocks [$inst getName] [$net getName]
+    dict set ::scamander::sram_clocks $name [$net getName]
     $pin disconnect
 }
 
-utl::info FLW 942 "clock_prepare: [dict size $::scamander::sram_clocks] SRAM clock pins taken off the tree"
+utl::info FLW 942 "clock_prepare: [dict size $::scamander::sram_clocks] SRAM clock gates taken off the tree"

@@ -22,6 +22,7 @@ module sram_256x64 (
     logic [63:0] write_data_q;
     logic        read_pending;
     logic        input_clk;
+    logic        macro_clk;
 
     // Bits 63:55 of a stored word are zero and ignored on read
     /* verilator lint_off UNUSEDSIGNAL */
@@ -52,19 +53,37 @@ module sram_256x64 (
         write_data_q <= write_data;
     end
 
+    // Macro clock gate
+    // The macro's clock pin draws its energy on every edge, accessed or not,
+    // so it sees an edge only in the cycles in which it is accessed. The
+    // gate's enable is enable_q, the macro's own chip enable, registered at
+    // the edge before: the gate's latch holds it through the low phase and
+    // passes exactly the edge at which the macro samples it. The advance
+    // enable takes no part, since the weight-load port is never frozen and a
+    // read issued at the last enabled edge is taken at the next edge. The
+    // read data then holds between accesses, and the decoder loads it only in
+    // the cycle after a read.
+    clock_gate u_macro_gate (
+        .clk         (clk),
+        .enable      (enable_q),
+        .test_enable (test_enable),
+        .gated_clk   (macro_clk)
+    );
+
     // Macro
     fakeram_256x64 u_macro (
         .rd_out  (macro_data),
         .addr_in (address_q),
         .we_in   (write_q),
         .wd_in   (write_data_q),
-        .clk     (clk),
+        .clk     (macro_clk),
         .ce_in   (enable_q)
     );
 
     // Output register and decoder
-    // The macro drives rd_out for one cycle only, so the word is captured in
-    // the cycle after every read whether or not the datapath advances.
+    // The macro's read data is taken as valid for the cycle after a read only,
+    // so the word is captured in the cycle after every read whether or not
+    // the datapath advances.
     always_ff @(posedge clk) begin
         if (reset) begin
             read_pending <= 1'b0;
