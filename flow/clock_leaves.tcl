@@ -12,6 +12,13 @@
 # two along its longer side, each half with its own buffer at its middle:
 # run 6 had a ring_clk leaf of 11 registers over 108 um, whose far pins
 # reached 61.2 ps at TT with the buffer in the middle.
+#
+# Every leaf buffer then becomes a BUFx6f. The tree builder takes BUFx12
+# throughout, and the leaves (904 in release 1.0, about 10 registers and
+# 14 um each, 10 to 25 fF) drew 1.55 mW of internal power on the workload,
+# most of the tree's. At those loads BUFx6f is as fast as BUFx12 (19.0 and
+# 21.4 ps at 11.5 fF, TT) for 45% of its internal energy and the same input
+# pin, so the tree's balance and the parent nets stay as they were.
 
 namespace eval clock_leaves {
     variable reach [ord::microns_to_dbu 50.0]
@@ -90,6 +97,39 @@ proc clock_leaves::move {} {
     utl::info FLW 947 "clock_leaves: $moved leaf buffers moved, $split of them split"
 }
 
+proc clock_leaves::size {} {
+    set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+    if {$master eq "NULL"} {
+        utl::error FLW 949 "clock_leaves: no master BUFx6f_ASAP7_75t_L"
+    }
+    set sized 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set leaf 1
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $inst
+            } elseif {[[$inst getMaster] isSequential]} {
+                incr sinks
+            } elseif {[drives_anything $inst]} {
+                set leaf 0
+            }
+        }
+        if {!$leaf || $driver eq "" || $sinks == 0
+            || [[$driver getMaster] getName] ne "BUFx12_ASAP7_75t_L"} {
+            continue
+        }
+        $driver swapMaster $master
+        incr sized
+    }
+    utl::info FLW 950 "clock_leaves: $sized leaf buffers sized to BUFx6f"
+}
+
 proc clock_leaves::place_at_middle {inst sinks} {
     set xs {}
     set ys {}
@@ -151,3 +191,4 @@ proc clock_leaves::split {driver net sinks} {
 }
 
 clock_leaves::move
+clock_leaves::size
