@@ -115,3 +115,23 @@ own-bad-inputs: $(OWN_NETLIST) $(OWN_MODELS)/built
 own-advance-bad:
 	OWN_ODB=$(OWN_ODB) OWN_SPEF_DIR=$(OWN_SPEF_DIR) OWN_THREADS=$(OWN_THREADS) OWN_WORK=$(OWN_DIR)/advance_bad \
 	    bash tests/own/advance_bad.sh
+
+# ------------------------------------------------------------------------------
+# Power breakdown
+# ------------------------------------------------------------------------------
+
+POWER_DIR     ?= build/power
+POWER_SIGNOFF ?= build/signoff/scamander
+
+.PHONY: power-breakdown power-bad
+
+$(POWER_DIR)/sram_accesses.tsv: $(SCAMANDER_RTL) tb/scamander_tb.sv scripts/power/sram_accesses.py scripts/power/sram_accesses.sv
+	python3 scripts/power/sram_accesses.py --work $(POWER_DIR)/sram_accesses --out $@
+
+power-breakdown: $(POWER_DIR)/sram_accesses.tsv
+	python3 scripts/power/breakdown.py --signoff $(POWER_SIGNOFF) --odb $(OWN_ODB) \
+	    --accesses $(POWER_DIR)/sram_accesses.tsv --work $(POWER_DIR) --out $(POWER_DIR)/breakdown.txt
+
+power-bad:
+	POWER_SIGNOFF=$(POWER_SIGNOFF) POWER_ODB=$(OWN_ODB) POWER_WORK=$(POWER_DIR)/bad \
+	    bash tests/power/breakdown_bad.sh
