@@ -6,10 +6,14 @@ The plan was reviewed against the requirements before the RTL was written,
 by working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the block's own hazards. A second set of cases (R2-1 to R2-3) was
-worked through the plan later, by reading alone. The table below keeps each
-fault that was shown, its severity, the fix that the specification now
-carries, and the testbench run, script or sign-off check that covers it.
-Runs are named as in the verification plan, section 2.
+worked through the plan later, by reading alone. A third set (R3-1 to R3-3)
+came from the plan for the power release (Release 1.1), which was reviewed
+by reading it against the requirements, the architecture plan, the RTL of
+the SRAM wrapper and weight store, the clock-tree scripts and the macro's
+Liberty view. The table below keeps each fault that was shown, its
+severity, the fix that the specification now carries, and the testbench
+run, script or sign-off check that covers it. Runs are named as in the
+verification plan, section 2, and own checks as in ``make own-checks``.
 
 .. list-table::
    :header-rows: 1
@@ -140,3 +144,47 @@ Runs are named as in the verification plan, section 2.
        stage at enabled edges only.
      - Run ``stall``, whose random enable covers the cycle after every
        read.
+   * - R3-1
+     - A macro clock gate that followed the advance enable would drop the
+       edge of a write granted just before the enable falls, since the
+       weight-load port is never frozen, and the edge of a read issued at
+       the last enabled edge. The decoder would then load the word that
+       the macro still holds, and weights and ECC counts would go wrong.
+     - High
+     - The gate's enable is the wrapper's registered access
+       (``enable_q``, the macro's own chip enable) and nothing else. The
+       enable report places the gates in a class of their own (SRAM clock
+       gate), which is not frozen, with this reason.
+     - Own check ``sram_clock``: per SRAM, a macro clock edge in exactly
+       the accessed cycles, and the decoder's load only in the cycle after
+       a read. Run ``stall`` in sign-off ``gatesim`` and own check
+       ``random_enable`` on the new netlist. A netlist or database whose
+       gate enables include the advance enable must fail ``sram_clock``,
+       ``random_enable`` and ``advance_enable``.
+   * - R3-2
+     - A gate in the RTL in front of the macro clock breaks the clock
+       stage's hookup of the SRAM clock pins, whose root check stops the
+       stage. Relaxing the check would hang the macro on its own buffer
+       from the ungated net again.
+     - High
+     - The stage takes each macro gate's clock pin off the clock net
+       before the tree is built, and afterwards feeds it from the net that
+       clocks the input-register gate. The gate is sized to ICGx8DC and
+       placed beside the macro's clock pin, where Release 1.0 had a buffer.
+       The macro stays clocked about one gate delay ahead of its input
+       registers.
+     - Hold at FF on the macro input pins and setup at SS from the macro
+       to the decoder register, before and after, in run record
+       "Release 1.1". Sign-off ``slack``.
+   * - R3-3
+     - Perfect gating leaves about 28.9 mW. The access energy (2.69 pJ for
+       each access) and the new gates come on top, so the SRAM clock gate
+       alone leaves only about 1 mW under the 30.0 mW target.
+     - Medium
+     - The release figure is predicted by group from the measured accesses
+       before the change. A second lever with its own estimate is
+       planned, which changes every leaf buffer of the clock tree to a
+       BUFx6f.
+     - Prediction in run record "Power breakdown of Release 1.0" and the
+       specification, section 7. Predicted and measured power by group in
+       run record "Release 1.1".

@@ -403,9 +403,9 @@ write of ``ECC_INJECT`` in the same cycle as that clear wins. Bit positions 0 to
 5.3 Reads under the advance enable
 ------------------------------------------------------------------------------
 
-A read is issued only at an enabled edge. The SRAM drives its read data for
-one cycle, so the wrapper's output register loads in the cycle after every
-read whatever the enable, and a three-word queue behind it holds the words
+A read is issued only at an enabled edge. The SRAM's read data is taken as
+valid for the cycle after the read only, so the wrapper's output register
+loads in the cycle after every read whatever the enable, and a three-word queue behind it holds the words
 until the frozen decode stage takes them at enabled edges. The decode stage
 therefore sees the same words at the same enabled edges as in an
 uninterrupted run.

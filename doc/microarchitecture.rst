@@ -16,10 +16,13 @@ each unit gets its own copy from ``seq_ctrl``. A datapath register loads only
 when ``advance`` is 1. Datapath register groups are clocked through a
 ``clock_gate`` whose enable is ``(advance & group_enable) | reset`` and whose
 test enable is ``test_enable`` (the ``scan_en`` port), so that a reset given
-while the enable is low still reaches them. Registers have synchronous
-resets only, because the kit's scan flops have no reset pin. The SRAMs,
-clock gates and synchronizers are instantiated only through ``sram_256x64``,
-``clock_gate``, ``sync_2ff`` and ``reset_sync``.
+while the enable is low still reaches them. The clock gate of each SRAM
+(``u_macro_gate`` in ``sram_256x64``) is the exception. Its enable is the
+SRAM's registered chip enable alone, with no ``advance`` term
+(section 3.4). Registers have synchronous resets only, because the kit's
+scan flops have no reset pin. The SRAMs, clock gates and synchronizers are
+instantiated only through ``sram_256x64``, ``clock_gate``, ``sync_2ff`` and
+``reset_sync``.
 
 Stage numbers count enabled edges. Stage 0 is the enabled edge ``e`` at which
 the port registers take a sample. "Loaded at stage ``k``" means loaded at
@@ -51,9 +54,9 @@ The modules are listed below with their function.
      - Eight ``sram_256x64`` wrappers with their decoders, read and write
        arbitration, read-word queue, error counters and last failing address
    * - ``sram_256x64``
-     - Input register, ``fakeram_256x64`` macro, and an output register
-       that holds the data with its syndrome and parity, followed by the
-       correction
+     - Input register, clock gate of the macro, ``fakeram_256x64`` macro,
+       and an output register that holds the data with its syndrome and
+       parity, followed by the correction
    * - ``epoch_ctrl``
      - Slot rotation, pending epoch, late commits, update scheduling, the
        two parameter sets and the extrapolation factor divider
@@ -143,17 +146,63 @@ register at ``x + 3``.
 ------------------------------------------------------------------------------
 
 A read issued by ``wprep`` at enabled edge ``r`` is loaded into the wrapper's
-input register at ``r``, read by the macro at the next clock edge, and loaded
-into the output register at the edge after that, whatever the enable. The
-syndrome and the overall parity are formed between the macro and the output
-register, and the correction after it, so that neither half exceeds a
-stage. The corrected word is at the head of the queue by the cycle before
-enabled edge ``r + 3``, and ``wprep`` takes it at ``r + 3``.
+input register at ``r``, read by the macro at the next clock edge, which its
+clock gate passes (section 3.4), and loaded into the output register at the
+edge after that, whatever the enable. The syndrome and the overall parity
+are formed between the macro and the output register, and the correction
+after it, so that neither half exceeds a stage. The corrected word is at
+the head of the queue by the cycle before enabled edge ``r + 3``, and
+``wprep`` takes it at ``r + 3``.
 
 A bank of 8 x ``LANES`` weights leaves the CORDIC 59 enabled edges after
 preparation starts, inside the 64 that the interface specification allows.
 The parameter set of the next symbol is ready about 490 enabled edges after
 the strobe, against 2,000 allowed.
+
+3.4 SRAM clock gate
+------------------------------------------------------------------------------
+
+Each SRAM's clock pin draws its energy on every edge, accessed or not, and
+in Release 1.0 the eight clock pins were the largest group of the block's
+power on the workload (run record "Power breakdown of Release 1.0"). The
+wrapper therefore clocks the macro through ``u_macro_gate``, a
+``clock_gate`` whose enable is ``enable_q`` and whose test enable is
+``test_enable``. The table below gives the wrapper's registers and the
+macro edge for an access (read or write) whose request ``access`` is high
+in the cycle before edge ``a``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Wrapper
+     - Macro
+   * - ``a``
+     - ``enable_q`` loads 1, and ``write_q``, ``address_q`` and
+       ``write_data_q`` load through ``u_input_gate``
+     - No edge unless an access was in the input register before ``a``
+   * - ``a + 1``
+     - ``read_pending`` loads 1 for a read
+     - Edge passed, the macro samples ``ce_in`` = 1 and reads or writes
+   * - ``a + 2``
+     - The output register loads ``rd_out`` for a read
+     - No edge unless another access was issued at ``a + 1``
+
+The gate's latch takes ``enable_q`` in the low phase after ``a``, so it
+passes exactly the edge at which the macro samples the chip enable. Between
+accesses the macro sees no edge and holds ``rd_out``. The output register
+loads only in the cycle after a read (``read_pending``), so a held word is
+never taken again.
+
+Once ``enable_q`` is loaded, ``advance`` has no part in the macro edge that
+follows. A write is granted whenever its SRAM is not read, because the
+weight-load port is never frozen, and a read issued at the last enabled
+edge is taken by the macro at the next edge whatever the enable. A gate
+enable that included ``advance`` would drop both edges. ``enable_q`` resets
+to 0, so the gate is closed after reset, and ``test_enable`` opens it in
+shift mode. The enable report counts the eight gates in a class of their
+own (SRAM clock gate), which is not frozen, and fails a gate whose enable
+differs from its SRAM's chip enable or is reached from ``seq_adv_en``.
 
 4 Signals between modules
 ==============================================================================

@@ -23,6 +23,16 @@ slow corner (SS, 0.63 V, 100 C). The ports, formats and arithmetic are given
 in the interface specification, and the module partition in the
 microarchitecture document.
 
+Release 1.1 keeps the function, ports, outline and timing targets of
+Release 1.0 and lowers the power. Release 1.0 took 52.7 mW at TT on the
+workload, and 23.8 mW of it was drawn by the clock pins of the eight SRAMs
+(run record "Power breakdown of Release 1.0"). Every SRAM saw every edge of
+the core clock, although the workload accesses each of them in about 1% of
+the cycles. In Release 1.1 each SRAM clock is gated by the SRAM's own chip
+enable (section 2.1), and every leaf buffer of the clock tree is a smaller
+cell (section 6). The power target and its derivation are given in
+section 7.
+
 1.1 Throughput
 ------------------------------------------------------------------------------
 
@@ -61,11 +71,56 @@ constraints by a maximum delay of one ``clk`` period.
 Every datapath register group sits behind a clock gate whose enable is the
 registered advance enable ANDed with the group's own enable and ORed with
 the synchronized reset. The weight-load port, the SRAM clocks and the ring
-are never gated by the advance enable.
+are never gated by the advance enable. Each SRAM clock has a gate of its
+own, whose enable is the SRAM's chip enable and nothing else (section 2.1).
 
 Scan is full, with 16 chains in the ``clk`` domain and one in the
 ``ring_clk`` domain. The kit's scan flop (SDFH) has only an inverted output,
 so a chain inverts at every flop, and the scan shift check accounts for it.
+
+2.1 SRAM clocks
+------------------------------------------------------------------------------
+
+The SRAM's Liberty view charges 1.345 pJ on every edge of its clock pin,
+with no condition on the chip enable, so an SRAM that sees every edge of
+the core clock draws 2.98 mW whether or not it is accessed. Each SRAM
+wrapper therefore has a clock gate (``u_macro_gate``) in front of the
+SRAM's clock pin, mapped to the kit's ICG cell like the block's other
+gates. Its enable is ``enable_q``, the SRAM's chip enable, which the
+wrapper's input register loads at the edge that issues an access. The
+gate's latch takes it in the low phase that follows, so the gate passes
+exactly the next edge, at which the SRAM samples its inputs, and no edge in
+a cycle without an access. The SRAM clock in each case is given in the
+table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Cycle
+     - Edge at the SRAM clock pin
+   * - ``func``
+     - ``enable_q`` high, an access issued at the edge before
+     - Passed
+   * - ``func``
+     - ``enable_q`` low
+     - None
+   * - ``shift``
+     - Every cycle (``scan_en`` opens the gate)
+     - Passed
+
+The advance enable takes part in issuing a read, which happens only at an
+enabled edge, but never in the gate. Once an access is in the input
+register its edge is passed whatever the enable. A write from the
+weight-load port, which is never frozen, can be granted just before the
+enable falls, and a read issued at the last enabled edge is taken by the
+SRAM at the next edge. A gate that followed the advance enable would drop
+both edges.
+
+Between accesses the SRAM sees no edge and holds its last read data. The
+wrapper's output register loads the read data only in the cycle after a
+read, whatever the enable, so a held word is never taken as a new read.
+``enable_q`` resets to 0, which closes the gate after reset.
 
 3 Timing budgets
 ==============================================================================
@@ -229,10 +284,11 @@ the project's own steps in them are given in the table below.
    * - Placement
      - Scan chains stitched by location after global placement
    * - Clock tree
-     - SRAM clock pins on the register tree, leaf buffers moved to the
-       middle of distant registers, SDC read again after the tree, scan
-       chain ends and port buffers, repair of slew and setup on
-       global-route parasitics and of hold on the placement estimate
+     - SRAM clock gates fed beside each SRAM, leaf buffers moved to the
+       middle of distant registers and changed to BUFx6f, SDC read again
+       after the tree, scan chain ends and port buffers, repair of slew and
+       setup on global-route parasitics and of hold on the placement
+       estimate
    * - Global and detailed routing
      - Repair at global routing, filler cells
    * - Repair on the routed block
@@ -274,9 +330,116 @@ clock pin slew within 60 ps at TT. Where a register still lies more than
 50 um from the middle, the leaf is split in two along its longer side, and
 each half gets its own buffer at its middle.
 
+The tree builder uses BUFx12 throughout. In the release run of Release 1.0
+its leaf buffers (about 900, each driving about ten registers and 10 fF)
+drew 1.5 mW of internal power on the workload. At that load BUFx6f is
+faster than BUFx12 (19.1 and 22.1 ps, the mean of rise and fall, at
+11.5 fF and 10 ps of input slew, TT), has the same input capacitance
+(1.25 fF) and takes about 52% of its internal energy. Every leaf buffer is
+therefore changed to a BUFx6f once the tree is built. The leaf delay
+changes alike in every leaf, so the balance of the tree is not expected to
+change.
+
+Each SRAM clock gate drives only the SRAM's clock pin (25 fF), and it must
+clock the SRAM ahead of the wrapper's input registers to give the SRAM's
+inputs their 50 ps of hold at FF. With four SRAMs on one leaf net of the
+register tree, hold at FF on the SRAM inputs was -206.3 ps (run record
+"First clock tree of the RTL"). The gates' clock pins are therefore taken
+off the clock net before the tree is built. Afterwards each gate is fed
+from the net that clocks the gate of its wrapper's input register, placed
+beside the SRAM's clock pin and sized to ICGx8DC, where Release 1.0 had a
+buffer of its own (``clkbuf_sram_N``). The SRAM is then clocked about one
+gate delay ahead of its input registers. ICGx8DC drives the clock pin with
+about 30 ps of slew at TT, where the ICGx1 of synthesis gives over 100 ps.
+
 The first and last flops of each scan chain are port registers, and their
 clock arrival must lie within 5% of the period of the mean. Chains are
 stitched before the tree exists, so once the tree is built an end that lies
 more than 15 ps from the mean is exchanged for a flop from the same end of
 its chain that lies within 15 ps. Synchronizer stages are never moved. Every
 scan port then gets a buffer of its own.
+
+7 Power
+==============================================================================
+
+Power is measured by sign-off at TT, on the activity of the ``workload``
+run and the extracted TT parasitics. Each SRAM is counted at its Liberty
+view plus the 1.5 mW estimate that the limits add for it. The target of
+Release 1.1 is at most 30.0 mW on this figure.
+
+7.1 Release 1.0
+------------------------------------------------------------------------------
+
+The 52.7 mW of Release 1.0 is split by group in the table below (run record
+"Power breakdown of Release 1.0").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - mW
+   * - SRAM clock pins
+     - 8
+     - 23.805
+   * - SRAM leakage and other pins
+     - 8
+     - 1.035
+   * - SRAM estimate of the limits, 1.5 mW each
+     - 8
+     - 12.000
+   * - Combinational cells
+     - 43,439
+     - 7.036
+   * - Registers
+     - 8,699
+     - 4.286
+   * - Clock tree buffers and clock gates
+     - 1,956
+     - 4.231
+   * - Hold cells
+     - 11,297
+     - 0.339
+   * - Total
+     -
+     - 52.732
+
+Each SRAM was accessed in 358 of the workload's 34,156 cycles (148 reads
+and 210 writes), which is 1.05%. With no SRAM clock edge at all, the other
+groups would still take 28.9 mW, close to the target.
+
+7.2 Prediction
+------------------------------------------------------------------------------
+
+An access still costs the SRAM two edges of its clock pin (2.69 pJ). The
+eight ICGx8DC gates take the place of the eight ``clkbuf_sram_N`` buffers,
+and their CLK pins run at the full clock rate. The leaf buffers are
+changed as section 6 gives, which saves about 48% of their 1.5 mW. The
+prediction is built up in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - mW
+   * - Release 1.0, measured
+     - 52.73
+   * - SRAM clock pins at every edge, removed
+     - -23.81
+   * - SRAM clock pins at two edges per access
+     - +0.25
+   * - ``clkbuf_sram_N`` buffers removed
+     - -0.16
+   * - SRAM clock gates added
+     - +0.03
+   * - Predicted with the SRAM clock gates
+     - 29.05
+   * - Leaf buffers changed to BUFx6f
+     - about -0.7
+   * - Predicted for Release 1.1
+     - about 28.3
+
+The SRAM clock gates alone would leave about 1 mW under the target, and the
+leaf buffers add about 0.7 mW to that margin. The prediction keeps the
+placement, the rest of the tree and the hold cells of Release 1.0, and the
+12.0 mW of the SRAM estimate is a fixed figure, 42% of the predicted total.

@@ -225,3 +225,130 @@ write after a reset, and large predictor innovations).
      - A reset of the minimum length lasts longer than the 16-stage
        pipeline, which then empties by itself, and a flush happens only on
        a late bank swap, which legal traffic never causes.
+
+4 Gated SRAM clocks
+==============================================================================
+
+The testbench sees the SRAM clock gates of Release 1.1 only through the
+function. A gate that drops an access edge changes the weights or the ECC
+counts, which the ``stall`` run shows on the RTL and, in sign-off
+``gatesim``, on the synthesized and final netlists. A gate that passes
+extra edges, or stays closed in shift mode, leaves the function as it is,
+so no run can tell it apart. The own check ``sram_clock`` therefore watches
+the clock pin of every SRAM in the netlist. It runs as
+``make own-sram_clock`` and with the other own checks.
+
+4.1 Own check ``sram_clock``
+------------------------------------------------------------------------------
+
+``scripts/own/sram_clock.py`` first traces the clock pin of each SRAM in the
+netlist back through buffers and inverters, and fails unless it ends on an
+ICG cell. It then simulates the netlist in Icarus, with the cell models of
+the other own checks and the testbench's SRAM model, on the workload case
+as the own check ``random_enable`` drives it, with ``seq_adv_en``
+deasserted at random. While the core reset is held, ``scan_en`` is forced
+to 1 for 12 cycles, and judging starts 4 cycles after it falls, before the
+reset ends. A monitor on each SRAM judges every cycle at the falling edge
+of ``clk`` by the rules in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Rule
+     - Miss
+   * - In ``func``, one edge at the SRAM clock pin in every cycle whose
+       edge samples ``ce_in`` high
+     - Access without an edge
+   * - In ``func``, no edge while ``ce_in`` is low, and never two edges in
+       one cycle
+     - Idle edge, cycle with two edges
+   * - ``ce_in`` known at every edge
+     - Unknown chip enable
+   * - In ``shift``, one edge in every cycle
+     - Shift cycle without an edge
+   * - The decoder's output register loads only in the cycle after a read,
+       and in every such cycle
+     - Load with no read before, read never loaded
+   * - The word loaded is the word that the read returned, and a read of a
+       written word returns that word
+     - Word loaded or read wrong
+
+The check fails on any miss. It also fails when an SRAM counts no access,
+read, write, decoder load or shift cycle, when the workload reports an
+error, and when the enable was never low. Its figure gives the access edges
+(reads and writes), idle edges, gated idle cycles, decoder loads and shift
+cycles summed over the eight SRAMs, with the seed, the share of cycles with
+the enable low and the run time.
+
+4.2 Broken inputs
+------------------------------------------------------------------------------
+
+Each broken input in the table below is a copy of the netlist or database
+under test, and each check named must fail on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 30 26
+
+   * - Broken input
+     - Made by
+     - Must fail
+   * - Gate enable ``enable_q`` AND NOT ``write_q``, so that writes get no
+       edge
+     - ``tests/own/sram_gate_break.py writes``
+     - ``sram_clock``
+   * - Gate enable ``enable_q`` AND the registered advance enable of the
+       weight store
+     - ``tests/own/sram_gate_break.py advance``
+     - ``sram_clock``, ``random_enable``
+   * - Gate enable tied high
+     - ``tests/own/sram_gate_break.py open``
+     - ``sram_clock``
+   * - Output of the enable check with its first SRAM clock gate enabled
+       from the ``seq_adv_en`` port
+     - ``tests/own/advance_bad.sh`` (``macro_gate_port``)
+     - ``advance_enable``
+   * - Database with the advance enable ANDed into every SRAM clock gate
+       enable
+     - ``tests/own/macro_gate_advance.tcl``
+     - ``advance_enable``
+
+4.3 Mutants of the gate
+------------------------------------------------------------------------------
+
+The mutants in the table below are applied by hand to the new lines of
+``rtl/sram_256x64.sv``, and each is run with the ten runs of section 2.
+Sign-off's mutant draw sets aside a mutant that changes only a RAM's pins
+while it is idle, or that shows only when a clock gate's test pin rises,
+so the mutants that keep the function are left to ``sram_clock``. The
+results are given in the mutant record of the SRAM clock gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Mutant
+     - Effect
+     - Must be caught by
+   * - Gate enable tied to 1
+     - Every edge passed, the function of Release 1.0
+     - ``sram_clock``
+   * - Gate enable ``access`` in place of ``enable_q``
+     - Edge one cycle early, so an access without a following one is lost
+     - Testbench
+   * - Gate enable ``enable_q & ~write_q``
+     - Writes get no edge
+     - Testbench
+   * - Gate enable ``~enable_q``
+     - Edges in idle cycles only
+     - Testbench
+   * - Test enable tied to 0
+     - Gate closed in shift mode, function unchanged
+     - ``sram_clock``
+   * - Test enable tied to 1
+     - Every edge passed
+     - ``sram_clock``
+   * - Macro clock from ``clk``
+     - No gate, the wrapper of Release 1.0
+     - ``sram_clock``
