@@ -273,6 +273,53 @@ proc clock_source {iterm} {
     return "other:unconnected"
 }
 
+# Enables are traced back the same way to the register or port that drives
+# them, counting inverters, so that a gate's enable can be compared with an
+# SRAM's chip enable. Logic on the way ends the trace.
+proc enable_source {iterm} {
+    if {$iterm eq "NULL"} {
+        return "other:no pin"
+    }
+    set net [$iterm getNet]
+    set inversions 0
+    while {$net ne "NULL"} {
+        set sense [expr {$inversions % 2 ? " inverted" : ""}]
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            set ports [$net getBTerms]
+            if {[llength $ports] > 0} {
+                return "port:[[lindex $ports 0] getName]$sense"
+            }
+            return "other:undriven net [$net getName]"
+        }
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] || [is_gate $master]} {
+            return "register:[$inst getName]$sense"
+        }
+        set inputs {}
+        foreach candidate [$inst getITerms] {
+            if {[$candidate isInputSignal]} {
+                lappend inputs $candidate
+            }
+        }
+        set cell [$master getName]
+        if {[llength $inputs] != 1 || ![regexp {^(BUF|HB|INV|CKINV)} $cell -> family]} {
+            return "logic:[$inst getName] ($cell)"
+        }
+        if {$family in {INV CKINV}} {
+            incr inversions
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return "other:unconnected"
+}
+
 proc clock_pin {inst} {
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK clk}} {
@@ -318,7 +365,8 @@ set counts {gate 0 flop 0 sram 0}
 puts $output "\[gate\]"
 foreach inst [$block getInsts] {
     if {[is_gate [$inst getMaster]]} {
-        puts $output "[$inst getName]\t[clock_source [clock_pin $inst]]"
+        set enable [enable_source [$inst findITerm ENA]]
+        puts $output "[$inst getName]\t[clock_source [clock_pin $inst]]\t$enable"
         dict incr counts gate
     }
 }
@@ -334,6 +382,14 @@ foreach inst [$block getInsts] {
     set asynchronous [expr {[$inst findITerm RESETN] ne "NULL" || [$inst findITerm SETN] ne "NULL"}]
     puts $output "[$inst getName]\t$kind\t$source\t$asynchronous"
     dict incr counts $kind
+}
+
+# Chip enable of every SRAM
+puts $output "\[sram\]"
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        puts $output "[$inst getName]\t[enable_source [$inst findITerm ce_in]]"
+    }
 }
 
 puts $output "\[total\]"

@@ -10,8 +10,8 @@ import re
 import sys
 from pathlib import Path
 
-SECTIONS = ["input", "endpoint", "gate", "register", "total", "end"]
-FIELDS = {"input": 7, "endpoint": 4, "gate": 2, "register": 4, "total": 2, "end": 0}
+SECTIONS = ["input", "endpoint", "gate", "register", "sram", "total", "end"]
+FIELDS = {"input": 7, "endpoint": 4, "gate": 3, "register": 4, "sram": 2, "total": 2, "end": 0}
 TOTALS = ["gate", "flop", "sram", "timed_registers"]
 
 # Registers and gates that the enable leaves running, by name, first match
@@ -29,6 +29,7 @@ STRUCTURAL = {
     "reset synchronizer": "asynchronous reset, released on its own clock",
     "ring_clk domain": "clocked by ring_clk, which the enable does not reach",
     "SRAM macro": "the SRAM clock is never gated and writes are not frozen",
+    "SRAM clock gate": "enabled by the SRAM's chip enable, never by the advance",
     "unclassified": "in no class, so the check fails",
 }
 REASONS = {**STRUCTURAL, **{label: reason for label, _, reason in CLASSES}}
@@ -115,7 +116,9 @@ def read_session(path):
             for register, slack, delay, reference, reference_arrival, arrival, required in session["sections"]["input"]}
         session["endpoints"] = {(register, endpoint): (kind, slack_value(slack))
                                 for register, endpoint, kind, slack in session["sections"]["endpoint"]}
-        session["gates"] = {gate: source for gate, source in session["sections"]["gate"]}
+        session["gates"] = {gate: source for gate, source, _ in session["sections"]["gate"]}
+        session["gate_enables"] = {gate: enable for gate, _, enable in session["sections"]["gate"]}
+        session["chip_enables"] = {sram: enable for sram, enable in session["sections"]["sram"]}
         session["registers"] = {name: (kind, source, asynchronous == "1")
                                 for name, kind, source, asynchronous in session["sections"]["register"]}
         session["totals"] = {kind: int(count) for kind, count in session["sections"]["total"]}
@@ -169,17 +172,46 @@ def count_registers(session):
             source = gates[source[5:]]
         return source
 
+    # SRAM clock gates are found by the SRAMs they clock, not by name
+    macro_srams = {}
+    for name, (kind, source, _) in session["registers"].items():
+        if kind == "sram" and source.startswith("gate:"):
+            macro_srams.setdefault(source[5:], []).append(name)
+
     gate_rows = {}
     for gate, source in gates.items():
         enabled_by = enabling_gate(gate)
         label = None
         if not enabled_by:
-            label = "ring_clk domain" if clock_root(source) == "port:ring_clk" else name_class(gate)
+            if clock_root(source) == "port:ring_clk":
+                label = "ring_clk domain"
+            elif gate in macro_srams:
+                label = "SRAM clock gate"
+            else:
+                label = name_class(gate)
         gate_rows[gate] = {"source": source, "enabled_by": enabled_by,
                            "from": sorted(reached_gates.get(gate, ())), "flops": 0, "srams": 0, "class": label}
 
-    classes = {}
+    # An SRAM clock gate must follow the chip enable of its SRAM alone
     problems = []
+    for gate, srams in sorted(macro_srams.items()):
+        if gate not in gate_rows:
+            continue
+        row = gate_rows[gate]
+        if row["enabled_by"] == gate:
+            problems.append(f"SRAM clock gate {plain(gate)} has its enable reached from seq_adv_en through "
+                            f"{', '.join(plain(name) for name in row['from'])}")
+        elif row["enabled_by"]:
+            problems.append(f"SRAM clock gate {plain(gate)} is clocked from {plain(row['enabled_by'])}, "
+                            f"whose enable is reached from seq_adv_en")
+        for sram in sorted(srams):
+            enable = session["gate_enables"][gate]
+            chip_enable = session["chip_enables"].get(sram, "other:not listed")
+            if enable != chip_enable:
+                problems.append(f"SRAM clock gate {plain(gate)} is enabled from {plain(enable)}, but the chip "
+                                f"enable of {plain(sram)} comes from {plain(chip_enable)}")
+
+    classes = {}
     for name, (kind, source, asynchronous) in session["registers"].items():
         gate = source[5:] if source.startswith("gate:") else None
         if gate is not None and gate not in gate_rows:
@@ -196,7 +228,8 @@ def count_registers(session):
         elif clock_root(source) == "port:ring_clk":
             label = "ring_clk domain"
         elif kind == "sram":
-            label = "SRAM macro"
+            label = "SRAM clock gate" if gate is not None and gate_rows[gate]["class"] == "SRAM clock gate" \
+                else "SRAM macro"
         elif source.startswith("other:"):
             label = "unclassified"
         else:
@@ -228,7 +261,11 @@ def count_registers(session):
     missing = sorted(set(reached_gates) - set(gates))
     if missing:
         problems.append(f"{len(missing)} enable endpoints are on no listed clock gate, such as {plain(missing[0])}")
-    return {"gates": gate_rows, "classes": classes, "data_enabled": data_enabled, "problems": problems}
+    if len(session["chip_enables"]) != totals["sram"]:
+        problems.append(f"{len(session['chip_enables'])} SRAM chip enables listed, the database holds "
+                        f"{totals['sram']} SRAMs")
+    return {"gates": gate_rows, "classes": classes, "data_enabled": data_enabled, "macro_srams": macro_srams,
+            "problems": problems}
 
 
 # ------------------------------------------------------------------------------
@@ -332,7 +369,7 @@ def count_table(count, totals):
             continue
         registers = len(classes.get(label, []))
         gate_count = sum(1 for row in gates.values() if row["class"] == label)
-        if registers or gate_count:
+        if registers or gate_count or label == "SRAM clock gate":
             add(label, registers, gate_count, REASONS[label])
     unclassified = len(classes.get("unclassified", []))
     unclassified_gates = sum(1 for row in gates.values() if row["class"] == "unclassified")
@@ -342,6 +379,22 @@ def count_table(count, totals):
     lines.append(f"{'total':22} {counted:9d} {len(gates):6d}  "
                  f"database: {totals['flop']} flops, {totals['sram']} SRAMs, {totals['gate']} clock gates, "
                  f"{totals['timed_registers']} registers timed by OpenSTA")
+    return lines
+
+
+def macro_gate_lines(count, session):
+    if not count["macro_srams"]:
+        return []
+    lines = ["", "An SRAM clock gate passes an edge only in the cycles in which its SRAM is accessed. Its enable",
+             "is the SRAM's chip enable, and the advance enable takes no part, because the weight-load port is",
+             "never frozen and a read issued at the last enabled edge is taken by the SRAM at the next edge",
+             "whatever the enable. Each gate's enable and its SRAM's chip enable are traced back through",
+             "buffers and inverters and must meet at the same register:", "",
+             f"{'SRAM clock gate':48} {'SRAM':36} Enable from"]
+    for gate, srams in sorted(count["macro_srams"].items(), key=lambda item: plain(item[0])):
+        enable = plain(session["gate_enables"].get(gate, "other:not listed"))
+        for sram in sorted(srams):
+            lines.append(f"{plain(gate):48} {plain(sram):36} {enable}")
     return lines
 
 
@@ -396,7 +449,7 @@ def main():
     failures = []
 
     # Same database in both sessions
-    for key in ("gates", "registers", "totals"):
+    for key in ("gates", "gate_enables", "chip_enables", "registers", "totals"):
         if setup[key] != hold[key]:
             failures.append(f"the SS and FF sessions differ in their {key}")
     if set(setup["endpoints"]) != set(hold["endpoints"]):
@@ -474,7 +527,7 @@ def main():
     totals = ["4 Register count", "",
               "Every flop and SRAM of the database is counted once, by the first rule that holds:",
               "advance register, gated, data enable, then the classes of registers left running.", ""] \
-        + count_table(count, setup["totals"])
+        + count_table(count, setup["totals"]) + macro_gate_lines(count, setup)
     classes = count["classes"]
     data_lines = ["", "Registers with an advance register on the D pin and no enabled gate (the advance may",
                   "act as a load enable or as data, which the structure does not tell apart):", ""] \

@@ -87,5 +87,25 @@ expect_failure ungated_register "is neither frozen nor in a class" OWN_REPORT_ON
 edited zero_slack 'section == "[endpoint]" && !done { $4 = "0.0"; done = 1 } /^\[/ { section = $0 } { print }'
 expect_failure zero_slack "setup 0.0 ps" OWN_REPORT_ONLY=1
 
+# A macro gate enabled straight from the port, which no advance register reaches
+edited macro_gate_port '/^\[/ { section = $0 }
+    section == "[gate]" && !done && $1 ~ /u_macro_gate/ { $3 = "port:seq_adv_en"; done = 1 }
+    { print }'
+expect_failure macro_gate_port "SRAM clock gate .* is enabled from port:seq_adv_en" OWN_REPORT_ONLY=1
+
+# Every macro gate's enable ANDed with the advance, in a database copy. The
+# copy keeps the original's file name, from which the check takes the stage.
+broken_odb=$work/macro_gate_advance_odb/$(basename "$odb")
+mkdir -p "$(dirname "$broken_odb")"
+if OWN_ODB=$odb OWN_BAD_ODB=$broken_odb openroad -no_init -exit -threads "$threads" tests/own/macro_gate_advance.tcl \
+    > "$work/macro_gate_advance_odb.log" 2>&1; then
+    expect_failure macro_gate_advance "SRAM clock gate .* has its enable reached from seq_adv_en" OWN_ODB="$broken_odb"
+else
+    echo "=== bad input macro_gate_advance"
+    echo "MISSED  macro_gate_advance could not be built: $(grep -E '^(macro_gate_advance:|\[ERROR|Error)' \
+        "$work/macro_gate_advance_odb.log" | tail -n 1)"
+    missed=$((missed + 1))
+fi
+
 echo "advance bad inputs: $caught caught, $missed missed"
 [ "$missed" -eq 0 ]
