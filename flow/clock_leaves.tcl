@@ -14,11 +14,11 @@
 # reached 61.2 ps at TT with the buffer in the middle.
 #
 # Every leaf buffer then becomes a BUFx6f. The tree builder takes BUFx12
-# throughout, and the leaves (904 in release 1.0, about 10 registers and
-# 14 um each, 10 to 25 fF) drew 1.55 mW of internal power on the workload,
-# most of the tree's. At those loads BUFx6f is as fast as BUFx12 (19.0 and
-# 21.4 ps at 11.5 fF, TT) for 45% of its internal energy and the same input
-# pin, so the tree's balance and the parent nets stay as they were.
+# throughout, and the 898 register leaves of release 1.0 (about 10
+# registers and 10 fF each) drew 1.5 mW of internal power on the workload.
+# At those loads BUFx6f is as fast as BUFx12 (19.1 and 22.1 ps at 11.5 fF,
+# TT) with the same input pin, for about half its internal energy, so the
+# tree's balance and the parent nets stay as they were.
 
 namespace eval clock_leaves {
     variable reach [ord::microns_to_dbu 50.0]
