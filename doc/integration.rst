@@ -398,27 +398,48 @@ with them.
    * - Netlist without physical cells
      - Logic only, for simulation and timing
    * - LEF abstract
-     - Size, pins and blockages of the block
-   * - Liberty at SS, TT and FF
-     - Timing model of the routed block at 0.63 V and 100 C, 0.70 V and
-       25 C, and 0.77 V and 0 C, with that corner's parasitics
+     - Size, pins and blockages of the block, with ``clk`` and ``ring_clk``
+       marked as clock pins
+   * - Liberty, ``func`` and ``shift``, each at SS, TT and FF
+     - Timing model of the routed block in that mode at 0.63 V and 100 C,
+       0.70 V and 25 C, and 0.77 V and 0 C, with that corner's parasitics
    * - SPEF at SS, TT and FF
      - Sign-off's extracted parasitics
    * - SDC, ``func`` and ``shift``, each at SS, TT and FF
      - Constraints of each mode with port delays as numbers that include
        that corner's mean clock arrival, readable without the sign-off tool
 
-Each Liberty view is written in a separate session with only its corner's
-libraries loaded. Its constraints leave out the driving cell of the clock
+The Liberty views and the SDCs are named after their mode and corner, so
+``scamander_shift_FF.lib`` holds the library ``scamander_shift_FF``, and every
+Liberty view holds the one cell ``scamander``. Each Liberty view is written in
+a separate session with only its corner's libraries loaded, from the SDC of
+its mode and corner. Its constraints leave out the driving cell of the clock
 ports, because the chip's clock tree drives them and the model would otherwise
 carry a buffer delay in each arc.
 
+In shift mode ``scan_en`` holds the SE pin of every clock gate at 1, and
+OpenSTA passes no rising edge through an ICG in that state. The sessions that
+write the views therefore hold the SE pins of the gates at 0, which lets the
+gates pass both edges as the open gates do. The stand-alone SDCs do not contain
+this setting, and a flat shift-mode timing run in OpenSTA must add it. Without
+it, only 58 of the 308 signal ports of the Release 1.0 database have arcs in
+the shift model, and chains 0 to 15 have none. With it, flat timing on the
+shift SDCs of that database gives sign-off's worst shift slacks at SS and FF.
+
+Because ``scan_en`` reaches only the SE pins of the scan flops and the clock
+gates, the ``shift`` and ``func`` models of the Release 1.0 database have the
+same arcs with the same values to within 0.001 ps. The modes differ in their
+clock periods and port budgets, which only the SDCs carry, so each Liberty
+view must be used with the SDC of its mode.
+
 ``make handoff-check`` holds the views to each other. It checks the LEF
-size and pin sides against the die and section 2.2, and the pins of the LEF
-and the Liberty views against the ports of both netlists. It also checks
-that each Liberty view has its timing arcs, that the clock-to-output is
-shorter at FF than at SS, and that both SDCs read back. A missing view or
-section fails it.
+size and pin sides against the die and section 2.2, that the LEF marks exactly
+the clock ports of the SDCs as clock pins, and the pins of the LEF and the
+Liberty views against the ports of both netlists. It also checks that each
+Liberty view has the timing arcs that the ports and the SDC of its mode call
+for, that the shift views time every scan port at the clock of its chain, that
+the clock-to-output is shorter at FF than at SS, and that all SDCs read back.
+A missing view or section fails it.
 
 11 Not checked
 ==============================================================================
@@ -436,6 +457,14 @@ The following was not checked:
 * Only the shift of the chains was simulated. No test patterns, fault
   coverage or scan description were produced.
 * The SRAM has no slow or fast view.
-* The LEF abstract marks ``clk`` as a signal pin, not a clock pin, and the
-  Liberty views cover the ``func`` mode only (``scan_en`` at 0, so it has
-  no arcs).
+* Flat shift-mode timing with the clock gates' SE pins at 0 was compared
+  with sign-off at SS and FF only.
+* The Liberty views appear to leave out the SDC's derates. One arc
+  (``csc_out_valid`` clock to output at SS and 1.44 fF) is 450.8 ps in the
+  model, where flat timing gives 474.2 ps with the derates and 451.6 ps
+  without, so the late arcs may be about 5% optimistic.
+* The shift-mode SDCs of Release 1.0 were written while the clock gates
+  passed no rising edge in OpenSTA, so their mean clock arrival on the
+  ``clk`` side was wrong. Their minimum port delays were 9.2 to 9.4 ps and
+  their maximum delays 1.9 to 7.0 ps too high. From Release 1.1 they equal
+  the ``func`` values.

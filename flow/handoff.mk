@@ -12,6 +12,7 @@ HANDOFF_THREADS  ?= 2
 
 HANDOFF_CORNERS  := SS TT FF
 HANDOFF_MODES    := func shift
+HANDOFF_CLOCKS   := clk ring_clk
 
 # Platform names of the corners' NLDM library lists
 HANDOFF_LIB_SET_SS := WC
@@ -29,8 +30,9 @@ HANDOFF_LOGS     := $(HANDOFF_DIR)/logs
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/, \
     scamander.gds scamander.v scamander_physical.v scamander.lef \
-    $(foreach corner,$(HANDOFF_CORNERS),scamander_$(corner).lib scamander_$(corner).spef) \
-    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),scamander_$(mode)_$(corner).sdc)))
+    $(foreach corner,$(HANDOFF_CORNERS),scamander_$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),scamander_$(mode)_$(corner).sdc)) \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),scamander_$(mode)_$(corner).lib)))
 
 # A step writes one view, logs it and records its time. A view of a failed
 # step is removed, so that make never takes it as up to date.
@@ -89,7 +91,7 @@ $(HANDOFF_DIR)/scamander_physical.v: $(HANDOFF_INPUTS) scripts/handoff/write_net
 	    $(HANDOFF_OPENROAD) scripts/handoff/write_netlist.tcl)
 
 $(HANDOFF_DIR)/scamander.lef: $(HANDOFF_INPUTS) scripts/handoff/write_lef.tcl
-	$(call handoff_step,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_OUTPUT=$@ \
+	$(call handoff_step,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_OUTPUT=$@ HANDOFF_CLOCK_PORTS="$(HANDOFF_CLOCKS)" \
 	    $(HANDOFF_OPENROAD) scripts/handoff/write_lef.tcl)
 
 $(HANDOFF_DIR)/scamander_%.spef: $(HANDOFF_SAME_LAYOUT)
@@ -109,10 +111,15 @@ $(HANDOFF_DIR)/scamander_shift_%.sdc: $(HANDOFF_SAME_LAYOUT) sdc/scamander_shift
 	    HANDOFF_MODE=shift HANDOFF_CORNER=$* HANDOFF_OUTPUT=$@ HANDOFF_LIBS="$(call handoff_libs,$*)" \
 	    $(HANDOFF_OPENROAD) scripts/handoff/write_sdc.tcl)
 
-# The model is timed with the functional constraints of its corner
-$(HANDOFF_DIR)/scamander_%.lib: $(HANDOFF_DIR)/scamander_func_%.sdc $(HANDOFF_SAME_LAYOUT) scripts/handoff/write_liberty.tcl
+# Each model is timed with the stand-alone SDC of its mode and corner
+$(HANDOFF_DIR)/scamander_func_%.lib: $(HANDOFF_DIR)/scamander_func_%.sdc $(HANDOFF_SAME_LAYOUT) scripts/handoff/write_liberty.tcl
 	$(call handoff_step,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_SPEF_DIR)/$*.spef HANDOFF_SDC=$< \
-	    HANDOFF_CORNER=$* HANDOFF_OUTPUT=$@ HANDOFF_LIBS="$(call handoff_libs,$*)" \
+	    HANDOFF_MODE=func HANDOFF_CORNER=$* HANDOFF_OUTPUT=$@ HANDOFF_LIBS="$(call handoff_libs,$*)" \
+	    $(HANDOFF_OPENROAD) scripts/handoff/write_liberty.tcl)
+
+$(HANDOFF_DIR)/scamander_shift_%.lib: $(HANDOFF_DIR)/scamander_shift_%.sdc $(HANDOFF_SAME_LAYOUT) scripts/handoff/write_liberty.tcl
+	$(call handoff_step,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_SPEF_DIR)/$*.spef HANDOFF_SDC=$< \
+	    HANDOFF_MODE=shift HANDOFF_CORNER=$* HANDOFF_OUTPUT=$@ HANDOFF_LIBS="$(call handoff_libs,$*)" \
 	    $(HANDOFF_OPENROAD) scripts/handoff/write_liberty.tcl)
 
 # ------------------------------------------------------------------------------

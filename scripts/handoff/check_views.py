@@ -172,7 +172,7 @@ def pin_centre(rects):
             sum(r[2] + r[4] for r in rects) / (2 * len(rects)))
 
 
-def check_lef(path, database):
+def check_lef(path, database, clocks):
     macros = read_lef(path)
     if not check(list(macros) == [TOP], f"LEF holds the one macro {TOP}", f"found {listed(macros)}"):
         return None
@@ -189,6 +189,9 @@ def check_lef(path, database):
     difference = {(name, pin["direction"]) for name, pin in signal.items()} ^ set(ports.items())
     check(not difference, f"LEF signal pins equal the database's {len(ports)} signal ports",
           listed(name for name, _ in difference))
+    marked = {name for name, pin in signal.items() if pin["use"] == "CLOCK"}
+    check(clocks and marked == clocks, f"LEF clock pins are the clock ports {listed(clocks)}",
+          f"USE CLOCK on {listed(marked) or 'no pin'}")
 
     # Pin sides
     wrong = []
@@ -362,27 +365,31 @@ def corner_voltage(files):
 
 def read_constraints(path):
     text = re.sub(r"\\\n\s*", " ", path.read_text())
-    clocks = set(re.findall(r"^create_clock .*\[get_ports \{([^}]+)\}\]", text, re.M))
+    sources = dict(re.findall(r"^create_clock -name (\S+) .*\[get_ports \{([^}]+)\}\]", text, re.M))
     constant = set(re.findall(r"^set_case_analysis \S+ \[get_ports \{([^}]+)\}\]", text, re.M))
     no_hold = set()
     for line in re.findall(r"^set_false_path -hold (.*)$", text, re.M):
         if "-to" not in line and "-through" not in line:
             no_hold |= set(re.findall(r"get_ports \{([^}]+)\}", line))
-    return clocks, constant, no_hold
+    budgets = {}
+    for clock, port in re.findall(r"^set_(?:input|output)_delay \S+ -clock \[get_clocks \{([^}]+)\}\].*"
+                                  r"\[get_ports \{([^}]+)\}\]$", text, re.M):
+        budgets.setdefault(port, set()).add(sources.get(clock, clock))
+    return {"clocks": set(sources.values()), "constant": constant, "no_hold": no_hold, "budgets": budgets}
 
 
-def check_liberties(views, database, lef_area, voltages):
+def check_liberties(views, database, lef_area, voltages, mode):
     signal = {name: port["direction"] for name, port in database["ports"].items() if not port["supply"]}
     supply = {name for name, port in database["ports"].items() if port["supply"]}
     models = {}
     for corner in CORNERS:
-        path = views / f"scamander_{corner}.lib"
+        path = views / f"scamander_{mode}_{corner}.lib"
         try:
             library = parse_liberty(path.read_text())
         except (OSError, RuntimeError, ValueError, IndexError) as error:
             fail(f"{path.name} cannot be read: {error}")
             continue
-        check(library["arguments"] == [f"scamander_{corner}"], f"{path.name} is library scamander_{corner}",
+        check(library["arguments"] == [f"scamander_{mode}_{corner}"], f"{path.name} is library scamander_{mode}_{corner}",
               f"named {library['arguments']}")
         voltage = float(library["attributes"].get("nom_voltage", "nan"))
         check(voltage == voltages.get(corner), f"{path.name} is at {voltages.get(corner)} V, as the {corner} cell libraries",
@@ -405,7 +412,8 @@ def check_liberties(views, database, lef_area, voltages):
     return models
 
 
-def check_arcs(models, database, clocks, constant, no_hold):
+def check_arcs(models, database, constraints, mode):
+    clocks, constant, no_hold = constraints["clocks"], constraints["constant"], constraints["no_hold"]
     for corner, model in models.items():
         missing = []
         if model["_clocks"] != clocks:
@@ -425,15 +433,31 @@ def check_arcs(models, database, clocks, constant, no_hold):
                 needed = {"setup_rising"} | (set() if name in no_hold else {"hold_rising"})
             if not needed <= kinds or not related <= clocks:
                 missing.append(name)
-        check(not missing, f"scamander_{corner}.lib has the arcs that the ports and func SDC call for",
+        check(not missing, f"scamander_{mode}_{corner}.lib has the arcs that the ports and {mode} SDC call for",
               listed(missing))
 
+    # Scan chains
+    if mode == "shift":
+        budgets = constraints["budgets"]
+        for corner, model in models.items():
+            scan = [name for name, port in database["ports"].items() if re.fullmatch(r"scan_(in|out)\[\d+\]", name)]
+            wrong = []
+            for name in scan:
+                kinds = {"setup_rising", "hold_rising"} if database["ports"][name]["direction"] == "input" \
+                    else {"rising_edge"}
+                arcs = {(pin, kind) for pin, kind in model.get(name, {}) if kind in kinds}
+                expected = {(pin, kind) for pin in budgets.get(name, set()) for kind in kinds}
+                if not expected or arcs != expected:
+                    wrong.append(name)
+            check(scan and not wrong, f"scamander_{mode}_{corner}.lib times all {len(scan)} scan ports "
+                  "at the clock of their chain", listed(wrong))
+
     if len(models) != len(CORNERS):
-        fail("arcs not compared across corners, a model is missing")
+        fail(f"{mode} arcs not compared across corners, a model is missing")
         return
     shapes = {corner: {(name, key) for name, arcs in model.items() if name != "_clocks" for key in arcs}
               for corner, model in models.items()}
-    check(shapes["SS"] == shapes["TT"] == shapes["FF"], "the three models have the same arcs",
+    check(shapes["SS"] == shapes["TT"] == shapes["FF"], f"the three {mode} models have the same arcs",
           listed({f"{name} {pin} {kind}" for name, (pin, kind) in shapes["SS"] ^ shapes["FF"] | shapes["SS"] ^ shapes["TT"]}))
 
     slower = []
@@ -450,7 +474,7 @@ def check_arcs(models, database, clocks, constant, no_hold):
                 compared += 1
                 if not slow or len(slow) != len(fast) or any(f >= s for f, s in zip(fast, slow)):
                     slower.append(f"{name} {table}")
-    check(compared and not slower, f"FF clock-to-output is below SS in all {compared} tables", listed(slower))
+    check(compared and not slower, f"{mode} FF clock-to-output is below SS in all {compared} tables", listed(slower))
 
 
 # ------------------------------------------------------------------------------
@@ -554,8 +578,8 @@ def main():
             return 1
 
     expected = ["scamander.gds", "scamander.v", "scamander_physical.v", "scamander.lef"] + \
-        [f"scamander_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")] + \
-        [f"scamander_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
+        [f"scamander_{corner}.spef" for corner in CORNERS] + \
+        [f"scamander_{mode}_{corner}.{kind}" for kind in ("sdc", "lib") for mode in MODES for corner in CORNERS]
     absent = [name for name in expected if not (views / name).is_file() or (views / name).stat().st_size == 0]
     check(not absent, f"all {len(expected)} views are in {views}", f"missing {listed(absent)}")
 
@@ -567,8 +591,16 @@ def main():
         return 1
     ok(f"database {arguments.odb.name}: {len(database['ports'])} ports")
 
+    constraints = {}
+    for mode in MODES:
+        if f"scamander_{mode}_SS.sdc" in absent:
+            fail(f"{mode} arcs and LEF clock pins not checked, scamander_{mode}_SS.sdc is missing")
+        else:
+            constraints[mode] = read_constraints(views / f"scamander_{mode}_SS.sdc")
+    clocks = constraints.get("func", {}).get("clocks", set())
+
     steps = [
-        ("scamander.lef",        lambda: check_lef(views / "scamander.lef", database)),
+        ("scamander.lef",        lambda: check_lef(views / "scamander.lef", database, clocks)),
         ("scamander.v",          lambda: check_netlists(views, database)),
         ("scamander.gds",        lambda: check_gds(views / "scamander.gds", database)),
     ]
@@ -588,11 +620,10 @@ def main():
     macro = results.get("scamander.lef")
     lef_area = macro["size"][0] * macro["size"][1] if macro and macro["size"] else None
     voltages = {corner: corner_voltage(libraries[corner].split()) for corner in CORNERS}
-    models = check_liberties(views, database, lef_area, voltages)
-    if "scamander_func_SS.sdc" in absent:
-        fail("arcs not checked, scamander_func_SS.sdc is missing")
-    else:
-        check_arcs(models, database, *read_constraints(views / "scamander_func_SS.sdc"))
+    for mode in MODES:
+        models = check_liberties(views, database, lef_area, voltages, mode)
+        if mode in constraints:
+            check_arcs(models, database, constraints[mode], mode)
 
     if "scamander.v" in absent:
         fail("SDCs not read back, scamander.v is missing")

@@ -33,6 +33,26 @@ read_db $odb_file
 read_spef $spef_file
 
 # ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, as
+# scan_en holds it in shift mode, and the registers behind the gate go
+# unclocked. The gates' SE pins are held at 0 in this session, so that the
+# gates pass both edges as the open gates do, and the clock arrivals below
+# are those that sign-off times. In the functional mode they are at 0
+# already. These lines are left out of the output.
+set gates [get_cells -hierarchical -filter "is_clock_gate == 1"]
+set gate_tests [get_pins -of_objects $gates -filter "name == SE"]
+if {[llength $gate_tests] != [llength $gates]} {
+    puts "write_sdc: [llength $gates] clock gates but [llength $gate_tests] SE pins"
+    exit 1
+}
+if {[llength $gates] > 0} {
+    set_case_analysis 0 $gate_tests
+}
+
+# ------------------------------------------------------------------------------
 # Constraints as sign-off reads them
 # ------------------------------------------------------------------------------
 
@@ -69,9 +89,19 @@ set text [read $channel]
 close $channel
 regsub -all {\\\n\s*} $text { } text
 
+set gate_names {}
+foreach pin $gate_tests {
+    dict set gate_names [get_full_name $pin] 1
+}
+
 set resolved 0
+set released 0
 set lines {}
 foreach line [split $text "\n"] {
+    if {[regexp {^set_case_analysis 0 \[get_pins \{([^\}]+)\}\]$} $line -> pin] && [dict exists $gate_names $pin]} {
+        incr released
+        continue
+    }
     if {![string match "*-reference_pin*" $line]} {
         lappend lines $line
         continue
@@ -98,6 +128,11 @@ foreach line [split $text "\n"] {
         lappend lines [format "%s %.4f %s -%s %s" $command $number [string trim $options] $side $objects]
         incr resolved
     }
+}
+
+if {$released != [llength $gate_tests]} {
+    puts "write_sdc: $released of [llength $gate_tests] clock gate SE lines found in the written SDC"
+    exit 1
 }
 
 # ------------------------------------------------------------------------------

@@ -95,13 +95,25 @@ awk '/^  PIN ring_out_data\[3\]$/ {pin = 1}
      {print}' "$views/scamander.lef" > "$work/lef_level.scamander.lef"
 replace lef_level scamander.lef
 
+# ring_clk is marked as a signal pin again
+copy_views lef_clock
+awk '/^  PIN ring_clk$/ {pin = 1}
+     pin && $1 == "USE" {$0 = "    USE SIGNAL ;"}
+     /^  END ring_clk$/ {pin = 0}
+     {print}' "$views/scamander.lef" > "$work/lef_clock.scamander.lef"
+replace lef_clock scamander.lef
+
 copy_views wrong_corner
-cp "$views/scamander_SS.lib" "$work/wrong_corner.scamander_FF.lib"
-replace wrong_corner scamander_FF.lib
+cp "$views/scamander_func_SS.lib" "$work/wrong_corner.scamander_func_FF.lib"
+replace wrong_corner scamander_func_FF.lib
+
+copy_views wrong_mode
+cp "$views/scamander_shift_TT.lib" "$work/wrong_mode.scamander_func_TT.lib"
+replace wrong_mode scamander_func_TT.lib
 
 # The hold arc of csc_in_valid is taken out of the TT model
 copy_views lost_arc
-python3 - "$views/scamander_TT.lib" > "$work/lost_arc.scamander_TT.lib" <<'PYTHON'
+python3 - "$views/scamander_func_TT.lib" > "$work/lost_arc.scamander_func_TT.lib" <<'PYTHON'
 import sys
 text = open(sys.argv[1]).read()
 pin = text.index('pin("csc_in_valid")')
@@ -110,7 +122,32 @@ start = text.rindex("timing() {", pin, hold)
 end = text.index("\n      }\n", hold) + len("\n      }\n")
 sys.stdout.write(text[:start] + text[end:].lstrip(" "))
 PYTHON
-replace lost_arc scamander_TT.lib
+replace lost_arc scamander_func_TT.lib
+
+# Chains 0 to 15 lose their port arcs in the SS shift model, as they do when
+# the clock gates pass no rising edge
+copy_views scan_arcs
+python3 - "$views/scamander_shift_SS.lib" > "$work/scan_arcs.scamander_shift_SS.lib" <<'PYTHON'
+import re
+import sys
+text = open(sys.argv[1]).read()
+for chain in range(16):
+    for port in ("scan_in", "scan_out"):
+        start = text.index(f'pin("{port}[{chain}]") {{')
+        end = text.index("\n    }\n", start) + 1
+        body = re.sub(r"\n      timing\(\) \{.*?\n      \}(?=\n)", "", text[start:end], flags=re.S)
+        text = text[:start] + body + text[end:]
+sys.stdout.write(text)
+PYTHON
+replace scan_arcs scamander_shift_SS.lib
+
+# scan_in[16] is timed at clk in the FF shift model
+copy_views scan_clock
+awk '/^    pin\("scan_in\[16\]"\) \{$/ {pin = 1}
+     pin && $1 == "related_pin" {$0 = "        related_pin : \"clk\";"}
+     /^    \}$/ {pin = 0}
+     {print}' "$views/scamander_shift_FF.lib" > "$work/scan_clock.scamander_shift_FF.lib"
+replace scan_clock scamander_shift_FF.lib
 
 copy_views bad_sdc
 { cat "$views/scamander_func_FF.sdc"; echo "set_input_delay 10 -clock [get_clocks {clk}] [get_ports {no_such_port}]"; } \
@@ -135,12 +172,18 @@ touch "$work/stale/6_final.odb"
 # Runs
 # ------------------------------------------------------------------------------
 
-expect_failure missing_view "$odb" "all 16 views are in .*scamander_shift_TT.sdc"
+expect_failure missing_view "$odb" "all 19 views are in .*scamander_shift_TT.sdc"
 expect_failure lef_pin      "$odb" "LEF signal pins equal .*csc_out_data\[5\]"
 expect_failure lef_level    "$odb" "every east pin has the y of its west counterpart: ring_in_data\[3\]"
-expect_failure wrong_corner "$odb" "scamander_FF.lib is library scamander_FF" "scamander_FF.lib is at 0.77 V" \
-                                   "FF clock-to-output is below SS"
-expect_failure lost_arc     "$odb" "scamander_TT.lib has the arcs .*csc_in_valid" "the three models have the same arcs"
+expect_failure lef_clock    "$odb" "LEF clock pins are the clock ports clk, ring_clk: USE CLOCK on clk$"
+expect_failure wrong_corner "$odb" "scamander_func_FF.lib is library scamander_func_FF" \
+                                   "scamander_func_FF.lib is at 0.77 V" "func FF clock-to-output is below SS"
+expect_failure wrong_mode   "$odb" "scamander_func_TT.lib is library scamander_func_TT"
+expect_failure lost_arc     "$odb" "scamander_func_TT.lib has the arcs .*csc_in_valid" "the three func models have the same arcs"
+expect_failure scan_arcs    "$odb" "scamander_shift_SS.lib times all 34 scan ports .*: scan_in\[0\], .* and 26 more" \
+                                   "scamander_shift_SS.lib has the arcs .*scan_in\[0\]"
+expect_failure scan_clock   "$odb" "scamander_shift_FF.lib times all 34 scan ports .*: scan_in\[16\]$" \
+                                   "the three shift models have the same arcs"
 expect_failure bad_sdc      "$odb" "scamander_func_FF.sdc reads back" "scamander_shift_SS.sdc stands alone"
 expect_failure no_database  "$work/none.odb" "no database"
 expect_refusal other_database  "$work/other.odb" "${HANDOFF_SPEF_DIR:?}" "sign-off's last run read .*, not $work/other.odb"
