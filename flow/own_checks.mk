@@ -19,7 +19,8 @@ OWN_WRITTEN  := $(OWN_DIR)/$(basename $(notdir $(OWN_ODB))).v
 OWN_NETLIST  ?= $(OWN_WRITTEN)
 OWN_MODELS   := $(OWN_DIR)/models
 
-OWN_CHECKS   := utilization slvt_share scan_shift reset_x advance_enable cascade_latency floorplan random_enable
+OWN_CHECKS   := utilization slvt_share scan_shift reset_x advance_enable cascade_latency floorplan random_enable \
+                sram_clock
 # Seed of the random enable pattern in the random_enable check
 OWN_SEED     ?= 1
 
@@ -57,7 +58,7 @@ $(OWN_MODELS)/built: scripts/own/cell_models.sh
 # Checks
 # ------------------------------------------------------------------------------
 
-.PHONY: own-checks own-bad-inputs own-advance-bad $(addprefix own-,$(OWN_CHECKS))
+.PHONY: own-checks own-bad-inputs own-advance-bad own-sram-clock-bad $(addprefix own-,$(OWN_CHECKS))
 
 own-checks:
 	@passed=0; failed=0; \
@@ -102,6 +103,10 @@ own-random_enable: $(OWN_NETLIST) $(OWN_MODELS)/built
 	$(call own_check,random_enable,python3 scripts/own/random_enable.py --netlist $(OWN_NETLIST) --models $(OWN_MODELS) \
 	    --seed $(OWN_SEED) --work $(OWN_DIR)/random_enable --figure $(OWN_DIR)/random_enable.txt)
 
+own-sram_clock: $(OWN_NETLIST) $(OWN_MODELS)/built
+	$(call own_check,sram_clock,python3 scripts/own/sram_clock.py --netlist $(OWN_NETLIST) --models $(OWN_MODELS) \
+	    --seed $(OWN_SEED) --work $(OWN_DIR)/sram_clock --figure $(OWN_DIR)/sram_clock.txt)
+
 own-floorplan:
 	$(call own_check,floorplan,SCAMANDER_ODB=$(OWN_ODB) \
 	    $(OWN_OPENROAD) scripts/check_floorplan.tcl)
@@ -110,6 +115,11 @@ own-floorplan:
 own-bad-inputs: $(OWN_NETLIST) $(OWN_MODELS)/built
 	OWN_ODB=$(OWN_ODB) OWN_NETLIST=$(OWN_NETLIST) OWN_MODELS=$(OWN_MODELS) OWN_WORK=$(OWN_DIR)/bad \
 	    bash tests/own/bad_inputs.sh
+
+# The SRAM clock check on broken macro clock gates
+own-sram-clock-bad: $(OWN_NETLIST) $(OWN_MODELS)/built
+	OWN_NETLIST=$(OWN_NETLIST) OWN_MODELS=$(OWN_MODELS) OWN_WORK=$(OWN_DIR)/sram_clock_bad \
+	    bash tests/own/sram_clock_bad.sh
 
 # The enable's check on its own broken inputs
 own-advance-bad:

@@ -16,6 +16,16 @@ register ring on its own clock. The block is implemented flat on ASAP7 for
 `make signoff` in a fresh clone of commit 01f9f3f (Release 1.0), drawn by
 `scripts/layout_image.tcl`.*
 
+Release 1.1 lowers the power at the function, ports, outline and targets of
+Release 1.0: each SRAM's clock is gated by its own chip enable, and the
+clock tree's leaf buffers are BUFx6f (Scamander-ULC uplink beamforming
+combiner, sections 2.1, 6 and 7). A development run of its flow gave
+28.2 mW at TT on the workload, against 52.7 mW in Release 1.0, and passed
+every sign-off check but the record of figures, which then still held
+Release 1.0's. The release run, one `make signoff` in a fresh clone of the
+commit whose message starts "Release 1.1", is recorded in a later commit.
+Until then the figures below are Release 1.0's.
+
 Release 1.0 is commit 01f9f3f: the block at the outline fixed at RTL freeze
 (die 241.92 x 120.96 um, core 237.60 x 116.64 um), on the RTL of commit
 68d81c6 with `LANES` = 3. The block is **signed off**: one `make signoff`
