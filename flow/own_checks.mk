@@ -21,7 +21,7 @@ OWN_MODELS   := $(OWN_DIR)/models
 
 OWN_CHECKS   := utilization slvt_share scan_shift reset_x advance_enable cascade_latency floorplan random_enable \
                 sram_clock
-# Seed of the random enable pattern in the random_enable check
+# Seed of the random enable pattern in the random_enable and sram_clock checks
 OWN_SEED     ?= 1
 
 OWN_OPENROAD  = openroad -no_init -exit -threads $(OWN_THREADS)

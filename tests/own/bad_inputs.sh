@@ -60,6 +60,7 @@ OWN_ODB=$odb OWN_BAD_ODB=$work/slvt_swap.odb openroad -no_init -exit tests/own/s
 python3 tests/own/break_scan.py "$netlist" "$work/broken_scan.v" || stop "break_scan.py failed"
 python3 tests/own/remove_reset.py "$netlist" "$work/no_reset.v" || stop "remove_reset.py failed"
 python3 tests/own/random_enable_tie.py "$netlist" "$work/tied_advance.v" || stop "random_enable_tie.py failed"
+python3 tests/own/sram_gate_break.py advance "$netlist" "$work/sram_gate_advance.v" || stop "sram_gate_break.py failed"
 
 rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 for name in reset latency latency_tail; do
@@ -93,6 +94,9 @@ expect_failure cascade_tail    python3 scripts/own/cascade_latency.py --rtl $(rt
 expect_failure random_enable   python3 scripts/own/random_enable.py --netlist "$work/tied_advance.v" \
                                    --models "${OWN_MODELS:-build/own/models}" \
                                    --work "$work/random_enable" --figure "$work/random_enable.txt"
+expect_failure random_enable_gate python3 scripts/own/random_enable.py --netlist "$work/sram_gate_advance.v" \
+                                   --models "${OWN_MODELS:-build/own/models}" \
+                                   --work "$work/random_enable_gate" --figure "$work/random_enable_gate.txt"
 expect_failure floorplan       own floorplan OWN_ODB="$work/extra_srams.odb"
 expect_failure floorplan_outline own floorplan OWN_ODB="$work/wider_outline.odb"
 
