@@ -263,8 +263,11 @@ of ``clk`` by the rules in the table below.
    * - In ``func``, no edge while ``ce_in`` is low, and never two edges in
        one cycle
      - Idle edge, cycle with two edges
-   * - ``ce_in`` known at every edge
-     - Unknown chip enable
+   * - ``ce_in`` known at every edge, and the write enable and address
+       known at every access
+     - Unknown chip enable, write enable or address
+   * - No rise of the SRAM clock pin to X in a judged cycle
+     - Clock at X
    * - In ``shift``, one edge in every cycle
      - Shift cycle without an edge
    * - The decoder's output register loads only in the cycle after a read,
@@ -351,4 +354,10 @@ results are given in the mutant record of the SRAM clock gate.
      - ``sram_clock``
    * - Macro clock from ``clk``
      - No gate, the wrapper of Release 1.0
+     - ``sram_clock``
+   * - ``read_pending`` loaded from ``enable_q``
+     - The decoder also loads after writes, which no output uses
+     - ``sram_clock``
+   * - Macro ``ce_in`` tied to 1
+     - Function unchanged behind the gate, but every shift cycle writes
      - ``sram_clock``
