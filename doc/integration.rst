@@ -14,9 +14,11 @@ eight ``fakeram_256x64`` SRAMs, one supply and two clocks, closed at
 in the Scamander-ULC interface specification, and its floorplan, clocking and
 budgets in the Scamander-ULC uplink beamforming combiner specification.
 
-Measured figures in this document come from the release run of Release 1.0
-(commit 01f9f3f, RTL 68d81c6, run record "Release 1.0") at the fixed
-outline of section 2, unless a section names another run.
+Measured figures in this document come from the release run of Release 1.1
+(commit 066afa2, RTL c912160, run record "Release 1.1") at the fixed
+outline of section 2, unless a section names another run. Release 1.1 has
+the function, ports, outline and timing targets of Release 1.0, with gated
+SRAM clocks and smaller leaf clock buffers for lower power.
 
 2 Outline and pins
 ==============================================================================
@@ -98,8 +100,8 @@ by side connect by abutment with no wire between.
 
 ``LANES`` was set to 3 at the first synthesis, which gave 53,011 cells
 against 62,148 at ``LANES`` = 4 (run record "Lane count from the first
-synthesis"). The release run has 53,139 cells at synthesis and 65,397 placed, of which
-about 11,600 are hold delay cells.
+synthesis"). The release run has 53,787 cells at synthesis and 65,755
+placed, of which 11,058 are hold cells inserted by the hold repair.
 
 A radio unit of 16 layers then needs six chains of eight instances, 48 in
 all, which take 1.40 mm2 of die at the fixed outline. Five chains carry three
@@ -160,15 +162,15 @@ rings, and where the ring controller sits, is left to the chip.
 ------------------------------------------------------------------------------
 
 The clocks are given in the table below with the mean clock arrival at the
-port registers in the release run, which is the insertion delay that the port budgets
-see.
+port registers in the release run, which is the insertion delay that the
+port budgets see.
 
 ============  ============================  ============  =====================
 Clock         Mode ``func``                 Mode          Mean arrival, SS / FF
                                             ``shift``     (release)
 ============  ============================  ============  =====================
-``clk``       904.22 ps (1105.92 MHz)       10 ns         294.9 ps / 169.8 ps
-``ring_clk``  5.0 ns (200 MHz),             10 ns         139.0 ps / 84.2 ps
+``clk``       904.22 ps (1105.92 MHz)       10 ns         285.0 ps / 162.4 ps
+``ring_clk``  5.0 ns (200 MHz),             10 ns         157.7 ps / 92.3 ps
               asynchronous to ``clk``
 ============  ============================  ============  =====================
 
@@ -176,9 +178,22 @@ Both clocks carry 27 ps of setup and 8 ps of hold uncertainty. Port budgets
 are counted from the mean arrival at the port registers. The chip must
 therefore give the ``clk`` pins of a chain equal arrival, and any skew between
 two neighbours comes out of the margins in section 5.2. In the release run
-the ``clk`` port registers lie within 28.7 ps of the mean at SS, against a
+the ``clk`` port registers lie within 23.6 ps of the mean at SS, against a
 limit of 45.2 ps (5% of the period), and the ``ring_clk`` ones within
-31.1 ps, against 250 ps.
+14.3 ps, against 250 ps.
+
+Each SRAM is clocked from ``clk`` through a clock gate of its own, which is
+enabled by the SRAM's registered chip enable. The SRAM's clock pin therefore
+sees an edge only in the cycles in which the SRAM is accessed, and the power
+of section 7 depends on the access rate. In shift mode ``scan_en`` opens
+these gates along with all other clock gates. ``seq_adv_en`` never gates the
+SRAM clocks, because the weight-load port is never frozen and a read issued
+at the last enabled edge must still reach the SRAM at the next edge. The
+gates lie inside the block and need nothing from the chip. In the release
+run the own check ``sram_clock`` saw an SRAM clock edge in each of the
+2,864 accesses of the eight SRAMs and in none of their 444,608 idle cycles,
+with ``seq_adv_en`` low in 39.7% of the cycles, and found the gates open in
+shift mode.
 
 4.2 Resets
 ------------------------------------------------------------------------------
@@ -208,9 +223,9 @@ registers that the chip adds on the way must be equal in number for each.
 
 Inside the block the pin feeds nine parallel registers, which reach 303
 endpoints. In the release run the paths from the pin to the nine registers
-and from them to every endpoint have at worst +85.3 ps of setup at SS and
-+20.5 ps of hold at FF, the hold on the input path, against the pin's 50%
-budget (``runs/advance_enable_release.rpt``).
+and from them to every endpoint have at worst +135.2 ps of setup at SS and
++27.1 ps of hold at FF, both on input paths, against the pin's 50% budget
+(own check ``advance_enable``).
 
 5 Port timing
 ==============================================================================
@@ -233,9 +248,9 @@ Ports                       Outside                 Inside
 ==========================  ======================  ========
 
 All hold budgets are 0 from the mean clock edge. In the release run the
-worst setup slack is +25.5 ps at SS and the worst hold slack +12.4 ps at FF,
-on a scan hop inside the block. ``scan_in[16]``, the worst port in run 6
-(+8.5 ps), is no longer the worst.
+worst setup slack is +34.1 ps at SS, on a path inside the block, and the
+worst hold slack is +8.3 ps at FF, from the port ``ring_in_data[13]`` into
+the ring node.
 
 5.2 Cascade joint
 ------------------------------------------------------------------------------
@@ -256,15 +271,16 @@ joint ports are given in the table below.
 ==============  ==================  =================
 Ports           Setup at SS (ps)    Hold at FF (ps)
 ==============  ==================  =================
-``csc_in_*``    +42.6               +18.4
-``csc_out_*``   +86.4               +56.7
-``ring_in_*``   +2,740              +27.2
-``ring_out_*``  +2,744              +69.2
+``csc_in_*``    +54.7               +16.2
+``csc_out_*``   +73.0               +67.2
+``ring_in_*``   +2,773              +8.3
+``ring_out_*``  +2,742              +71.5
 ==============  ==================  =================
 
-An upstream neighbour whose ``clk`` arrives up to about 75 ps (56.7 + 18.4)
+An upstream neighbour whose ``clk`` arrives up to about 83 ps (67.2 + 16.2)
 before that of its downstream neighbour at FF therefore still meets hold at
-the cascade joint, and up to about 96 ps at the ring joint.
+the cascade joint. At the ring joint the margin is about 80 ps of
+``ring_clk`` (71.5 + 8.3).
 
 6 Scan
 ==============================================================================
@@ -293,8 +309,8 @@ by case analysis in both modes. The flow bounds its paths at 5 ns, and the
 test program must let it settle for half a shift period before the next edge.
 
 In the release run all 17 chains shift a pattern through and back (own
-check ``scan_shift``), with +4,586 ps of setup at SS in shift mode. Hold
-at FF is at least +12.4 ps in shift mode, which is what the tester's
+check ``scan_shift``), with +4,594 ps of setup at SS in shift mode. Hold
+at FF is at least +8.3 ps in shift mode, which is what the tester's
 drivers of the scan inputs may use after the block's mean clock edge.
 
 7 Supply and power
@@ -318,18 +334,44 @@ writes their feed points into the sign-off configuration, 4 um apart under
 each pad on both M9 straps of its rail. The results of the release run are
 given in the table below.
 
-============================  ===============================  ===========
-Figure                        Release run                      Limit
-============================  ===============================  ===========
-Static drop, ``VDD``          0.96% (6.74 mV)                  2%
-Static drop, ``VSS``          0.98% (6.89 mV), east SRAM       2%
-Power on the workload at TT   52.7 mW                          figure only
-============================  ===============================  ===========
+============================  ==============================  ==============
+Figure                        Release run                     Limit
+============================  ==============================  ==============
+Static drop, ``VDD``          0.83% (5.78 mV), below SRAMs    2%
+Static drop, ``VSS``          0.66% (4.61 mV), between SRAMs  2%
+Power on the workload at TT   28.2 mW                         30.0 mW target
+============================  ==============================  ==============
 
 The 2% limit is shared with the chip level above, because the drops add. The
 block's figure holds only for the assumed lattice, and the chip's bump map
-must be checked against it. At the same workload the 48 instances take
-about 2.5 W.
+must be checked against it.
+
+The power is that of one instance on the activity of the workload. It
+counts each SRAM at its Liberty view plus an estimate of 1.5 mW that the
+sign-off limits add on top, and these estimates make up 12.0 mW of the
+28.2 mW. At the same workload the 48 instances of the radio unit take
+1.36 W (48 x 28.2 mW). Release 1.0 took 52.7 mW for one instance and about
+2.5 W for 48, with the same 12.0 mW of estimate in each. The power of one
+instance is split by group in the table below (``scripts/power/breakdown.py``
+on the release run, and run record "Power breakdown of Release 1.0").
+
+=========================================  ===========  ===========
+Group                                      Release 1.0  Release 1.1
+                                           (mW)         (mW)
+=========================================  ===========  ===========
+SRAM clock pins                            23.805       0.250
+SRAM leakage and other pins                1.035        1.033
+SRAM estimate of the limits, 1.5 mW each   12.000       12.000
+Combinational cells                        7.036        6.978
+Registers                                  4.286        4.300
+Clock tree buffers, inverters and gates    4.231        3.364
+Hold cells                                 0.339        0.320
+Total                                      52.732       28.245
+=========================================  ===========  ===========
+
+Of the 24.5 mW saved, 23.6 mW is on the SRAM clock pins, which now see an
+edge only in accessed cycles (section 4.1), and 0.87 mW is on the clock
+tree, whose leaf buffers are now BUFx6f.
 
 8 Cascade latency
 ==============================================================================
@@ -370,10 +412,18 @@ The following figures rest on estimates:
 * Paths into and out of the SRAMs use the macro's typical-only timing view at
   all corners, derated by 10% where the cells are derated by 5%, and so do
   the Liberty views of section 10.
-* Of the 52.7 mW, 36.8 mW is the SRAMs' power from their view, 4.6 mW each.
-  In runs 5 and 6 the static drop took each SRAM at that figure, which is
-  above the 1.5 mW that the specification assumes. Glitch power is left out, because
-  the activity comes from a simulation without cell delays.
+* Of the 28.2 mW, 13.28 mW is the power of the SRAMs. Their Liberty view
+  gives 1.28 mW for the eight, of which 0.25 mW is on the clock pins and
+  1.03 mW is leakage and other pins. A clock pin takes 1.345 pJ an edge and
+  sees two edges per access, and each SRAM was accessed in 358 of the
+  workload's 34,156 cycles (1.05%, 148 reads and 210 writes). A chip whose
+  traffic accesses the SRAMs more often will see more power on these pins.
+* The other 12.0 mW of the SRAMs is the estimate of 1.5 mW each that the
+  limits add to the view. The static drop took each SRAM at 1.66 mW, its
+  share of the 13.28 mW, which is slightly above the 1.5 mW that the
+  specification assumes.
+* Glitch power is left out, because the activity comes from a simulation
+  without cell delays.
 * The static drop assumes the bump lattice of section 7.
 * The chain latency of section 8 is derived, not measured.
 
@@ -383,8 +433,8 @@ The following figures rest on estimates:
 ``make handoff`` builds the views below into ``build/handoff/`` from the
 final database, its netlist and sign-off's parasitics, without running the
 flow again. They are build products and are not committed. The enable report
-(``runs/advance_enable_release.rpt``) and the cascade latency of section 8 go
-with them.
+of the release run (own check ``advance_enable``) and the cascade latency of
+section 8 go with them.
 
 .. list-table::
    :header-rows: 1
@@ -427,10 +477,10 @@ the shift model, and chains 0 to 15 have none. With it, flat timing on the
 shift SDCs of that database gives sign-off's worst shift slacks at SS and FF.
 
 Because ``scan_en`` reaches only the SE pins of the scan flops and the clock
-gates, the ``shift`` and ``func`` models of the Release 1.0 database have the
-same arcs with the same values to within 0.001 ps. The modes differ in their
-clock periods and port budgets, which only the SDCs carry, so each Liberty
-view must be used with the SDC of its mode.
+gates, the ``shift`` and ``func`` models of the release run have the same
+arcs with the same values to within 0.001 ps, as in Release 1.0. The modes
+differ in their clock periods and port budgets, which only the SDCs carry,
+so each Liberty view must be used with the SDC of its mode.
 
 ``make handoff-check`` holds the views to each other. It checks the LEF
 size and pin sides against the die and section 2.2, that the LEF marks exactly
@@ -458,11 +508,12 @@ The following was not checked:
   coverage or scan description were produced.
 * The SRAM has no slow or fast view.
 * Flat shift-mode timing with the clock gates' SE pins at 0 was compared
-  with sign-off at SS and FF only.
-* The Liberty views appear to leave out the SDC's derates. One arc
-  (``csc_out_valid`` clock to output at SS and 1.44 fF) is 450.8 ps in the
-  model, where flat timing gives 474.2 ps with the derates and 451.6 ps
-  without, so the late arcs may be about 5% optimistic.
+  with sign-off only on the Release 1.0 database, at SS and FF.
+* The Liberty views appear to leave out the SDC's derates. On the
+  Release 1.0 database one arc (``csc_out_valid`` clock to output at SS and
+  1.44 fF) is 450.8 ps in the model, where flat timing gives 474.2 ps with
+  the derates and 451.6 ps without, so the late arcs may be about 5%
+  optimistic. This was not repeated on Release 1.1.
 * The shift-mode SDCs of Release 1.0 were written while the clock gates
   passed no rising edge in OpenSTA, so their mean clock arrival on the
   ``clk`` side was wrong. Their minimum port delays were 9.2 to 9.4 ps and

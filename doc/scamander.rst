@@ -339,6 +339,9 @@ faster than BUFx12 (19.1 and 22.1 ps, the mean of rise and fall, at
 therefore changed to a BUFx6f once the tree is built. The leaf delay
 changes alike in every leaf, so the balance of the tree is not expected to
 change.
+In the release run of Release 1.1, 897 leaf buffers were changed, the
+clock pin slew at TT was at most 40.3 ps, and the port registers of
+``clk`` lay within 23.6 ps of the mean at SS (run record "Release 1.1").
 
 Each SRAM clock gate drives only the SRAM's clock pin (25 fF), and it must
 clock the SRAM ahead of the wrapper's input registers to give the SRAM's
@@ -351,6 +354,9 @@ beside the SRAM's clock pin and sized to ICGx8DC, where Release 1.0 had a
 buffer of its own (``clkbuf_sram_N``). The SRAM is then clocked about one
 gate delay ahead of its input registers. ICGx8DC drives the clock pin with
 about 30 ps of slew at TT, where the ICGx1 of synthesis gives over 100 ps.
+In the release run of Release 1.1, hold at FF into the SRAM inputs was at
+least +18.9 ps (+12.4 ps in Release 1.0), and setup at SS from the SRAMs to
+the decoder registers at least +225.5 ps (+241.2 ps).
 
 The first and last flops of each scan chain are port registers, and their
 clock arrival must lie within 5% of the period of the mean. Chains are
@@ -443,3 +449,7 @@ The SRAM clock gates alone would leave about 1 mW under the target, and the
 leaf buffers add about 0.7 mW to that margin. The prediction keeps the
 placement, the rest of the tree and the hold cells of Release 1.0, and the
 12.0 mW of the SRAM estimate is a fixed figure, 42% of the predicted total.
+
+The release run of Release 1.1 took 28.2 mW at TT on the workload, against
+the predicted 28.3 mW. Its groups are compared with the prediction in run
+record "Release 1.1".
