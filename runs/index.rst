@@ -150,3 +150,23 @@ is one. Area is the standard-cell area without taps and fill.
      - 0 (router and deck)
      - 8,794
      - Release 1.0
+   * - Development run of Release 1.1, gated SRAM clocks, BUFx6f leaves
+     - c912160
+     - GDS and sign-off (FAIL: record only, which still held Release 1.0's figures)
+     - +34.1
+     - 0
+     - +8.3
+     - 0
+     - 0 (router and deck)
+     - 8,753
+     - Release 1.1
+   * - Release 1.1
+     - c912160
+     - GDS and sign-off (PASS), one make signoff from a clean checkout
+     - +34.1
+     - 0
+     - +8.3
+     - 0
+     - 0 (router and deck)
+     - 8,753
+     - Release 1.1

@@ -343,3 +343,33 @@ copy with a second round register in the tail path only
 (``cascade_latency``), and a netlist copy whose cascade advance register
 has its D input tied high (``random_enable``). Their results on the release
 database are given in the run record "Release 1.0".
+
+8 Release 1.1 checks
+==============================================================================
+
+Release 1.1 gates each SRAM's clock with the SRAM's chip enable, so a ninth
+check, ``sram_clock``, joins the others. It traces the clock pin of every
+SRAM in the netlist back to an ICG cell, then runs the workload case in
+Icarus as ``random_enable`` drives it, with ``scan_en`` forced high for 12
+cycles during reset. A monitor on each SRAM fails the check on a clock edge
+in a cycle without an access, an access without an edge, two edges in one
+cycle, a clock at X, an unknown chip enable, write enable or address, a
+shift cycle without an edge, a decoder load without a read before it or a
+read never loaded, and a word loaded or read wrong. Its rules are given in
+the verification plan, section 4.1. It fails on the Release 1.0 netlist,
+whose SRAMs see every edge, and takes about 26 minutes.
+
+``advance_enable`` places the SRAM clock gates in a class of their own,
+which is not frozen, and fails if the enable of such a gate is reached from
+``seq_adv_en`` or is not its SRAM's chip enable. ``handoff-check`` also
+requires ``USE CLOCK`` on ``clk`` and ``ring_clk`` and the shift-mode
+Liberty views.
+
+The new broken inputs are three netlist copies of the SRAM clock gate
+(writes given no edge, the advance enable ANDed into the enable, the gate
+tied open) for ``sram_clock`` (``make own-sram-clock-bad``), the second of
+them also for ``random_enable`` in ``make own-bad-inputs``, two for
+``advance_enable`` in ``make own-advance-bad`` (a database with the advance
+enable ANDed into every SRAM gate enable, and a gate enabled from the
+port), and four for ``handoff-check``. Their results on the release
+database are given in the run record "Release 1.1".

@@ -12,101 +12,103 @@ register ring on its own clock. The block is implemented flat on ASAP7 for
 
 ![Layout](runs/scamander_route.png)
 
-*Final layout of the release run (`runs/release_1_0.rst`), made by one
-`make signoff` in a fresh clone of commit 01f9f3f (Release 1.0), drawn by
+*Final layout of the Release 1.1 run (`runs/release_1_1.rst`), made by one
+`make signoff` in a fresh clone of commit 066afa2, drawn by
 `scripts/layout_image.tcl`.*
 
-Release 1.1 lowers the power at the function, ports, outline and targets of
-Release 1.0: each SRAM's clock is gated by its own chip enable, and the
-clock tree's leaf buffers are BUFx6f (Scamander-ULC uplink beamforming
-combiner, sections 2.1, 6 and 7). A development run of its flow gave
-28.2 mW at TT on the workload, against 52.7 mW in Release 1.0, and passed
-every sign-off check but the record of figures, which then still held
-Release 1.0's. The release run, one `make signoff` in a fresh clone of the
-commit whose message starts "Release 1.1", is recorded in a later commit.
-Until then the figures below are Release 1.0's.
+Release 1.1 is commit 066afa2. It keeps the function, ports, outline and
+targets of Release 1.0 and lowers the power on the workload at TT from
+52.7 mW to 28.2 mW, against a target of 30.0 mW. Each SRAM's clock is
+gated by its own chip enable, so that the macro's clock pin, which the
+macro's view charges on every edge, sees an edge only in the 1.05% of
+cycles in which the SRAM is accessed. Every leaf buffer of the clock tree
+is a BUFx6f, which is as fast as the tree builder's BUFx12 at the leaves'
+loads for about half the internal energy (Scamander-ULC uplink beamforming
+combiner, sections 2.1, 6 and 7; run record "Power breakdown of Release
+1.0"). The RTL change is the SRAM wrapper's clock gate only.
 
-Release 1.0 is commit 01f9f3f: the block at the outline fixed at RTL freeze
-(die 241.92 x 120.96 um, core 237.60 x 116.64 um), on the RTL of commit
-68d81c6 with `LANES` = 3. The block is **signed off**: one `make signoff`
-in a fresh clone of that commit ended
-`SIGNOFF PASS scamander: 28 passed`, with both goals of the fixed outline
-met and an empty `signoff/pending`, then passed all eight own checks and
-built and checked the hand-off views, in 6,897 s (`runs/release_1_0.rst`,
-`runs/signoff_release.txt`).
+Both releases are **signed off**. One `make signoff` in a fresh clone of
+each release commit ended `SIGNOFF PASS`, with the goals of the fixed
+outline met and an empty `signoff/pending`, and then passed every own
+check and built and checked the hand-off views (`runs/release_1_1.rst`,
+`runs/release_1_0.rst`). The Release 1.1 run took 9,083 s and ended
+`SIGNOFF PASS scamander: 28 passed` with nine own checks passed
+(`runs/signoff_release_1_1.txt`).
 
 ## Targets and results
 
 The table below gives each target of the specification with the measured
-figure of the release run (commit 01f9f3f, `runs/release_1_0.rst`).
-Paths through the SRAMs rest on the macro's typical-only timing view, so
-they are estimates.
+figure of each release run. Paths through the SRAMs rest on the macro's
+typical-only timing view, so they are estimates.
 
-| Target | Limit | Release run | Status |
-|---|---|---|---|
-| Die area | 29,200 to 29,300 um2 | 29,262.6 um2 (241.92 x 120.96 um) | met |
-| Core clock, setup at SS | 904.22 ps, slack >= 0 | +25.5 ps, with no repair on the routed block | met |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +12.4 ps at FF (+37.9 at SS, +23.7 at TT) | met |
-| Scan shift | 10 ns | +4,586 ps at SS | met |
-| Port registers' clock skew | 45.2 ps of the mean (`clk`) | 28.7 ps (`ring_clk`: 31.1 ps of 250) | met |
-| Clock pin slew | 60 ps at TT | 41.6 ps | met |
-| Slew | 320 ps | 284.7 ps | met |
-| Advance enable, from the port to every endpoint | positive setup at SS and hold at FF | +85.3 ps and +20.5 ps over 9 input paths and 303 endpoints | met (`runs/advance_enable_release.rpt`) |
-| Random enable, whole symbol on the routed netlist | bit-identical to the uninterrupted run and the model | 9,828 beats equal, seed 1, enable low 39.7% of 55,917 cycles, longest low run 152 | met (`make own-checks`) |
-| Netlist structure and equivalence | no driver conflict, equal to synthesis and RTL | pass | met |
-| Throughput | 8 cycles per subcarrier | 8.000 | met (testbench `workload`) |
-| Cascade latency | at most 4 enabled cycles | 4 in the testbench; 4 in the middle and tail roles on the routed netlist | met |
-| Scan chains | 16 on `clk`, 1 on `ring_clk` | 17 chains of 193 to 532 flops shift correctly | met (`make own-checks`) |
-| Cells | about 50,000 | 53,139 at synthesis, 65,397 placed with tree, hold cells and repair | `runs/lane_count.rst` |
-| Utilization | 52% within one point | 52.4% | met (`make own-checks`) |
-| SLVT share | at most 35% of cells | 7.7% | met (`make own-checks`) |
-| Static IR drop | 2% per rail | 0.96% VDD, 0.98% VSS | met |
-| Routing | M1-M7 signals, M8-M9 supply | 0 router markers, DRC and LVS pass | met |
-| Power on the workload | (figure only) | 52.7 mW at TT | estimate |
+| Target | Limit | Release 1.0 (commit 01f9f3f, `runs/release_1_0.rst`) | Release 1.1 (commit 066afa2, `runs/release_1_1.rst`) | Status |
+|---|---|---|---|---|
+| Power on the workload at TT | 30.0 mW for Release 1.1 | 52.7 mW | 28.2 mW | met |
+| Die area | 29,200 to 29,300 um2 | 29,262.6 um2 (241.92 x 120.96 um) | 29,262.6 um2 | met |
+| Core clock, setup at SS | 904.22 ps, slack >= 0 | +25.5 ps | +34.1 ps | met |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +12.4 ps at FF (+37.9 at SS, +23.7 at TT) | +8.3 ps at FF (+22.8 at SS, +17.5 at TT) | met |
+| Scan shift | 10 ns | +4,586 ps at SS | +4,594 ps at SS | met |
+| Port registers' clock skew | 45.2 ps of the mean (`clk`) | 28.7 ps (`ring_clk`: 31.1 ps of 250) | 23.6 ps (`ring_clk`: 14.3 ps of 250) | met |
+| Clock pin slew | 60 ps at TT | 41.6 ps | 40.3 ps | met |
+| Slew | 320 ps | 284.7 ps | 311.3 ps | met |
+| Advance enable, from the port to every endpoint | positive setup at SS and hold at FF | +85.3 ps and +20.5 ps | +135.2 ps and +27.1 ps | met (`runs/advance_enable_release_1_1.rpt`) |
+| Random enable, whole symbol on the routed netlist | bit-identical to the uninterrupted run and the model | 9,828 beats equal, seed 1 | 9,828 beats equal, seed 1 | met (`make own-checks`) |
+| SRAM clock edges on the routed netlist | an edge in exactly the accessed cycles | (no gate) | 2,864 of 2,864 accesses clocked, 0 idle edges, seed 1 | met (`make own-checks`) |
+| Netlist structure and equivalence | no driver conflict, equal to synthesis and RTL | pass | pass | met |
+| Throughput | 8 cycles per subcarrier | 8.000 | 8.000 | met (testbench `workload`) |
+| Cascade latency | at most 4 enabled cycles | 4 | 4 | met |
+| Scan chains | 16 on `clk`, 1 on `ring_clk` | 17 chains shift correctly | 17 chains shift correctly | met (`make own-checks`) |
+| Cells | about 50,000 | 53,139 at synthesis, 65,397 placed | 53,787 at synthesis, 65,755 placed | `runs/lane_count.rst` |
+| Utilization | 52% within one point | 52.4% | 52.3% | met (`make own-checks`) |
+| SLVT share | at most 35% of cells | 7.7% | 8.1% | met (`make own-checks`) |
+| Static IR drop | 2% per rail | 0.96% VDD, 0.98% VSS | 0.83% VDD, 0.66% VSS | met |
+| Routing | M1-M7 signals, M8-M9 supply | 0 router markers, DRC and LVS pass | 0 router markers, DRC and LVS pass | met |
+
+The power target is not a bar of the sign-off tool, whose limits give power
+as a figure only. It is held here by reading `power_mw` of the release run.
+That figure includes the 1.5 mW estimate for each SRAM that the limits add
+on top of the macro's Liberty power (12.0 mW of the 28.2 mW).
 
 ## Status
 
-Run 6 (commit 51272b2, `runs/closure_fixed_outline.rst`) was the first full
-run at the fixed outline. It reached the routed stage clean, with no repair
-needed, and sign-off passed every check except the clock pin slew at TT:
-five ring-node registers on one 108 um `ring_clk` leaf reached 61.2 ps
-against 60 ps. The clock tree stage now splits a leaf whose registers still
-lie more than 50 um from its centred buffer (`flow/clock_leaves.tcl`), and
-the release run, the first with the split, gave 41.6 ps.
+Closed in Release 1.1:
 
-Closed in this release:
-
-- The fixed outline, held by the floorplan check (die size and 2:1 ratio)
-  and the utilization check (52% within one point), each seen failing on a
-  wider copy of the database.
-- Setup at the routed stage: the repair after the clock tree now runs on
-  global-route parasitics, because nets that cross over an SRAM of the row
-  came out up to 1.45 times the placement estimate at the 90th percentile.
-  The margins of 35 ps for setup and 20 ps for hold are derived from the
-  change between the global-route estimate and extraction on runs 4 and 5
-  (`runs/stage_deltas_run5.txt`). Run 6 and the release run routed with
-  +20.4 and +25.5 ps of setup and +8.5 and +12.4 ps of hold, and their
-  repair stages had nothing to do.
-- DRT-1231 in the rerouting round: the router stopped on pins whose wires
-  an earlier route had split on a gcell edge inside the pin, after it had
-  ripped up untouched clock nets that it read back at their rule's double
-  spacing. The round now drops both kinds of wire first. Probed on run 4's
-  routed block with the in-place swaps skipped, its detailed route went from
-  1,492 violations to 0 in six passes and 45 minutes, with no DRT-1231
-  (`runs/closure_fixed_outline.rst`, section 8). It is limited to 30
-  passes and three hours and fails unless it ends clean.
-- The enable report from the `seq_adv_en` port, the random-enable symbol
-  run on the routed netlist, the cascade latency in the middle and tail
-  roles, the hand-off views (`make handoff`) and the integration notes
-  (`doc/integration.rst`).
+- The power breakdown of Release 1.0 by group, unit, clock and SRAM access
+  (`runs/power_breakdown_1_0.rst`, `make power-breakdown`), and its
+  prediction of about 28.3 mW with both changes, against 28.2 mW
+  measured.
+- The SRAM clock gate (review findings R3-1 to R3-3 in the design review).
+  Its enable is the macro's own chip enable and never the advance enable.
+  The clock stage feeds it beside the macro's pin from the input-register
+  gate's net, in the place of Release 1.0's buffer, so the macro stays
+  clocked ahead of its input registers: hold at FF into the SRAM inputs
+  went from +12.4 to +18.9 ps, and setup at SS from the SRAMs to the
+  decoder registers from +241.2 to +225.5 ps.
+- The own check `sram_clock`, the enable report's class of SRAM clock
+  gates, and their broken inputs, among them a gate whose enable includes
+  the advance enable, which `sram_clock`, `random_enable` and
+  `advance_enable` each fail.
+- The leaf buffers of the clock tree, the second lever: estimated at about
+  0.7 mW before the change, measured at 0.72 mW (clock tree and gates
+  4.23 mW in Release 1.0, 3.36 mW in Release 1.1, of which the SRAM
+  gates replace 0.16 mW of buffers with 0.03 mW).
+- The hand-off views: `clk` and `ring_clk` carry `USE CLOCK` in the LEF
+  abstract, and Liberty views of the shift mode join the functional ones.
 
 Open and weaknesses: SRAM paths rest on a typical-only timing view; the
 bump lattice of the static drop check is an assumption (Scamander-ULC
 uplink beamforming combiner, section 5, Power grid); two surviving mutants
-are argued unreachable (Scamander-ULC verification plan, section 3,
-Coverage and mutants); the hold margin costs about 11,600 delay cells;
-the random-enable check runs one seed in a two-state simulator; the
-hand-off views have not been read by a chip-level flow.
+are argued unreachable (Scamander-ULC verification plan, section 3); the
+hold margin costs about 11,000 delay cells, nine in ten of them on scan-in
+hops; the random-enable and SRAM clock checks run one seed, and the
+random-enable check in a two-state simulator; the hand-off views have not
+been read by a chip-level flow, and their Liberty views appear to leave
+out the SDC's derates (integration notes, section 11); the 30.0 mW power
+target is checked by reading the figure, not by the sign-off tool; the
+worst hold at FF (+8.3 ps) is now on the port `ring_in_data[13]`, which
+leaves the ring joint about 80 ps of neighbour skew where Release 1.0 left
+96; the worst slew at SS is 8.7 ps under its limit; the
+`sram_clock` check takes about 25 minutes in Icarus.
 
 ## Building and testing
 
@@ -117,29 +119,36 @@ are what the model generates and that the supply feed points are what
 rules, testbench, coverage and mutants, runs the testbench again on seeds 2
 to 4, takes the flow through placement with its checks, and runs the
 sign-off tool's early check on the placed database and the floorplan rules.
-On the release commit 01f9f3f it passed all nine steps in 810 s from a
-fresh clone with an empty HOME (`runs/release_1_0.rst`), and again in
-816 s on commit 3dc26f4, the last before this README change, as it had on
-commits 019658c, c8da999, 0115a7e and c06c7e3 before.
+CI passed all nine steps from a fresh clone with an empty HOME on commit
+a583392, the last before the Release 1.1 records, in 844 s, and on Release
+1.0's commit 01f9f3f in 810 s (`runs/release_1_1.rst`, `runs/release_1_0.rst`).
 
 `make signoff` rebuilds the block from a clean checkout to GDS and runs the
 whole sign-off, then the project's own checks (`runs/own_checks.rst`) and
 the hand-off views, whatever the sign-off verdict, and fails if any of them
-fails. With 8 threads the flow takes about 1 hour 45 minutes, about an
-hour of it in detailed routing, and sign-off, own checks and views about
-35 minutes more. The repair stage on the routed block takes about 80 s when
-it has nothing to do or flavor swaps close its misses; its rerouting round
-is limited to 30 detailed-route passes and three hours.
+fails. With 8 threads the flow takes 1 hour 35 minutes to 2 hours 10
+minutes, 60 to 71 minutes of it in detailed routing, and sign-off, own
+checks and views about an hour more. The repair stage on the routed block
+takes about 80 s when it has nothing to do; its rerouting round is limited
+to 30 detailed-route passes and three hours.
 `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to
-`runs/signoff.csv`.
+`runs/signoff.csv`, which the sign-off tool's record check then compares.
+`make power-breakdown` splits the power of a sign-off run by group, unit,
+clock and SRAM access.
+
+Release 1.0 stays buildable from its commit:
+`git clone <repository> scamander-1.0 && cd scamander-1.0 && git checkout 01f9f3f && make signoff FLOW_THREADS=8`,
+with `build/` empty, rebuilds and signs it off as recorded in
+`runs/release_1_0.rst`; its `runs/signoff.csv` holds its own figures.
 
 `make handoff` builds the integration views from the signed-off database
 into `build/handoff/` without running the flow again: GDS, the netlist with
-and without physical cells, a LEF abstract, Liberty at SS, TT and FF (each
-written in its own session with one corner loaded), sign-off's SPEF at each
-corner and a stand-alone SDC for each mode and corner. `make handoff-check`
-holds them to each other. None of them are committed. The chip team's
-datasheet is `doc/integration.rst`.
+and without physical cells, a LEF abstract with `clk` and `ring_clk` as
+clock pins, Liberty for each mode at SS, TT and FF (each written in its own
+session with one corner loaded), sign-off's SPEF at each corner and a
+stand-alone SDC for each mode and corner. `make handoff-check` holds them to
+each other. None of them are committed. The chip team's datasheet is
+`doc/integration.rst`.
 
 The project needs these tools, all installed on the build machine:
 
@@ -162,6 +171,6 @@ The project needs these tools, all installed on the build machine:
 | `tests/` | Model tests and the generated test cases |
 | `sdc/` | Constraints of the `func` and `shift` modes |
 | `flow/` | Flow settings and Tcl scripts by stage, driven by `make` |
-| `scripts/` | Flow checks and the project's own checks |
+| `scripts/` | Flow checks, the project's own checks and the power breakdown |
 | `signoff/` | Sign-off configuration, the locked limits and the open items |
 | `runs/` | Run records, report excerpts and layout pictures |
