@@ -91,7 +91,9 @@ Closed in Release 1.1:
 - The leaf buffers of the clock tree, the second lever: estimated at about
   0.7 mW before the change, measured at 0.72 mW (clock tree and gates
   4.23 mW in Release 1.0, 3.36 mW in Release 1.1, of which the SRAM
-  gates replace 0.16 mW of buffers with 0.03 mW).
+  gates replace 0.16 mW of buffers with 0.01 mW). It was chosen from the
+  Release 1.0 breakdown and built in the same run as the gate, so no
+  database with the gate alone exists.
 - The hand-off views: `clk` and `ring_clk` carry `USE CLOCK` in the LEF
   abstract, and Liberty views of the shift mode join the functional ones.
 
@@ -108,7 +110,8 @@ target is checked by reading the figure, not by the sign-off tool; the
 worst hold at FF (+8.3 ps) is now on the port `ring_in_data[13]`, which
 leaves the ring joint about 80 ps of neighbour skew where Release 1.0 left
 96; the worst slew at SS is 8.7 ps under its limit; the
-`sram_clock` check takes about 25 minutes in Icarus.
+`sram_clock` check takes 20 to 26 minutes in Icarus and its broken
+inputs about 43.
 
 ## Building and testing
 
