@@ -335,8 +335,9 @@ which is the release run's (section 1). The table below gives the results.
 ``.ci/run`` in a fresh clone of commit a583392 (the release commit with
 the mutant record, the broken input of ``random_enable`` and the plan's
 corrections after it) with an empty HOME passed all nine steps in 844 s
-(``ci: 9 passed, 0 failed``). The commits after it add only run records
-and documents.
+(``ci: 9 passed, 0 failed``). On commit 10a3e45, which adds the release
+records to it, it passed again in 859 s. The commits after it add only run
+records and documents.
 
 7 Not done
 ==============================================================================
