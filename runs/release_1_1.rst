@@ -336,7 +336,7 @@ which is the release run's (section 1). The table below gives the results.
 the mutant record, the broken input of ``random_enable`` and the plan's
 corrections after it) with an empty HOME passed all nine steps in 844 s
 (``ci: 9 passed, 0 failed``). On commit 10a3e45, which adds the release
-records to it, it passed again in 859 s. The commits after it add only run
+records to it, it passed again in 859 s, and on commit 5222f2f in 895 s. The commits after it add only run
 records and documents.
 
 7 Not done

@@ -124,7 +124,7 @@ to 4, takes the flow through placement with its checks, and runs the
 sign-off tool's early check on the placed database and the floorplan rules.
 CI passed all nine steps from a fresh clone with an empty HOME on commit
 a583392, the last before the Release 1.1 records, in 844 s, again on
-10a3e45, which adds those records, in 859 s, and on Release
+10a3e45, which adds those records, in 859 s, on 5222f2f in 895 s, and on Release
 1.0's commit 01f9f3f in 810 s (`runs/release_1_1.rst`, `runs/release_1_0.rst`).
 
 `make signoff` rebuilds the block from a clean checkout to GDS and runs the
