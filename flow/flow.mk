@@ -3,19 +3,42 @@
 # ORFS stages from synthesis to GDS
 # ==============================================================================
 
-FLOW_BUILD     ?= build/flow
-FLOW_THREADS   ?= 8
+# ------------------------------------------------------------------------------
+# Level
+# ------------------------------------------------------------------------------
+
+# The level selects the flow configuration, RTL, build folders and sign-off
+# configuration: the three-lane block scamander (default) or the four-lane
+# derivative scamander_l4. The two levels never share a build folder, so
+# they never share stage results. The derivative's die and its other
+# settings are in its flow configuration, which reads the block's.
+LEVEL          ?= scamander
+
+ifeq ($(LEVEL),scamander)
+LEVEL_BUILD    ?= build
+LEVEL_CONFIG   := flow/config.mk
 SCAMANDER_RTL  ?= $(wildcard rtl/*.sv)
+else ifeq ($(LEVEL),scamander_l4)
+LEVEL_BUILD    ?= build/scamander_l4
+LEVEL_CONFIG   := flow/config.mk flow/config_l4.mk
+SCAMANDER_RTL  ?= $(filter-out rtl/scamander.sv,$(wildcard rtl/*.sv)) rtl/l4/scamander_l4.sv
+else
+$(error LEVEL must be scamander or scamander_l4, not '$(LEVEL)')
+endif
+
+FLOW_BUILD     ?= $(LEVEL_BUILD)/flow
+FLOW_THREADS   ?= 8
 
 FLOW_STAGES    := $(FLOW_BUILD)/stages
-FLOW_RESULTS   := $(FLOW_BUILD)/results/asap7/scamander/base
+FLOW_RESULTS   := $(FLOW_BUILD)/results/asap7/$(LEVEL)/base
+FLOW_LOGS      := $(FLOW_BUILD)/logs/asap7/$(LEVEL)/base
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command
 # line. DFFHQx4 has no scan twin and is kept out so that flops map to DFFHQN.
 FLOW_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-       DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       DESIGN_CONFIG=$(CURDIR)/$(lastword $(LEVEL_CONFIG)) \
        WORK_HOME=$(abspath $(FLOW_BUILD)) \
        NUM_CORES=$(FLOW_THREADS) \
        SCAMANDER_RTL="$(abspath $(SCAMANDER_RTL))" \
@@ -25,7 +48,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Stage inputs
 # ------------------------------------------------------------------------------
 
-SYNTH_INPUTS     = $(SCAMANDER_RTL) flow/clock_gate_icg.v flow/config.mk \
+SYNTH_INPUTS     = $(SCAMANDER_RTL) flow/clock_gate_icg.v $(LEVEL_CONFIG) \
                    sdc/scamander_func.sdc
 FLOORPLAN_INPUTS = $(FLOW_STAGES)/synth.hash flow/setup.tcl \
                    flow/pins.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl
@@ -166,14 +189,14 @@ eco: $(FLOW_STAGES)/eco.done
 final: $(FLOW_STAGES)/final.done
 
 check-floorplan: $(FLOW_STAGES)/place.done
-	SCAMANDER_ODB=$(FLOW_RESULTS)/3_place.odb \
+	SCAMANDER_ODB=$(FLOW_RESULTS)/3_place.odb SCAMANDER_CONFIG=$(lastword $(LEVEL_CONFIG)) \
 	    openroad -no_init -exit scripts/check_floorplan.tcl
 
 # The SDC's names must all match, as its warnings in the placement logs show
 check-place: $(FLOW_STAGES)/place.done
 	$(ORFS) SCAMANDER_STAGE=3_place SCAMANDER_SDC=$(CURDIR)/sdc/scamander_func.sdc \
 	        RUN_SCRIPT=$(CURDIR)/scripts/check_place.tcl RUN_LOG_NAME_STEM=3_check_place run
-	! grep -h -E 'WARNING STA-0[0-9]+\].* not found' $(FLOW_BUILD)/logs/asap7/scamander/base/[23]_*.log
+	! grep -h -E 'WARNING STA-0[0-9]+\].* not found' $(FLOW_LOGS)/[23]_*.log
 
 report-place: $(FLOW_STAGES)/place.done
 	$(ORFS) SCAMANDER_STAGE=3_place RUN_SCRIPT=$(CURDIR)/scripts/report_timing.tcl \
@@ -182,12 +205,12 @@ report-place: $(FLOW_STAGES)/place.done
 place-image: $(FLOW_STAGES)/place.done
 	SCAMANDER_ODB=$(FLOW_RESULTS)/3_place.odb SCAMANDER_IMAGE=$(abspath $(FLOW_STAGES))/place.png \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl
-	convert $(FLOW_STAGES)/place.png -colors 32 PNG8:runs/scamander_place.png
+	convert $(FLOW_STAGES)/place.png -colors 32 PNG8:runs/$(LEVEL)_place.png
 
 route-image: $(FLOW_STAGES)/final.done
 	SCAMANDER_ODB=$(FLOW_RESULTS)/6_final.odb SCAMANDER_IMAGE=$(abspath $(FLOW_STAGES))/route.png \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl
-	convert $(FLOW_STAGES)/route.png -colors 32 PNG8:runs/scamander_route.png
+	convert $(FLOW_STAGES)/route.png -colors 32 PNG8:runs/$(LEVEL)_route.png
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
@@ -196,7 +219,8 @@ clean-flow:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-SIGNOFF_OUT   ?= build/signoff/scamander
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+SIGNOFF_OUT   ?= build/signoff/$(LEVEL)
 # --record on a run whose figures are to become runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
@@ -205,7 +229,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: $(FLOW_STAGES)/final.done
 	status=0; \
-	signoff run signoff/scamander.toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) -D flow=$(FLOW_BUILD) $(SIGNOFF_FLAGS) || status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) -D flow=$(FLOW_BUILD) $(SIGNOFF_FLAGS) || status=$$?; \
 	if grep -qs '^own-checks:' $(MAKEFILE_LIST); then \
 	    $(MAKE) own-checks || status=1; \
 	else \

@@ -3,21 +3,21 @@
 # bump_sources.py
 # Supply feed points under the assumed bumps
 # ==============================================================================
-"""Writes the [power] block at the end of signoff/scamander.toml: the points
-at which each assumed bump feeds the M9 straps of its rail."""
+"""Writes the [power] block at the end of a level's sign-off configuration:
+the points at which each assumed bump feeds the M9 straps of its rail, on
+the die and core of the level's flow configuration."""
 
 import argparse
+import re
 import sys
 from pathlib import Path
 
 # ------------------------------------------------------------------------------
-# Die and M9 straps (um), as flow/pdn.tcl and the outline in flow/config.mk give them
+# Die and M9 straps (um), as flow/pdn.tcl and the level's outline give them
 # ------------------------------------------------------------------------------
 
-DIE_WIDTH    = 241.92
-DIE_HEIGHT   = 120.96
-STRAP_BOTTOM = 2.151
-STRAP_TOP    = 118.809
+# The straps end 0.009 um outside the core rows
+STRAP_OVERHANG = 0.009
 STRAP_WIDTH  = 1.6
 STRAP_PITCH  = 10.0
 STRAP_FIRST  = {"VSS": 6.16, "VDD": 8.96}
@@ -37,6 +37,28 @@ BUMPS = {
 HEADER = """[power]
 # Written by scripts/bump_sources.py; edit the script, not this block.
 """
+
+
+def outline(config):
+    """Die and core boxes, from the last DIE_AREA and CORE_AREA of a flow configuration"""
+    boxes = {}
+    for name in ("DIE_AREA", "CORE_AREA"):
+        found = re.findall(rf"^export\s+{name}\s*=\s*([0-9. ]+)$", config.read_text(), re.M)
+        if not found:
+            sys.exit(f"{config}: no {name}")
+        boxes[name] = [float(value) for value in found[-1].split()]
+        if len(boxes[name]) != 4:
+            sys.exit(f"{config}: {name} is not a box")
+    return boxes["DIE_AREA"], boxes["CORE_AREA"]
+
+
+def set_outline(config):
+    global DIE_WIDTH, DIE_HEIGHT, STRAP_BOTTOM, STRAP_TOP
+    die, core = outline(config)
+    DIE_WIDTH    = die[2] - die[0]
+    DIE_HEIGHT   = die[3] - die[1]
+    STRAP_BOTTOM = round(core[1] - STRAP_OVERHANG, 3)
+    STRAP_TOP    = round(core[3] + STRAP_OVERHANG, 3)
 
 
 def straps(rail):
@@ -90,7 +112,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("config", type=Path, help="sign-off configuration whose [power] block ends the file")
     parser.add_argument("--check", action="store_true", help="fail if the block differs instead of writing it")
+    parser.add_argument("--flow-config", type=Path, default=Path("flow/config.mk"),
+                        help="flow configuration that gives the level's die and core")
     args = parser.parse_args()
+    set_outline(args.flow_config)
 
     text = args.config.read_text()
     start = text.find("\n[power]\n")
