@@ -52,6 +52,11 @@
       "tb/scamander_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "SCAMANDER_LANES=3",
+      "SCAMANDER_TOP=scamander",
+      "SCAMANDER_CASES=\"tests/cases\""
+    ],
     "data": [
       "tests/cases"
     ],

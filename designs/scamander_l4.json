@@ -52,8 +52,13 @@
       "tb/scamander_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "SCAMANDER_LANES=4",
+      "SCAMANDER_TOP=scamander_l4",
+      "SCAMANDER_CASES=\"tests/cases_l4\""
+    ],
     "data": [
-      "tests/cases"
+      "tests/cases_l4"
     ],
     "seconds": 40,
     "plusargs": [

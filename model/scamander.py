@@ -3,7 +3,27 @@
 # Bit-exact model of the Scamander-ULC block
 # =============================================================================
 
-LANES       = 3
+import os
+
+
+# -----------------------------------------------------------------------------
+# Lane count
+# -----------------------------------------------------------------------------
+
+# The lane count is taken from the environment once, at import, so that every
+# script that imports the model in one process works at the same count.
+LANES_VARIABLE = "SCAMANDER_LANES"
+LANE_CHOICES   = ("1", "2", "3", "4")
+
+
+def lanes_from_environment():
+    text = os.environ.get(LANES_VARIABLE, "3")
+    if text not in LANE_CHOICES:
+        raise ValueError(f"{LANES_VARIABLE} is {text!r}, but must be one of {', '.join(LANE_CHOICES)}")
+    return int(text)
+
+
+LANES       = lanes_from_environment()
 PAIRS       = (LANES + 1) // 2
 ANTENNAS    = 8
 SUBCARRIERS = 3276

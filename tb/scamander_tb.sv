@@ -8,13 +8,20 @@
 // Delays are computed from plusargs at run time, which Verilator flags
 // verilator lint_off ZERODLY
 
+// The lane count, the top and the quoted case folder come from the bench
+// defines of each level's design description. They have no default, so a
+// build without them stops at their first use instead of running three lanes.
+`define SCAMANDER_TB_STRING(text) `"text`"
+
 module scamander_tb;
 
     // -------------------------------------------------------------------------
     // Constants
     // -------------------------------------------------------------------------
 
-    localparam int          LANES              = 3;
+    localparam int          LANES              = `SCAMANDER_LANES;
+    localparam string       CASES_FOLDER       = `SCAMANDER_CASES;
+    localparam string       TOP_NAME           = `SCAMANDER_TB_STRING(`SCAMANDER_TOP);
     localparam int          ANTENNAS           = 8;
     localparam int          SUBCARRIERS        = 3276;
     localparam int          SUBBAND_WIDTH      = 96;
@@ -95,7 +102,7 @@ module scamander_tb;
     logic        ring_out_valid;
     logic        ring_out_sof;
 
-    scamander dut (
+    `SCAMANDER_TOP dut (
         .clk            (clk),
         .rst_n          (rst_n),
         .ring_clk       (ring_clk),
@@ -138,6 +145,7 @@ module scamander_tb;
     bit          ring_extras;
     bit          exact_port_rule;
     bit          report_throughput;
+    bit          every_layer;
 
     // -------------------------------------------------------------------------
     // Case data
@@ -231,6 +239,7 @@ module scamander_tb;
     int          latency_count;
     int          throughput_edges;
     int          throughput_intervals;
+    int          layer_nonzero [LANES];
 
     // register ring
     int          ring_cycle;
@@ -296,6 +305,9 @@ module scamander_tb;
                  checked_count, unchecked_count, frames_checked, frames_refused);
         $display("load beats %0d, spare load beats %0d", loads_sent, spares_sent);
         $display("data mismatches %0d, timing mismatches %0d", data_errors, timing_errors);
+        foreach (layer_nonzero[layer]) begin
+            $display("layer %0d: %0d nonzero checked beats", layer, layer_nonzero[layer]);
+        end
 
         if (error_count == 0) begin
             $display("BENCH PASS");
@@ -408,7 +420,10 @@ module scamander_tb;
         ring_extras       = (test_name == "ring");
         exact_port_rule   = (test_name == "port_rule");
         report_throughput = (test_name == "workload");
+        every_layer       = (case_name == "workload") || (case_name == "roles");
         $display("test %s, case %s, seed %0d, clk period %0.5f ns", test_name, case_name, seed, period_ns);
+        $display("bench for %s: %0d lanes, %0d beats per subcarrier, ID %04h, cases in %s",
+                 TOP_NAME, LANES, LANES, ID_VALUE, CASES_FOLDER);
 
         initialize();
         load_case();
@@ -440,8 +455,8 @@ module scamander_tb;
     task automatic load_case();
         string script_file;
         string expected_file;
-        script_file   = {"tests/cases/", case_name, "/script.hex"};
-        expected_file = {"tests/cases/", case_name, "/expected.hex"};
+        script_file   = {CASES_FOLDER, "/", case_name, "/script.hex"};
+        expected_file = {CASES_FOLDER, "/", case_name, "/expected.hex"};
 
         foreach (script[index]) begin
             script[index] = '0;
@@ -554,6 +569,9 @@ module scamander_tb;
         latency_count         = 0;
         throughput_edges      = 0;
         throughput_intervals  = 0;
+        foreach (layer_nonzero[layer]) begin
+            layer_nonzero[layer] = 0;
+        end
 
         ring_cycle            = 0;
         ring_hold             = 0;
@@ -734,6 +752,9 @@ module scamander_tb;
                 end else begin
                     error_count++;
                 end
+            end
+            if (beat != '0) begin
+                layer_nonzero[layer]++;
             end
             checked_count++;
         end else begin
@@ -1516,6 +1537,12 @@ module scamander_tb;
             frames_refused++;
         end
 
+        // A design of another lane count shows first in the ID register
+        if (done && header[15:0] == 16'h0000 && data !== ID_VALUE) begin
+            fail($sformatf("ID mismatch: ID reads %04h, the bench is built for %0d lanes (%04h)",
+                           data, LANES, ID_VALUE));
+        end
+
         case (frame_expect[slot])
             EXPECT_PASS: begin
                 assert (data == frame_data[slot] && status == 16'h0000)
@@ -1646,6 +1673,12 @@ module scamander_tb;
                     if (report_throughput && throughput_intervals > 0) begin
                         assert (throughput_edges <= 8 * throughput_intervals)
                         else fail("more than 8 enabled cycles per subcarrier");
+                    end
+                    if (every_layer) begin
+                        foreach (layer_nonzero[layer]) begin
+                            assert (layer_nonzero[layer] > 0)
+                            else fail($sformatf("layer %0d gave no nonzero checked beat", layer));
+                        end
                     end
                     finish_run();
                     return;
