@@ -3,7 +3,11 @@
 # Integration views of the signed-off block
 # ==============================================================================
 
-HANDOFF_DIR      ?= build/handoff
+# Every view carries the level's name, as do the Liberty library and cell,
+# the LEF macro and the GDS top cell, because both levels may sit in one
+# chip library.
+HANDOFF_CELL     := $(LEVEL)
+HANDOFF_DIR      ?= $(LEVEL_BUILD)/handoff
 HANDOFF_RESULTS  ?= $(FLOW_RESULTS)
 HANDOFF_ODB      ?= $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_GDS      ?= $(HANDOFF_RESULTS)/6_final.gds
@@ -28,11 +32,11 @@ handoff_libs = $(or $(HANDOFF_LIBS_$(1)),$(eval HANDOFF_LIBS_$(1) := $(shell MAK
 HANDOFF_OPENROAD  = openroad -no_init -exit -threads $(HANDOFF_THREADS)
 HANDOFF_LOGS     := $(HANDOFF_DIR)/logs
 
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/, \
-    scamander.gds scamander.v scamander_physical.v scamander.lef \
-    $(foreach corner,$(HANDOFF_CORNERS),scamander_$(corner).spef) \
-    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),scamander_$(mode)_$(corner).sdc)) \
-    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),scamander_$(mode)_$(corner).lib)))
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(HANDOFF_CELL), \
+    .gds .v _physical.v .lef \
+    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).sdc)) \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).lib)))
 
 # A step writes one view, logs it and records its time. A view of a failed
 # step is removed, so that make never takes it as up to date.
@@ -79,68 +83,112 @@ $(HANDOFF_SAME_LAYOUT): $(HANDOFF_INPUTS) scripts/handoff/same_layout.sh
 # Layout, netlists and parasitics
 # ------------------------------------------------------------------------------
 
-$(HANDOFF_DIR)/scamander.gds: $(HANDOFF_INPUTS)
+$(HANDOFF_DIR)/$(HANDOFF_CELL).gds: $(HANDOFF_INPUTS)
 	$(call handoff_step,cp $(HANDOFF_GDS) $@)
 
-$(HANDOFF_DIR)/scamander.v: $(HANDOFF_INPUTS) scripts/handoff/write_netlist.tcl
-	$(call handoff_step,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_OUTPUT=$@ HANDOFF_PHYSICAL=0 \
+$(HANDOFF_DIR)/$(HANDOFF_CELL).v: $(HANDOFF_INPUTS) scripts/handoff/write_netlist.tcl
+	$(call handoff_step,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_CELL=$(HANDOFF_CELL) HANDOFF_OUTPUT=$@ HANDOFF_PHYSICAL=0 \
 	    $(HANDOFF_OPENROAD) scripts/handoff/write_netlist.tcl)
 
-$(HANDOFF_DIR)/scamander_physical.v: $(HANDOFF_INPUTS) scripts/handoff/write_netlist.tcl
-	$(call handoff_step,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_OUTPUT=$@ HANDOFF_PHYSICAL=1 \
+$(HANDOFF_DIR)/$(HANDOFF_CELL)_physical.v: $(HANDOFF_INPUTS) scripts/handoff/write_netlist.tcl
+	$(call handoff_step,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_CELL=$(HANDOFF_CELL) HANDOFF_OUTPUT=$@ HANDOFF_PHYSICAL=1 \
 	    $(HANDOFF_OPENROAD) scripts/handoff/write_netlist.tcl)
 
-$(HANDOFF_DIR)/scamander.lef: $(HANDOFF_INPUTS) scripts/handoff/write_lef.tcl
-	$(call handoff_step,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_OUTPUT=$@ HANDOFF_CLOCK_PORTS="$(HANDOFF_CLOCKS)" \
+$(HANDOFF_DIR)/$(HANDOFF_CELL).lef: $(HANDOFF_INPUTS) scripts/handoff/write_lef.tcl
+	$(call handoff_step,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_CELL=$(HANDOFF_CELL) HANDOFF_OUTPUT=$@ HANDOFF_CLOCK_PORTS="$(HANDOFF_CLOCKS)" \
 	    $(HANDOFF_OPENROAD) scripts/handoff/write_lef.tcl)
 
-$(HANDOFF_DIR)/scamander_%.spef: $(HANDOFF_SAME_LAYOUT)
+$(HANDOFF_DIR)/$(HANDOFF_CELL)_%.spef: $(HANDOFF_SAME_LAYOUT)
 	$(call handoff_step,cp $(HANDOFF_SPEF_DIR)/$*.spef $@)
 
 # ------------------------------------------------------------------------------
 # Constraints and timing models
 # ------------------------------------------------------------------------------
 
-$(HANDOFF_DIR)/scamander_func_%.sdc: $(HANDOFF_SAME_LAYOUT) sdc/scamander_func.sdc scripts/handoff/write_sdc.tcl
+$(HANDOFF_DIR)/$(HANDOFF_CELL)_func_%.sdc: $(HANDOFF_SAME_LAYOUT) sdc/scamander_func.sdc scripts/handoff/write_sdc.tcl
 	$(call handoff_step,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_SPEF_DIR)/$*.spef HANDOFF_SDC=sdc/scamander_func.sdc \
-	    HANDOFF_MODE=func HANDOFF_CORNER=$* HANDOFF_OUTPUT=$@ HANDOFF_LIBS="$(call handoff_libs,$*)" \
+	    HANDOFF_MODE=func HANDOFF_CORNER=$* HANDOFF_CELL=$(HANDOFF_CELL) HANDOFF_OUTPUT=$@ HANDOFF_LIBS="$(call handoff_libs,$*)" \
 	    $(HANDOFF_OPENROAD) scripts/handoff/write_sdc.tcl)
 
-$(HANDOFF_DIR)/scamander_shift_%.sdc: $(HANDOFF_SAME_LAYOUT) sdc/scamander_shift.sdc scripts/handoff/write_sdc.tcl
+$(HANDOFF_DIR)/$(HANDOFF_CELL)_shift_%.sdc: $(HANDOFF_SAME_LAYOUT) sdc/scamander_shift.sdc scripts/handoff/write_sdc.tcl
 	$(call handoff_step,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_SPEF_DIR)/$*.spef HANDOFF_SDC=sdc/scamander_shift.sdc \
-	    HANDOFF_MODE=shift HANDOFF_CORNER=$* HANDOFF_OUTPUT=$@ HANDOFF_LIBS="$(call handoff_libs,$*)" \
+	    HANDOFF_MODE=shift HANDOFF_CORNER=$* HANDOFF_CELL=$(HANDOFF_CELL) HANDOFF_OUTPUT=$@ HANDOFF_LIBS="$(call handoff_libs,$*)" \
 	    $(HANDOFF_OPENROAD) scripts/handoff/write_sdc.tcl)
 
 # Each model is timed with the stand-alone SDC of its mode and corner
-$(HANDOFF_DIR)/scamander_func_%.lib: $(HANDOFF_DIR)/scamander_func_%.sdc $(HANDOFF_SAME_LAYOUT) scripts/handoff/write_liberty.tcl
+$(HANDOFF_DIR)/$(HANDOFF_CELL)_func_%.lib: $(HANDOFF_DIR)/$(HANDOFF_CELL)_func_%.sdc $(HANDOFF_SAME_LAYOUT) scripts/handoff/write_liberty.tcl
 	$(call handoff_step,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_SPEF_DIR)/$*.spef HANDOFF_SDC=$< \
-	    HANDOFF_MODE=func HANDOFF_CORNER=$* HANDOFF_OUTPUT=$@ HANDOFF_LIBS="$(call handoff_libs,$*)" \
+	    HANDOFF_MODE=func HANDOFF_CORNER=$* HANDOFF_CELL=$(HANDOFF_CELL) HANDOFF_OUTPUT=$@ HANDOFF_LIBS="$(call handoff_libs,$*)" \
 	    $(HANDOFF_OPENROAD) scripts/handoff/write_liberty.tcl)
 
-$(HANDOFF_DIR)/scamander_shift_%.lib: $(HANDOFF_DIR)/scamander_shift_%.sdc $(HANDOFF_SAME_LAYOUT) scripts/handoff/write_liberty.tcl
+$(HANDOFF_DIR)/$(HANDOFF_CELL)_shift_%.lib: $(HANDOFF_DIR)/$(HANDOFF_CELL)_shift_%.sdc $(HANDOFF_SAME_LAYOUT) scripts/handoff/write_liberty.tcl
 	$(call handoff_step,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_SPEF_DIR)/$*.spef HANDOFF_SDC=$< \
-	    HANDOFF_MODE=shift HANDOFF_CORNER=$* HANDOFF_OUTPUT=$@ HANDOFF_LIBS="$(call handoff_libs,$*)" \
+	    HANDOFF_MODE=shift HANDOFF_CORNER=$* HANDOFF_CELL=$(HANDOFF_CELL) HANDOFF_OUTPUT=$@ HANDOFF_LIBS="$(call handoff_libs,$*)" \
 	    $(HANDOFF_OPENROAD) scripts/handoff/write_liberty.tcl)
 
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: handoff handoff-check handoff-bad-inputs clean-handoff
+.PHONY: handoff handoff-check handoff-bad-inputs handoff-both handoff-both-bad handoff-compare \
+        handoff-compare-bad clean-handoff
 
 handoff: $(HANDOFF_VIEWS)
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR)"
 
 handoff-check:
-	python3 scripts/handoff/check_views.py --views $(HANDOFF_DIR) --odb $(HANDOFF_ODB) \
+	python3 scripts/handoff/check_views.py --cell $(HANDOFF_CELL) --views $(HANDOFF_DIR) --odb $(HANDOFF_ODB) \
 	    --liberty SS "$(call handoff_libs,SS)" --liberty TT "$(call handoff_libs,TT)" \
 	    --liberty FF "$(call handoff_libs,FF)" --work $(HANDOFF_DIR)/check
 
 # The check once on each broken copy of the views, which it must fail
 handoff-bad-inputs:
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF_DIR=$(HANDOFF_SPEF_DIR) HANDOFF_WORK=$(HANDOFF_DIR)/bad \
+	HANDOFF_CELL=$(HANDOFF_CELL) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(HANDOFF_ODB) \
+	HANDOFF_SPEF_DIR=$(HANDOFF_SPEF_DIR) HANDOFF_WORK=$(HANDOFF_DIR)/bad \
 	HANDOFF_LIBS_SS="$(call handoff_libs,SS)" HANDOFF_LIBS_TT="$(call handoff_libs,TT)" \
-	HANDOFF_LIBS_FF="$(call handoff_libs,FF)" bash tests/own/handoff_bad.sh
+	HANDOFF_LIBS_FF="$(call handoff_libs,FF)" bash tests/own/handoff_bad.sh views
+
+# ------------------------------------------------------------------------------
+# Both levels in one library
+# ------------------------------------------------------------------------------
+
+# Each level's views where its own make handoff writes them. The targets
+# read the views and build none, whatever LEVEL is.
+HANDOFF_BOTH_SCAMANDER    ?= build/handoff
+HANDOFF_BOTH_SCAMANDER_L4 ?= build/scamander_l4/handoff
+HANDOFF_BOTH_MODE         ?= func
+HANDOFF_BOTH_CORNER       ?= TT
+HANDOFF_BOTH_WORK         ?= build/handoff_both
+HANDOFF_TECH_LEF          ?= $(shell MAKEFLAGS= $(ORFS) print-TECH_LEF | sed 's/^[A-Z_]*: *//')
+
+handoff-both:
+	python3 scripts/handoff/both_levels.py --level scamander $(HANDOFF_BOTH_SCAMANDER) \
+	    --level scamander_l4 $(HANDOFF_BOTH_SCAMANDER_L4) --mode $(HANDOFF_BOTH_MODE) \
+	    --corner $(HANDOFF_BOTH_CORNER) --tech-lef $(HANDOFF_TECH_LEF) --work $(HANDOFF_BOTH_WORK)
+
+# The both-level check once on each broken pair of views, which it must fail
+handoff-both-bad:
+	HANDOFF_BOTH_SCAMANDER=$(HANDOFF_BOTH_SCAMANDER) HANDOFF_BOTH_SCAMANDER_L4=$(HANDOFF_BOTH_SCAMANDER_L4) \
+	HANDOFF_BOTH_MODE=$(HANDOFF_BOTH_MODE) HANDOFF_BOTH_CORNER=$(HANDOFF_BOTH_CORNER) \
+	HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF) HANDOFF_WORK=$(HANDOFF_BOTH_WORK)/bad \
+	    bash tests/own/handoff_bad.sh both
+
+# ------------------------------------------------------------------------------
+# Comparison with a release
+# ------------------------------------------------------------------------------
+
+# The views against a released set of the same level, for example
+# HANDOFF_REFERENCE=<release build>/handoff
+HANDOFF_REFERENCE ?=
+
+handoff-compare:
+	$(if $(HANDOFF_REFERENCE),,$(error handoff-compare needs HANDOFF_REFERENCE, the folder of the released views))
+	python3 scripts/handoff/compare_views.py --cell $(HANDOFF_CELL) --views $(HANDOFF_DIR) --reference $(HANDOFF_REFERENCE)
+
+# The comparison once on broken copies of the views, which it must fail
+handoff-compare-bad:
+	HANDOFF_CELL=$(HANDOFF_CELL) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_DIR)/compare_bad \
+	    bash tests/own/handoff_bad.sh compare
 
 clean-handoff:
 	rm -rf $(HANDOFF_DIR)

@@ -14,7 +14,6 @@ from pathlib import Path
 
 CORNERS = ["SS", "TT", "FF"]
 MODES   = ["func", "shift"]
-TOP     = "scamander"
 
 # Edge of each port, by name
 SIDES = [
@@ -26,6 +25,9 @@ SIDES = [
 CENTRE_CHANNEL = 12.0
 SUPPLY_LAYERS  = {"M8", "M9"}
 TOLERANCE      = 0.0005
+
+# The level's cell name, from --cell
+TOP = None
 
 failures = []
 
@@ -61,6 +63,7 @@ DATABASE_SCRIPT = r"""
 read_db $::env(HANDOFF_ODB)
 set block [ord::get_db_block]
 set die [$block getDieArea]
+puts "block [$block getName]"
 puts "die [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]"
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -101,7 +104,9 @@ def read_database(odb, work):
     database = {"ports": {}, "physical": {}, "logical": 0}
     for line in lines:
         words = line.split()
-        if words[:1] == ["die"]:
+        if words[:1] == ["block"]:
+            database["name"] = words[1]
+        elif words[:1] == ["die"]:
             database["die"] = [float(value) for value in words[1:5]]
         elif words[:1] == ["port"]:
             name, direction, kind, loads = words[1:5]
@@ -245,6 +250,8 @@ def check_lef(path, database, clocks):
 
 def read_verilog(path):
     text = path.read_text()
+    modules = re.findall(r"^module\s+(\S+?)\s*\(", text, re.M)
+    check(modules == [TOP], f"{path.name} holds the one module {TOP}", f"modules {listed(modules)}")
     match = re.search(rf"^module\s+{TOP}\s*\((.*?)\);(.*?)^endmodule", text, re.S | re.M)
     if not match:
         raise RuntimeError(f"no module {TOP} in {path}")
@@ -270,7 +277,7 @@ def check_netlists(views, database):
     signal = {name: port["direction"] for name, port in database["ports"].items() if not port["supply"]}
     every = {name: port["direction"] for name, port in database["ports"].items()}
     physical_count = sum(database["physical"].values())
-    for file, expected, physical in [("scamander.v", signal, 0), ("scamander_physical.v", every, physical_count)]:
+    for file, expected, physical in [(f"{TOP}.v", signal, 0), (f"{TOP}_physical.v", every, physical_count)]:
         ports, masters = read_verilog(views / file)
         difference = set(ports.items()) ^ set(expected.items())
         check(not difference, f"{file} ports equal the database's {len(expected)} ports",
@@ -383,13 +390,13 @@ def check_liberties(views, database, lef_area, voltages, mode):
     supply = {name for name, port in database["ports"].items() if port["supply"]}
     models = {}
     for corner in CORNERS:
-        path = views / f"scamander_{mode}_{corner}.lib"
+        path = views / f"{TOP}_{mode}_{corner}.lib"
         try:
             library = parse_liberty(path.read_text())
         except (OSError, RuntimeError, ValueError, IndexError) as error:
             fail(f"{path.name} cannot be read: {error}")
             continue
-        check(library["arguments"] == [f"scamander_{mode}_{corner}"], f"{path.name} is library scamander_{mode}_{corner}",
+        check(library["arguments"] == [f"{TOP}_{mode}_{corner}"], f"{path.name} is library {TOP}_{mode}_{corner}",
               f"named {library['arguments']}")
         voltage = float(library["attributes"].get("nom_voltage", "nan"))
         check(voltage == voltages.get(corner), f"{path.name} is at {voltages.get(corner)} V, as the {corner} cell libraries",
@@ -433,7 +440,7 @@ def check_arcs(models, database, constraints, mode):
                 needed = {"setup_rising"} | (set() if name in no_hold else {"hold_rising"})
             if not needed <= kinds or not related <= clocks:
                 missing.append(name)
-        check(not missing, f"scamander_{mode}_{corner}.lib has the arcs that the ports and {mode} SDC call for",
+        check(not missing, f"{TOP}_{mode}_{corner}.lib has the arcs that the ports and {mode} SDC call for",
               listed(missing))
 
     # Scan chains
@@ -449,7 +456,7 @@ def check_arcs(models, database, constraints, mode):
                 expected = {(pin, kind) for pin in budgets.get(name, set()) for kind in kinds}
                 if not expected or arcs != expected:
                     wrong.append(name)
-            check(scan and not wrong, f"scamander_{mode}_{corner}.lib times all {len(scan)} scan ports "
+            check(scan and not wrong, f"{TOP}_{mode}_{corner}.lib times all {len(scan)} scan ports "
                   "at the clock of their chain", listed(wrong))
 
     if len(models) != len(CORNERS):
@@ -486,7 +493,7 @@ foreach library $::env(HANDOFF_LIBS) {
     read_liberty $library
 }
 read_verilog $::env(HANDOFF_NETLIST)
-link_design scamander
+link_design $::env(HANDOFF_CELL)
 puts "libraries read"
 read_sdc $::env(HANDOFF_SDC)
 puts "clocks [llength [all_clocks]]"
@@ -502,7 +509,7 @@ def check_constraints(views, work, libraries):
     script.write_text(READBACK_SCRIPT)
     for mode in MODES:
         for corner in CORNERS:
-            path = views / f"scamander_{mode}_{corner}.sdc"
+            path = views / f"{TOP}_{mode}_{corner}.sdc"
             if not path.is_file() or path.stat().st_size == 0:
                 fail(f"{path.name} missing")
                 continue
@@ -513,7 +520,8 @@ def check_constraints(views, work, libraries):
             check(not found, f"{path.name} stands alone", f"matches {listed(found)}")
             result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(script)],
                                     env={**os.environ, "HANDOFF_LIBS": libraries[corner],
-                                         "HANDOFF_NETLIST": str(views / "scamander.v"), "HANDOFF_SDC": str(path)},
+                                         "HANDOFF_NETLIST": str(views / f"{TOP}.v"), "HANDOFF_SDC": str(path),
+                                         "HANDOFF_CELL": TOP},
                                     capture_output=True, text=True, timeout=600)
             output = (result.stdout + result.stderr).splitlines()
             after = output[output.index("libraries read") + 1:] if "libraries read" in output else output
@@ -545,14 +553,16 @@ def check_gds(path, database):
           f"{path.name} extent equals the die", f"extent {box}")
 
 
+# The last net of a SPEF can be longer than any tail read, so the nets are
+# counted over the whole file.
 def check_spef(path):
-    with open(path, "rb") as handle:
-        head = handle.read(4096).decode(errors="replace")
-        handle.seek(max(0, path.stat().st_size - 4096))
-        tail = handle.read().decode(errors="replace")
+    text = path.read_bytes()
+    head = text[:4096].decode(errors="replace")
     design = re.search(r'^\*DESIGN\s+"([^"]*)"', head, re.M)
-    check(design and design.group(1) == TOP and "*D_NET" in tail and tail.rstrip().endswith("*END"),
-          f"{path.name} is a complete SPEF of {TOP}")
+    nets = text.count(b"\n*D_NET ")
+    check(design and design.group(1) == TOP and nets > 0 and text.rstrip().endswith(b"*END"),
+          f"{path.name} is a complete SPEF of {TOP}, {nets} nets",
+          f"design {design.group(1) if design else 'not named'}")
 
 
 # ------------------------------------------------------------------------------
@@ -565,7 +575,10 @@ def main():
     parser.add_argument("--odb", type=Path, required=True)
     parser.add_argument("--liberty", nargs=2, action="append", default=[], metavar=("CORNER", "FILES"))
     parser.add_argument("--work", type=Path, required=True)
+    parser.add_argument("--cell", required=True, help="the level's cell name, scamander or scamander_l4")
     arguments = parser.parse_args()
+    global TOP
+    TOP = arguments.cell
     views = arguments.views
     arguments.work.mkdir(parents=True, exist_ok=True)
 
@@ -577,9 +590,9 @@ def main():
             print("handoff-check: FAIL, cannot run")
             return 1
 
-    expected = ["scamander.gds", "scamander.v", "scamander_physical.v", "scamander.lef"] + \
-        [f"scamander_{corner}.spef" for corner in CORNERS] + \
-        [f"scamander_{mode}_{corner}.{kind}" for kind in ("sdc", "lib") for mode in MODES for corner in CORNERS]
+    expected = [f"{TOP}.gds", f"{TOP}.v", f"{TOP}_physical.v", f"{TOP}.lef"] + \
+        [f"{TOP}_{corner}.spef" for corner in CORNERS] + \
+        [f"{TOP}_{mode}_{corner}.{kind}" for kind in ("sdc", "lib") for mode in MODES for corner in CORNERS]
     absent = [name for name in expected if not (views / name).is_file() or (views / name).stat().st_size == 0]
     check(not absent, f"all {len(expected)} views are in {views}", f"missing {listed(absent)}")
 
@@ -590,19 +603,20 @@ def main():
         print(f"handoff-check: FAIL, {len(failures)} failed, the database could not be read")
         return 1
     ok(f"database {arguments.odb.name}: {len(database['ports'])} ports")
+    check(database.get("name") == TOP, f"the database holds the block {TOP}", f"block {database.get('name')}")
 
     constraints = {}
     for mode in MODES:
-        if f"scamander_{mode}_SS.sdc" in absent:
-            fail(f"{mode} arcs and LEF clock pins not checked, scamander_{mode}_SS.sdc is missing")
+        if f"{TOP}_{mode}_SS.sdc" in absent:
+            fail(f"{mode} arcs and LEF clock pins not checked, {TOP}_{mode}_SS.sdc is missing")
         else:
-            constraints[mode] = read_constraints(views / f"scamander_{mode}_SS.sdc")
+            constraints[mode] = read_constraints(views / f"{TOP}_{mode}_SS.sdc")
     clocks = constraints.get("func", {}).get("clocks", set())
 
     steps = [
-        ("scamander.lef",        lambda: check_lef(views / "scamander.lef", database, clocks)),
-        ("scamander.v",          lambda: check_netlists(views, database)),
-        ("scamander.gds",        lambda: check_gds(views / "scamander.gds", database)),
+        (f"{TOP}.lef", lambda: check_lef(views / f"{TOP}.lef", database, clocks)),
+        (f"{TOP}.v",   lambda: check_netlists(views, database)),
+        (f"{TOP}.gds", lambda: check_gds(views / f"{TOP}.gds", database)),
     ]
     results = {}
     for name, step in steps:
@@ -614,10 +628,10 @@ def main():
             fail(f"{name} could not be checked: {error}")
 
     for corner in CORNERS:
-        if f"scamander_{corner}.spef" not in absent:
-            check_spef(views / f"scamander_{corner}.spef")
+        if f"{TOP}_{corner}.spef" not in absent:
+            check_spef(views / f"{TOP}_{corner}.spef")
 
-    macro = results.get("scamander.lef")
+    macro = results.get(f"{TOP}.lef")
     lef_area = macro["size"][0] * macro["size"][1] if macro and macro["size"] else None
     voltages = {corner: corner_voltage(libraries[corner].split()) for corner in CORNERS}
     for mode in MODES:
@@ -625,8 +639,8 @@ def main():
         if mode in constraints:
             check_arcs(models, database, constraints[mode], mode)
 
-    if "scamander.v" in absent:
-        fail("SDCs not read back, scamander.v is missing")
+    if f"{TOP}.v" in absent:
+        fail(f"SDCs not read back, {TOP}.v is missing")
     else:
         check_constraints(views, arguments.work, libraries)
 

@@ -4,6 +4,7 @@
 # ==============================================================================
 
 set odb_file    $::env(HANDOFF_ODB)
+set cell_name   $::env(HANDOFF_CELL)
 set output_file $::env(HANDOFF_OUTPUT)
 set clock_ports $::env(HANDOFF_CLOCK_PORTS)
 
@@ -16,6 +17,11 @@ if {[llength $clock_ports] == 0} {
     exit 1
 }
 read_db $odb_file
+set block [ord::get_db_block]
+if {[$block getName] ne $cell_name} {
+    puts "write_lef: $odb_file holds the block [$block getName], not $cell_name"
+    exit 1
+}
 
 # ------------------------------------------------------------------------------
 # Clock pins
@@ -24,7 +30,6 @@ read_db $odb_file
 # The flow leaves the clock ports' signal type at SIGNAL, and
 # write_abstract_lef takes each pin's USE from it. The clock ports are set to
 # CLOCK in this session only, and the database file is not written.
-set block [ord::get_db_block]
 foreach name $clock_ports {
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL"} {

@@ -4,6 +4,7 @@
 # ==============================================================================
 
 set odb_file    $::env(HANDOFF_ODB)
+set cell_name   $::env(HANDOFF_CELL)
 set spef_file   $::env(HANDOFF_SPEF)
 set sdc_file    $::env(HANDOFF_SDC)
 set mode        $::env(HANDOFF_MODE)
@@ -30,6 +31,11 @@ foreach library $libraries {
     read_liberty $library
 }
 read_db $odb_file
+set block [ord::get_db_block]
+if {[$block getName] ne $cell_name} {
+    puts "write_liberty: $odb_file holds the block [$block getName], not $cell_name"
+    exit 1
+}
 read_spef $spef_file
 
 # ------------------------------------------------------------------------------
@@ -101,7 +107,7 @@ if {[llength $gates] > 0} {
 # The model is written before anything else is timed in the session,
 # because a timing update ahead of write_timing_model raised its tables by
 # up to 16 ps at SS. The checks below therefore come after it.
-write_timing_model -library_name scamander_${mode}_$corner -cell_name scamander $output_file
+write_timing_model -library_name ${cell_name}_${mode}_$corner -cell_name $cell_name $output_file
 file delete $model_sdc
 
 report_worst_slack -max -digits 1
@@ -127,7 +133,6 @@ if {[llength $closed] > 0} {
 # write_timing_model lists the supply ports as signal inputs and gives the
 # area of the cells alone. The supplies become pg_pin groups, and the area
 # that of the die, as a macro's model is expected to carry.
-set block [ord::get_db_block]
 set die [$block getDieArea]
 set area [expr {[ord::dbu_to_microns [$die dx]] * [ord::dbu_to_microns [$die dy]]}]
 

@@ -4,6 +4,7 @@
 # ==============================================================================
 
 set odb_file    $::env(HANDOFF_ODB)
+set cell_name   $::env(HANDOFF_CELL)
 set output_file $::env(HANDOFF_OUTPUT)
 set physical    $::env(HANDOFF_PHYSICAL)
 
@@ -12,6 +13,11 @@ if {![file exists $odb_file]} {
     exit 1
 }
 read_db $odb_file
+set block [ord::get_db_block]
+if {[$block getName] ne $cell_name} {
+    puts "write_netlist: $odb_file holds the block [$block getName], not $cell_name"
+    exit 1
+}
 
 # ------------------------------------------------------------------------------
 # Netlist

@@ -4,6 +4,7 @@
 # ==============================================================================
 
 set odb_file    $::env(HANDOFF_ODB)
+set cell_name   $::env(HANDOFF_CELL)
 set spef_file   $::env(HANDOFF_SPEF)
 set sdc_file    $::env(HANDOFF_SDC)
 set mode        $::env(HANDOFF_MODE)
@@ -30,6 +31,11 @@ foreach library $libraries {
     read_liberty $library
 }
 read_db $odb_file
+set block [ord::get_db_block]
+if {[$block getName] ne $cell_name} {
+    puts "write_sdc: $odb_file holds the block [$block getName], not $cell_name"
+    exit 1
+}
 read_spef $spef_file
 
 # ------------------------------------------------------------------------------

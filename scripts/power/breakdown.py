@@ -370,15 +370,17 @@ def read_libraries(folder):
     return Library(re.findall(r'"([^"]+)"', found.group(1)))
 
 
-# Included files are named from the checkout's root, as sign-off reads them
+# Included files are named from the checkout's root, as sign-off reads them.
+# The include is one file or a list of them.
 def read_estimates(config):
     estimates = {}
     try:
         settings = tomllib.loads(config.read_text())
-        tables = [settings]
-        if "include" in settings:
-            tables.insert(0, tomllib.loads((config.parent.parent / settings["include"]).read_text()))
-    except (OSError, tomllib.TOMLDecodeError) as error:
+        included = settings.get("include", [])
+        if isinstance(included, str):
+            included = [included]
+        tables = [tomllib.loads((config.parent.parent / name).read_text()) for name in included] + [settings]
+    except (OSError, TypeError, tomllib.TOMLDecodeError) as error:
         raise Failure(f"cannot read the macro estimates from {config}: {error}")
     for table in tables:
         for master, value in table.get("power", {}).get("macro_mw", {}).items():

@@ -19,7 +19,7 @@ RUN_TIMEOUT = 600
 LINE        = re.compile(r"^SRAM (\S+) cycles (\d+) reads (\d+) writes (\d+) unknown (\d+)$", re.M)
 
 # As sign-off builds the bench, with the monitor as a second top module
-VERILATOR = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps",
+VERILATOR = ["verilator", "--binary", "--timing",
              "--x-initial", "unique", "--x-assign", "unique", "-j", str(BUILD_JOBS),
              "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTITOP", "-Wno-UNOPTFLAT",
              "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL", "-DUNIT_DELAY=",
@@ -31,9 +31,30 @@ def stop(message):
     sys.exit(1)
 
 
+# Included files are named from the checkout's root, as sign-off reads them.
+# The include is one file or a list of them.
+def read_config(root, path):
+    settings = tomllib.loads((root / path).read_text())
+    included = settings.get("include", [])
+    if isinstance(included, str):
+        included = [included]
+    return settings, [settings] + [tomllib.loads((root / name).read_text()) for name in included]
+
+
+# The bench's defines are given as a table of names and values or as a list
+# of NAME=VALUE strings.
+def define_flags(defines):
+    if isinstance(defines, dict):
+        return [f"-D{name}" if value is True else f"-D{name}={value}" for name, value in defines.items()]
+    if isinstance(defines, list) and all(isinstance(define, str) for define in defines):
+        return [f"-D{define}" for define in defines]
+    stop(f"bench defines in an unknown form: {defines!r}")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--root", default=".", help="checkout holding design.json, rtl, tb and tests")
+    parser.add_argument("--root", default=".", help="checkout holding the sign-off configuration, rtl, tb and tests")
+    parser.add_argument("--config", default="signoff/scamander.toml", help="the level's sign-off configuration")
     parser.add_argument("--work", default="build/power/sram_accesses")
     parser.add_argument("--out", default="build/power/sram_accesses.tsv")
     parser.add_argument("--test", default="workload")
@@ -46,11 +67,14 @@ def main():
 
     # Sources
     try:
-        design = json.loads((root / "design.json").read_text())
-        config = tomllib.loads((root / "signoff" / "scamander.toml").read_text())
-    except (OSError, ValueError) as error:
-        stop(f"cannot read the design's settings: {error}")
-    models = [model for macro in config.get("macro", []) for model in macro.get("model", [])]
+        settings, tables = read_config(root, arguments.config)
+        design_file = settings["design"]
+        design = json.loads((root / design_file).read_text())
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        stop(f"cannot read the design's settings from {arguments.config}: {error}")
+    models = [model for table in tables for macro in table.get("macro", []) for model in macro.get("model", [])]
+    if not models:
+        stop(f"{arguments.config} and its includes give no SRAM model")
     sources = [root / name for name in models + design["files"] + design["bench"]["files"]]
     missing = [str(source) for source in sources if not source.is_file()]
     if missing:
@@ -58,11 +82,14 @@ def main():
     includes = [f"-I{root / folder}" for folder in design.get("inc", []) + design["bench"].get("inc", [])]
     period = design["clocks"][0]["period_ns"]
     if f"+test={arguments.test}" not in design["bench"]["plusargs"]:
-        stop(f"design.json runs no bench case +test={arguments.test}")
+        stop(f"{design_file} runs no bench case +test={arguments.test}")
+    bench = design["bench"]
+    defines = define_flags(bench.get("defines") or [])
+    flags = ["--timescale", bench.get("timescale") or "1ns/1ps", f"-DSRAM_ACCESSES_BENCH={bench['top']}"] + defines
 
     # Build
     started = time.monotonic()
-    command = VERILATOR + ["--Mdir", str(work / "obj"), "-o", "bench"] + includes \
+    command = VERILATOR + flags + ["--Mdir", str(work / "obj"), "-o", "bench"] + includes \
         + [str(source) for source in sources] + [str(MONITOR)]
     try:
         result = subprocess.run(command, cwd=root, capture_output=True, text=True)
@@ -91,7 +118,8 @@ def main():
     if not counts:
         stop(f"no SRAM counts in {work / 'run.log'}")
     with open(out, "w") as table:
-        print(f"# +test={arguments.test} +period_ns={period} on the RTL of {root}", file=table)
+        print(f"# +test={arguments.test} +period_ns={period} on the RTL of {root}, {design_file}"
+              + (f", defines {' '.join(defines)}" if defines else ""), file=table)
         print("wrapper\tcycles\treads\twrites\tunknown", file=table)
         for fields in counts:
             print("\t".join(fields), file=table)

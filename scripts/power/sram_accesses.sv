@@ -5,6 +5,11 @@
 
 `timescale 1ns / 1ps
 
+// The bench's top module, given by sram_accesses.py
+`ifndef SRAM_ACCESSES_BENCH
+`define SRAM_ACCESSES_BENCH scamander_tb
+`endif
+
 module sram_accesses #(
     parameter int SRAMS = 8
 );
@@ -16,15 +21,15 @@ module sram_accesses #(
         longint unknown = 0;
 
         // Sampled at the edge at which the macro takes ce_in and we_in
-        always @(posedge scamander_tb.dut.clk) begin
+        always @(posedge `SRAM_ACCESSES_BENCH.dut.clk) begin
             cycles++;
-            if (scamander_tb.dut.u_wstore.g_sram[index].u_sram.enable_q === 1'b1) begin
-                case (scamander_tb.dut.u_wstore.g_sram[index].u_sram.write_q)
+            if (`SRAM_ACCESSES_BENCH.dut.u_wstore.g_sram[index].u_sram.enable_q === 1'b1) begin
+                case (`SRAM_ACCESSES_BENCH.dut.u_wstore.g_sram[index].u_sram.write_q)
                     1'b1:    writes++;
                     1'b0:    reads++;
                     default: unknown++;
                 endcase
-            end else if (scamander_tb.dut.u_wstore.g_sram[index].u_sram.enable_q !== 1'b0) begin
+            end else if (`SRAM_ACCESSES_BENCH.dut.u_wstore.g_sram[index].u_sram.enable_q !== 1'b0) begin
                 unknown++;
             end
         end

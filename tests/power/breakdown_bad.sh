@@ -37,9 +37,9 @@ copy_signoff() {
 
 # The breakdown must fail, and with the given message
 expect_failure() {
-    local name=$1 message=$2
+    local name=$1 message=$2 config_file=${3:-$config}
     echo "=== bad input $name"
-    if python3 scripts/power/breakdown.py --signoff "$work/$name" --odb "$odb" --config "$config" \
+    if python3 scripts/power/breakdown.py --signoff "$work/$name" --odb "$odb" --config "$config_file" \
            --work "$work/$name.work" > "$work/$name.log" 2>&1; then
         echo "MISSED  breakdown passed, see $work/$name.log"
         missed=$((missed + 1))
@@ -80,6 +80,17 @@ report["figures"]["power_mw"] += 1.0
 json.dump(report, open(sys.argv[2], "w"), indent=1)
 EOF
 expect_failure total_off "the groups add up to"
+
+# The SRAM estimate is taken out of the files that the configuration
+# includes, so that none of them gives the macro's power
+copy_signoff no_estimate
+grep -q '^macro_mw\.' signoff/*.toml || stop "no_estimate: no macro_mw line in signoff/*.toml"
+mkdir -p "$work/no_estimate.config/signoff"
+for file in signoff/*.toml; do
+    sed '/^macro_mw\./d' "$file" > "$work/no_estimate.config/$file"
+done
+expect_failure no_estimate "the configuration gives no power.macro_mw for fakeram_256x64" \
+    "$work/no_estimate.config/$config"
 
 echo "breakdown_bad: $caught caught, $missed missed"
 [ "$missed" -eq 0 ]
