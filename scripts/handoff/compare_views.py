@@ -21,6 +21,31 @@ def undated(text):
     return [line for line in text.splitlines() if not UNDATED.search(line)]
 
 
+# A GDS stream carries the write date in each BGNLIB and BGNSTR record
+GDS_DATED = {0x0102, 0x0502}
+
+
+def undated_gds(data):
+    """The stream with every date field zeroed; None where it is no valid stream"""
+    out = bytearray(data)
+    position = 0
+    while position + 4 <= len(out):
+        length = int.from_bytes(out[position:position + 2], "big")
+        kind = int.from_bytes(out[position + 2:position + 4], "big")
+        if length < 4 or position + length > len(out):
+            return None
+        if kind in GDS_DATED:
+            out[position + 4:position + length] = bytes(length - 4)
+        position += length
+        if kind == 0x0400:
+            return bytes(out[:position])
+    return None
+
+
+def undated_spef(data):
+    return b"\n".join(line for line in data.split(b"\n") if not line.startswith(b"*DATE "))
+
+
 # Two Liberty texts are taken as equal when they differ only in numbers, and
 # each pair of numbers differs by no more than one unit of the last printed
 # digit of either.
@@ -74,8 +99,13 @@ def main():
             print(f"{name:28s} {size:10d}  identical")
             continue
         if name.endswith(".gds") or name.endswith(".spef"):
-            print(f"{name:28s} {size:10d}  FAIL, differs ({theirs.stat().st_size} bytes in the reference)")
-            failed += 1
+            strip = undated_gds if name.endswith(".gds") else undated_spef
+            first, second = strip(one), strip(other)
+            if first is not None and first == second:
+                print(f"{name:28s} {size:10d}  equal but for dates")
+            else:
+                print(f"{name:28s} {size:10d}  FAIL, differs ({theirs.stat().st_size} bytes in the reference)")
+                failed += 1
             continue
         text, reference = one.decode(errors="replace"), other.decode(errors="replace")
         if name.endswith(".lib"):

@@ -228,13 +228,54 @@ if [ "$part" = compare ]; then
     copy_views missing_view
     rm "$work/missing_view/${cell}_shift_FF.sdc"
 
+    # The GDS once with a new date in its library header and once with one
+    # coordinate moved, and the SPEF once with a new date and once with one
+    # capacitance changed
+    gds_edit() {
+        python3 - "$1" "$2" "$3" <<'PYTHON'
+import sys
+source, target, edit = sys.argv[1:]
+data = bytearray(open(source, "rb").read())
+position = 0
+while position < len(data):
+    length = int.from_bytes(data[position:position + 2], "big")
+    kind = int.from_bytes(data[position + 2:position + 4], "big")
+    if edit == "date" and kind == 0x0102:
+        data[position + 4] ^= 0x01
+        break
+    if edit == "shape" and kind == 0x1003:
+        data[position + 7] ^= 0x01
+        break
+    position += length
+open(target, "wb").write(data)
+PYTHON
+    }
+    copy_views gds_date
+    gds_edit "$views/$cell.gds" "$work/gds_date.$cell.gds" date
+    replace gds_date $cell.gds
+    copy_views gds_shape
+    gds_edit "$views/$cell.gds" "$work/gds_shape.$cell.gds" shape
+    replace gds_shape $cell.gds
+
+    copy_views spef_date
+    sed '0,/^\*DATE /s/^\*DATE .*/*DATE "00:00:00 Monday January 1, 2001"/' "$views/${cell}_SS.spef" > "$work/spef_date.${cell}_SS.spef"
+    replace spef_date ${cell}_SS.spef
+    copy_views spef_value
+    awk '!done && /^\*CAP/ {capping = 1} capping && !done && $NF ~ /^[0-9.]+$/ {$NF = $NF + 0.001; done = 1} {print}' \
+        "$views/${cell}_SS.spef" > "$work/spef_value.${cell}_SS.spef"
+    replace spef_value ${cell}_SS.spef
+
     # Runs
     expect_comparison lib_step_1   pass "^${cell}_func_TT.lib .* equal within print precision, 1 of its numbers off"
     expect_comparison lib_step_2   fail "^${cell}_func_TT.lib .* FAIL, line [0-9]+: "
     expect_comparison lef_shape    fail "^$cell.lef .* FAIL, differs"
     expect_comparison missing_view fail "^${cell}_shift_FF.sdc .* FAIL, missing"
+    expect_comparison gds_date     pass "^$cell.gds .* equal but for dates"
+    expect_comparison gds_shape    fail "^$cell.gds .* FAIL, differs"
+    expect_comparison spef_date    pass "^${cell}_SS.spef .* equal but for dates"
+    expect_comparison spef_value   fail "^${cell}_SS.spef .* FAIL, differs"
 
-    echo "handoff_bad: $caught caught, $missed missed, $controls of 1 controls passed"
+    echo "handoff_bad: $caught caught, $missed missed, $controls of 3 controls passed"
     [ $missed -eq 0 ]
     exit
 fi
