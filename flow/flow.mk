@@ -37,12 +37,13 @@ FLOW_LOGS      := $(FLOW_BUILD)/logs/asap7/$(LEVEL)/base
 # line. DFFHQx4 has no scan twin and is kept out so that flops map to DFFHQN.
 FLOW_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-       DESIGN_CONFIG=$(CURDIR)/$(lastword $(LEVEL_CONFIG)) \
-       WORK_HOME=$(abspath $(FLOW_BUILD)) \
-       NUM_CORES=$(FLOW_THREADS) \
-       SCAMANDER_RTL="$(abspath $(SCAMANDER_RTL))" \
-       DONT_USE_CELLS="$(FLOW_DONT_USE)"
+ORFS_IN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+          DESIGN_CONFIG=$(CURDIR)/$(lastword $(LEVEL_CONFIG)) \
+          WORK_HOME=$(abspath $(1)) \
+          NUM_CORES=$(FLOW_THREADS) \
+          SCAMANDER_RTL="$(abspath $(SCAMANDER_RTL))" \
+          DONT_USE_CELLS="$(FLOW_DONT_USE)"
+ORFS    = $(call ORFS_IN,$(FLOW_BUILD))
 
 # ------------------------------------------------------------------------------
 # Stage inputs
@@ -170,7 +171,7 @@ $(FLOW_STAGES)/final.done: $(FLOW_STAGES)/final.hash
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts grt route eco final check-floorplan check-place report-place place-image route-image clean-flow
+.PHONY: synth floorplan place cts grt route eco final check-floorplan check-place report-place place-image route-image unit-area clean-flow
 
 synth: $(FLOW_STAGES)/synth.done
 
@@ -211,6 +212,16 @@ route-image: $(FLOW_STAGES)/final.done
 	SCAMANDER_ODB=$(FLOW_RESULTS)/6_final.odb SCAMANDER_IMAGE=$(abspath $(FLOW_STAGES))/route.png \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl
 	convert $(FLOW_STAGES)/route.png -colors 32 PNG8:runs/$(LEVEL)_route.png
+
+# Area by unit from a synthesis that keeps the module boundaries, in a build
+# folder of its own. It has more cells than the flow's flat synthesis, since
+# nothing is optimized across the boundaries.
+UNIT_AREA_BUILD ?= $(LEVEL_BUILD)/unit_area
+
+unit-area:
+	$(call ORFS_IN,$(UNIT_AREA_BUILD)) SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 \
+	    do-yosys-canonicalize do-yosys do-1_synth
+	python3 scripts/unit_area.py $(UNIT_AREA_BUILD)/reports/asap7/$(LEVEL)/base/synth_stat.txt --names $(LEVEL)
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
