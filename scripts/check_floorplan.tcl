@@ -14,8 +14,6 @@ set config_file  [setting SCAMANDER_CONFIG  flow/config.mk]
 # Targets
 # ------------------------------------------------------------------------------
 
-set die_width          241.92
-set die_height         120.96
 set die_margin         2.16
 set sram_master        fakeram_256x64
 set sram_count         8
@@ -59,19 +57,44 @@ set die   [$block getDieArea]
 # Flow settings
 # ------------------------------------------------------------------------------
 
-proc read_settings {file} {
+# Make reads the configuration, so that the settings which the derivative
+# includes from the block's file are seen too.
+proc read_settings {file names} {
+    if {![file exists $file]} {
+        fail "no flow configuration $file"
+        return {}
+    }
+    set rule "settings: ; @printf '%s\\n'"
+    foreach name $names {
+        append rule " '$name=\$($name)'"
+    }
+    if {[catch {exec env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS make -s --no-print-directory -f $file --eval $rule settings} output]} {
+        fail "make cannot read $file: [lindex [split $output \n] 0]"
+        return {}
+    }
     set settings {}
-    set channel [open $file]
-    foreach line [split [read $channel] "\n"] {
-        if {[regexp {^\s*(?:export\s+)?(\w+)\s*:?=\s*(.*?)\s*$} $line -> key value]} {
-            dict set settings $key $value
+    foreach line [split $output \n] {
+        if {[regexp {^(\w+)=(.*)$} $line -> key value] && [string trim $value] ne ""} {
+            dict set settings $key [string trim $value]
         }
     }
-    close $channel
+    foreach name $names {
+        if {![dict exists $settings $name]} {
+            fail "$file sets no $name"
+        }
+    }
     return $settings
 }
 
-set settings [read_settings $config_file]
+set setting_names {DESIGN_NAME DIE_AREA CORE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER}
+set settings [read_settings $config_file $setting_names]
+if {[llength [dict keys $settings]] != [llength $setting_names]} {
+    puts "check_floorplan: $failures failures in $odb_file"
+    exit 1
+}
+if {[dict get $settings DESIGN_NAME] ne [$block getName]} {
+    fail "$config_file configures [dict get $settings DESIGN_NAME], the database holds [$block getName]"
+}
 
 set max_layer [dict get $settings MAX_ROUTING_LAYER]
 set min_layer [dict get $settings MIN_ROUTING_LAYER]
@@ -93,21 +116,26 @@ proc setting_microns {settings name} {
     return [lmap value [dict get $settings $name] {format %.3f $value}]
 }
 
-# The database, the flow's settings and the frozen outline must all agree
+# The level's outline is frozen in its flow configuration. The database
+# must match it, with the core inset by the margin on every side.
 set die_box  [box_microns $die]
 set core_box [box_microns $core]
-set frozen_die  [lmap value [list 0 0 $die_width $die_height] {format %.3f $value}]
+set frozen_die [setting_microns $settings DIE_AREA]
+lassign $frozen_die die_x die_y die_width die_height
 set frozen_core [lmap value [list $die_margin $die_margin [expr {$die_width - $die_margin}] \
     [expr {$die_height - $die_margin}]] {format %.3f $value}]
 set outline_failures $failures
+if {$die_x != 0 || $die_y != 0} {
+    fail "flow settings give DIE_AREA [dict get $settings DIE_AREA], which does not start at the origin"
+}
 if {$die_box ne $frozen_die} {
-    fail "die is $die_box um, the frozen outline is $frozen_die"
+    fail "die is $die_box um, the flow configuration gives $frozen_die"
 }
 if {$core_box ne $frozen_core} {
-    fail "core is $core_box um, the frozen outline is $frozen_core"
+    fail "core is $core_box um, expected $frozen_core inside the $die_margin um margin"
 }
-if {[setting_microns $settings DIE_AREA] ne $frozen_die || [setting_microns $settings CORE_AREA] ne $frozen_core} {
-    fail "flow settings give DIE_AREA [dict get $settings DIE_AREA] and CORE_AREA [dict get $settings CORE_AREA], not the frozen outline"
+if {[setting_microns $settings CORE_AREA] ne $frozen_core} {
+    fail "flow settings give CORE_AREA [dict get $settings CORE_AREA], not $frozen_core inside the $die_margin um margin"
 }
 set ratio [expr {[um [$die dx]] / [um [$die dy]]}]
 if {abs($ratio - 2.0) > 1e-6} {

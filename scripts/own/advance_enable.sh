@@ -12,6 +12,7 @@ work=${OWN_WORK:?}
 figure=${OWN_FIGURE:?}
 sdc=${OWN_SDC:-sdc/scamander_func.sdc}
 spef_dir=${OWN_SPEF_DIR:-build/signoff/scamander/parasitics}
+config=${OWN_CONFIG:-flow/config.mk}
 threads=${OWN_THREADS:-3}
 report_only=${OWN_REPORT_ONLY:-0}
 mkdir -p "$work"
@@ -57,7 +58,7 @@ if [ "$report_only" != 1 ]; then
             exit 1
         fi
         if ! OWN_ODB=$odb OWN_CORNER=$corner OWN_SPEF=$spef OWN_OUTPUT=$work/advance_$corner.tsv \
-             OWN_SDC=$sdc OWN_CONFIG=flow/config.mk \
+             OWN_SDC=$sdc OWN_CONFIG=$config \
              openroad -no_init -exit -threads "$threads" scripts/own/advance_paths.tcl > "$work/advance_$corner.log" 2>&1; then
             reason=$(grep -E '^(advance_paths:|\[ERROR|Error)' "$work/advance_$corner.log" | tail -n 1)
             echo "FAIL  the $corner session failed: $reason"

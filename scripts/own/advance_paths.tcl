@@ -103,11 +103,13 @@ if {$spef_file ne ""} {
     set parasitics "extracted [file normalize $spef_file]"
     set annotation "$unannotated drivers unannotated, $loaded of them with a load, $partial partially annotated"
 } else {
-    set channel [open $config_file]
-    set settings [read $channel]
-    close $channel
-    regexp {MIN_ROUTING_LAYER\s*=\s*(\S+)} $settings -> bottom
-    regexp {MAX_ROUTING_LAYER\s*=\s*(\S+)} $settings -> top
+    # Make reads the configuration, which for the derivative includes the block's
+    set rule {layers: ; @echo $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)}
+    if {[catch {exec env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS make -s --no-print-directory -f $config_file --eval $rule layers} layers]
+        || [llength $layers] != 2} {
+        stop "cannot read the routing layers of $config_file ($layers)"
+    }
+    lassign $layers bottom top
     set_routing_layers -signal $bottom-$top -clock $bottom-$top
     set_global_routing_layer_adjustment $bottom-$top 0.25
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl

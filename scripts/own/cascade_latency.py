@@ -9,18 +9,20 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 
-import icarus     # noqa: E402
-import scamander  # noqa: E402
+import icarus  # noqa: E402
+from level import ID_BASE, Level, LevelError, add_argument  # noqa: E402
 
 BENCH        = Path(__file__).resolve().parent / "cascade_latency_tb.sv"
 LIMIT        = 4
 HEAD_OFFSET  = 9
-ID_BASE      = 0x5C10
 ADDRESS_ID   = 0x00
 ADDRESS_CTRL = 0x01
-ROLES        = {"middle": scamander.ROLE_MIDDLE, "tail": scamander.ROLE_TAIL}
+UPSTREAM     = ("middle", "tail")
+
+# The model is imported once the level has set its lane count
+scamander    = None
+ROLES        = {}
 
 
 class CheckFailure(Exception):
@@ -104,13 +106,13 @@ def check_head(antenna_edge, outputs, lanes):
 # Bench output
 # =============================================================================
 
-def judge(output):
+def judge(output, expected_lanes):
     """Return the worst latency of each upstream role and the lane count."""
     lanes = None
     ctrl = None
     role_ctrl = {}
-    beats = {role: [] for role in ROLES}
-    outputs = {role: [] for role in (*ROLES, "head")}
+    beats = {role: [] for role in UPSTREAM}
+    outputs = {role: [] for role in (*UPSTREAM, "head")}
     antenna_edge = None
 
     for line in output.splitlines():
@@ -121,8 +123,9 @@ def judge(output):
             print(f"      {line}")
             data = check_ring_access(fields)
             if fields[1] == "read" and int(fields[2], 16) == ADDRESS_ID:
-                if data is None or not 1 <= data - ID_BASE <= 4:
-                    raise CheckFailure(f"ID read back as 0x{fields[3]}")
+                if data is None or data != ID_BASE + expected_lanes:
+                    raise CheckFailure(f"ID read back as 0x{fields[3]}, the level has {expected_lanes} lanes "
+                                       f"(0x{ID_BASE + expected_lanes:04X})")
                 lanes = data - ID_BASE
             elif fields[1] == "read":
                 ctrl = data
@@ -169,8 +172,9 @@ def figure_text(latencies, lanes, beats, view):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", help="simulate this netlist; without it, the RTL")
+    add_argument(parser)
     parser.add_argument("--models")
-    parser.add_argument("--rtl", nargs="*", help="RTL files in place of design.json's")
+    parser.add_argument("--rtl", nargs="*", help="RTL files in place of the design description's")
     parser.add_argument("--work", required=True)
     parser.add_argument("--figure", required=True)
     arguments = parser.parse_args()
@@ -184,19 +188,31 @@ def main():
         print("cascade_latency: FAIL")
         return 1
 
+    global scamander
+    try:
+        level = Level(arguments.level)
+        scamander = level.model()
+    except LevelError as error:
+        return fail(f"cannot run, {error}")
+    ROLES.update(middle=scamander.ROLE_MIDDLE, tail=scamander.ROLE_TAIL)
+
     try:
         if arguments.netlist:
+            level.check_netlist(arguments.netlist)
             sources = icarus.netlist_sources(arguments.netlist, arguments.models)
         elif arguments.rtl:
             sources = [Path(name) for name in arguments.rtl] + [icarus.SRAM_MODEL]
         else:
-            sources = icarus.rtl_sources()
-        output = icarus.run(BENCH, "cascade_latency_tb", sources, arguments.work, timeout=600)
+            sources = icarus.rtl_sources(level)
+        output = icarus.run(BENCH, "cascade_latency_tb", sources, arguments.work, timeout=600,
+                            defines=level.defines)
+    except LevelError as error:
+        return fail(f"cannot run, {error}")
     except icarus.SimulationError as error:
         return fail(f"simulation of the {view} did not run ({str(error).splitlines()[0]})")
 
     try:
-        latencies, lanes, beats = judge(output)
+        latencies, lanes, beats = judge(output, level.lanes)
     except CheckFailure as error:
         return fail(f"{error} in the {view}")
     except (ValueError, IndexError, KeyError) as error:

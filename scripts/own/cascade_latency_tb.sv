@@ -44,7 +44,7 @@ module cascade_latency_tb;
     logic        ring_out_valid;
     logic        ring_out_sof;
 
-    scamander dut (
+    `SCAMANDER_TOP dut (
         .clk            (clk),
         .rst_n          (rst_n),
         .ring_clk       (ring_clk),

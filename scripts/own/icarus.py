@@ -3,7 +3,6 @@
 # Icarus builds and runs of the own testbenches
 # =============================================================================
 
-import json
 import subprocess
 from pathlib import Path
 
@@ -19,9 +18,8 @@ class SimulationError(Exception):
     pass
 
 
-def rtl_sources():
-    design = json.loads((ROOT / "design.json").read_text())
-    return [ROOT / name for name in design["files"]] + [SRAM_MODEL]
+def rtl_sources(level):
+    return list(level.files) + [SRAM_MODEL]
 
 
 def netlist_sources(netlist, models):
@@ -31,7 +29,7 @@ def netlist_sources(netlist, models):
     return [Path(netlist)] + cells + [SRAM_MODEL]
 
 
-def run(bench, top, sources, work, plusargs=(), timeout=1800):
+def run(bench, top, sources, work, plusargs=(), timeout=1800, defines=None):
     """Compile the bench with the design and return what it prints."""
     work = Path(work)
     work.mkdir(parents=True, exist_ok=True)
@@ -40,7 +38,9 @@ def run(bench, top, sources, work, plusargs=(), timeout=1800):
             raise SimulationError(f"missing source {source}")
 
     image = work / f"{top}.vvp"
-    compile_command = ["iverilog", "-g2012", "-s", top, "-o", str(image), str(bench)] + [str(source) for source in sources]
+    compile_command = ["iverilog", "-g2012", "-s", top, "-o", str(image)]
+    compile_command += [f"-D{name}={value}" for name, value in (defines or {}).items()]
+    compile_command += [str(bench)] + [str(source) for source in sources]
     result = subprocess.run(compile_command, capture_output=True, text=True)
     messages = [line for line in result.stderr.splitlines() if not any(text in line for text in QUIET)]
     if result.returncode != 0:

@@ -13,17 +13,14 @@ import time
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-sys.path.insert(1, str(Path(__file__).resolve().parents[2] / "model"))
 
 import icarus  # noqa: E402
-import scamander as model  # noqa: E402
+from level import Level, LevelError, add_argument  # noqa: E402
 
 BENCH       = Path(__file__).resolve().parent / "random_enable_tb.sv"
 TOP         = "random_enable_tb"
-SCRIPT      = icarus.ROOT / "tests" / "cases" / "workload" / "script.hex"
-LANES       = 3
 BUILD_JOBS  = 2
-RUN_TIMEOUT = 1500
+RUN_TIMEOUT = 2400
 CYCLE_LIMIT = 200000
 LISTED      = 6
 OLDEST      = (5, 46)
@@ -34,7 +31,7 @@ RESULT      = re.compile(r"^RESULT beats=(\d+) cycles=(\d+) low=(\d+) longest=(\
 # routed netlist alone takes over 12 minutes on two cores, and at -O0 the
 # runs become five times slower.
 VERILATOR = ["verilator", "--binary", "--timing", "--x-initial", "unique", "--x-assign", "unique",
-             "-j", str(BUILD_JOBS), "--output-groups", "8", "--top-module", TOP,
+             "--output-groups", "8", "--top-module", TOP,
              "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0"]
 
@@ -47,7 +44,7 @@ class CheckError(Exception):
 # Build
 # -----------------------------------------------------------------------------
 
-def build(sources, work):
+def build(sources, work, defines, jobs):
     """Verilate the bench with the design. A build of the same sources is reused."""
     for source in sources:
         if not Path(source).is_file():
@@ -66,7 +63,8 @@ def build(sources, work):
 
     folder = work / "build"
     binary = folder / TOP
-    command = VERILATOR + ["--Mdir", str(folder), "-o", TOP, str(BENCH)] + [str(source) for source in sources]
+    command = VERILATOR + ["-j", str(jobs)] + [f"+define+{name}={value}" for name, value in defines.items()]
+    command += ["--Mdir", str(folder), "-o", TOP, str(BENCH)] + [str(source) for source in sources]
 
     digest = hashlib.sha256(" ".join([version] + command).encode())
     for source in [BENCH] + list(sources):
@@ -101,13 +99,13 @@ def build(sources, work):
 # -----------------------------------------------------------------------------
 
 class Run:
-    def __init__(self, name, binary, work, seed, interrupted):
+    def __init__(self, name, binary, work, seed, interrupted, script):
         self.name = name
         self.beats_file = work / f"{name}.beats"
         self.log = work / f"{name}.log"
         self.beats_file.unlink(missing_ok=True)
         command = [str(binary), "+verilator+rand+reset+2", f"+verilator+seed+{seed}",
-                   f"+script={SCRIPT}", f"+beats={self.beats_file}", f"+seed={seed}",
+                   f"+script={script}", f"+beats={self.beats_file}", f"+seed={seed}",
                    f"+interrupted={int(interrupted)}", f"+cycle_limit={CYCLE_LIMIT}"]
         self.stream = open(self.log, "w")
         self.started = time.monotonic()
@@ -154,14 +152,14 @@ class Run:
 # Comparison
 # -----------------------------------------------------------------------------
 
-def compare(name, beats, reference):
+def compare(name, beats, reference, lanes):
     """Beat by beat in order. Returns the number of differing, missing and extra beats."""
     differing = 0
     for index, (got, wanted) in enumerate(zip(beats, reference)):
         if got != wanted:
             differing += 1
             if differing <= LISTED:
-                subcarrier, layer = divmod(index, LANES)
+                subcarrier, layer = divmod(index, lanes)
                 print(f"      {name}: beat {index} (subcarrier {subcarrier}, layer {layer}) {got}, expected {wanted}")
     missing = max(0, len(reference) - len(beats))
     extra = max(0, len(beats) - len(reference))
@@ -173,11 +171,14 @@ def compare(name, beats, reference):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", help="simulate this netlist; without it, the RTL")
+    add_argument(parser)
     parser.add_argument("--models")
-    parser.add_argument("--rtl", nargs="*", help="RTL files in place of design.json's")
+    parser.add_argument("--rtl", nargs="*", help="RTL files in place of the design description's")
     parser.add_argument("--work", required=True)
     parser.add_argument("--figure", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--jobs", type=int, choices=(1, 2), default=BUILD_JOBS,
+                        help="build jobs, and runs at once")
     arguments = parser.parse_args()
 
     figure = Path(arguments.figure)
@@ -194,13 +195,22 @@ def main():
     if arguments.seed < 1:
         return fail(f"seed {arguments.seed} is not a positive integer")
 
+    try:
+        level = Level(arguments.level)
+        model = level.model()
+        if arguments.netlist:
+            level.check_netlist(arguments.netlist)
+    except LevelError as error:
+        return fail(f"cannot run, {error}")
+    script = level.workload
+
     # Reference beats
     try:
-        expected, mismatches = model.run_script(SCRIPT)
+        expected, mismatches = model.run_script(script)
     except (OSError, ValueError, model.ScriptError) as error:
-        return fail(f"the model cannot run {SCRIPT} ({error})")
+        return fail(f"the model cannot run {script} ({error})")
     if mismatches or not expected:
-        return fail(f"the model does not replay {SCRIPT} ({mismatches[:2]})")
+        return fail(f"the model does not replay {script} ({mismatches[:2]})")
     expected = [f"{beat:016x}" for beat in expected]
 
     runs = []
@@ -210,16 +220,20 @@ def main():
         elif arguments.rtl:
             sources = [Path(name) for name in arguments.rtl] + [icarus.SRAM_MODEL]
         else:
-            sources = icarus.rtl_sources()
-        binary, build_seconds = build(sources, work)
+            sources = icarus.rtl_sources(level)
+        binary, build_seconds = build(sources, work, level.defines, arguments.jobs)
         if build_seconds is not None:
             print(f"      verilator build of the {view} in {build_seconds:.0f} s")
 
-        # Both runs at once, one core each
-        runs.append(Run("steady", binary, work, arguments.seed, interrupted=False))
-        runs.append(Run("random", binary, work, arguments.seed, interrupted=True))
-        steady, interrupted = runs
-        steady_fields, steady_beats = steady.finish()
+        # Both runs at once, one core each, unless one job is allowed
+        runs.append(Run("steady", binary, work, arguments.seed, interrupted=False, script=script))
+        steady = runs[0]
+        if arguments.jobs == 1:
+            steady_fields, steady_beats = steady.finish()
+        runs.append(Run("random", binary, work, arguments.seed, interrupted=True, script=script))
+        interrupted = runs[1]
+        if arguments.jobs > 1:
+            steady_fields, steady_beats = steady.finish()
         random_fields, random_beats = interrupted.finish()
     except (icarus.SimulationError, CheckError) as error:
         return fail(f"{view}: {error}")
@@ -234,9 +248,9 @@ def main():
 
     # Beats first, so that a bench error never hides them
     problems = []
-    differences = compare("random against steady", random_beats, steady_beats)
-    differences += compare("steady against model", steady_beats, expected)
-    differences += compare("random against model", random_beats, expected)
+    differences = compare("random against steady", random_beats, steady_beats, level.lanes)
+    differences += compare("steady against model", steady_beats, expected, level.lanes)
+    differences += compare("random against model", random_beats, expected, level.lanes)
     if differences:
         problems.append(f"{differences} csc_out beats differ, are missing or extra")
     for run, fields in ((steady, steady_fields), (interrupted, random_fields)):
@@ -251,7 +265,8 @@ def main():
     stalls = (f"seed {arguments.seed}, enable low in {fraction:.1%} of {random_fields['cycles']} cycles, "
               f"longest low run {random_fields['longest']} cycles")
     built = f"build {build_seconds:.0f} s" if build_seconds is not None else "earlier build reused"
-    timing = f"Verilator, {built}, runs {steady.seconds:.0f} s and {interrupted.seconds:.0f} s in parallel"
+    together = "in parallel" if arguments.jobs > 1 else "one after the other"
+    timing = f"Verilator, {built}, runs {steady.seconds:.0f} s and {interrupted.seconds:.0f} s {together}"
     if problems:
         return fail(f"{view}: {'; '.join(problems)} ({stalls}, {timing})")
 

@@ -12,7 +12,7 @@ module random_enable_tb;
     localparam real         RESET_LENGTH       = 25.0;
     localparam int          PORT_RULE          = 8;
 
-    localparam int          LANES              = 3;
+    localparam int          LANES              = `SCAMANDER_LANES;
     localparam int          ANTENNAS           = 8;
     localparam int          SUBCARRIERS        = 3276;
     localparam int          SUBBAND_WIDTH      = 96;
@@ -65,7 +65,7 @@ module random_enable_tb;
     logic        ring_out_valid;
     logic        ring_out_sof;
 
-    scamander dut (
+    `SCAMANDER_TOP dut (
         .clk            (clk),
         .rst_n          (rst_n),
         .ring_clk       (ring_clk),

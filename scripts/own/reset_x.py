@@ -12,15 +12,16 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import icarus  # noqa: E402
+from level import Level, LevelError, add_argument  # noqa: E402
 
 BENCH  = Path(__file__).resolve().parent / "reset_x_tb.sv"
 RESULT = re.compile(r"^RESULT core_checks=(\d+) ring_checks=(\d+) unknown=(\d+)$", re.M)
 
 
-def run_view(name, sources, work):
+def run_view(name, sources, work, level):
     """Cycles checked in one view, and what went wrong if anything did."""
     try:
-        output = icarus.run(BENCH, "reset_x_tb", sources, Path(work) / name)
+        output = icarus.run(BENCH, "reset_x_tb", sources, Path(work) / name, defines=level.defines)
     except icarus.SimulationError as error:
         return None, f"{name}: simulation did not run ({str(error).splitlines()[0]})"
     for line in output.splitlines():
@@ -41,28 +42,37 @@ def run_view(name, sources, work):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
+    add_argument(parser)
     parser.add_argument("--models", required=True)
-    parser.add_argument("--rtl", nargs="*", help="RTL files in place of design.json's")
+    parser.add_argument("--rtl", nargs="*", help="RTL files in place of the design description's")
     parser.add_argument("--work", required=True)
     parser.add_argument("--figure", required=True)
     arguments = parser.parse_args()
 
-    rtl = [Path(name) for name in arguments.rtl] + [icarus.SRAM_MODEL] if arguments.rtl else icarus.rtl_sources()
+    figure = Path(arguments.figure)
+    try:
+        level = Level(arguments.level)
+    except LevelError as error:
+        print(f"FAIL  {error}")
+        figure.write_text(f"reset_x: FAIL, cannot run, {error}\n")
+        return 1
+
+    rtl = [Path(name) for name in arguments.rtl] + [icarus.SRAM_MODEL] if arguments.rtl else icarus.rtl_sources(level)
     failures = []
 
-    checked, problem = run_view("rtl", rtl, arguments.work)
+    checked, problem = run_view("rtl", rtl, arguments.work, level)
     if problem:
         failures.append(problem)
 
     try:
+        level.check_netlist(arguments.netlist)
         netlist = icarus.netlist_sources(arguments.netlist, arguments.models)
-        checked, problem = run_view("netlist", netlist, arguments.work)
-    except icarus.SimulationError as error:
+        checked, problem = run_view("netlist", netlist, arguments.work, level)
+    except (LevelError, icarus.SimulationError) as error:
         problem = f"netlist: {error}"
     if problem:
         failures.append(problem)
 
-    figure = Path(arguments.figure)
     if failures:
         for failure in failures:
             print(f"FAIL  {failure}")

@@ -31,7 +31,7 @@ module reset_x_tb;
     int          core_checks;
     int          ring_checks;
 
-    scamander dut (
+    `SCAMANDER_TOP dut (
         .clk            (clk),
         .rst_n          (rst_n),
         .ring_clk       (ring_clk),

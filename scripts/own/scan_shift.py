@@ -12,6 +12,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import icarus  # noqa: E402
+from level import Level, LevelError, add_argument  # noqa: E402
 from netlist import Netlist, NetlistError, is_buffer, is_inverter  # noqa: E402
 
 BENCH       = Path(__file__).resolve().parent / "scan_shift_tb.sv"
@@ -132,14 +133,17 @@ def verdict(figure, failures, summary):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
+    add_argument(parser)
     parser.add_argument("--models", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--figure", required=True)
     arguments = parser.parse_args()
 
     try:
+        level = Level(arguments.level)
+        level.check_netlist(arguments.netlist)
         netlist = Netlist(arguments.netlist)
-    except NetlistError as error:
+    except (LevelError, NetlistError) as error:
         return verdict(arguments.figure, [f"cannot run, {error}"], "")
 
     # Chains as built
@@ -174,7 +178,7 @@ def main():
     try:
         sources = icarus.netlist_sources(arguments.netlist, arguments.models)
         output = icarus.run(BENCH, "scan_shift_tb", sources, work,
-                            [f"+pattern={pattern_file}", f"+cycles={len(pattern)}"])
+                            [f"+pattern={pattern_file}", f"+cycles={len(pattern)}"], defines=level.defines)
     except icarus.SimulationError as error:
         return verdict(arguments.figure, failures + [f"simulation did not run, {error}"], "")
     observed = [line.split()[2] for line in output.splitlines() if line.startswith("SHIFT ") and len(line.split()) == 3]

@@ -28,7 +28,7 @@ module scan_shift_tb;
     string       pattern_file;
     int          cycles;
 
-    scamander dut (
+    `SCAMANDER_TOP dut (
         .clk            (clk),
         .rst_n          (rst_n),
         .ring_clk       (ring_clk),

@@ -13,15 +13,15 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import icarus  # noqa: E402
+from level import Level, LevelError, add_argument  # noqa: E402
 from netlist import Netlist, NetlistError  # noqa: E402
 
 BENCH        = Path(__file__).resolve().parent / "sram_clock_tb.sv"
 WORKLOAD     = Path(__file__).resolve().parent / "random_enable_tb.sv"
 TOP          = "sram_clock_tb"
-SCRIPT       = icarus.ROOT / "tests" / "cases" / "workload" / "script.hex"
 SRAMS        = 8
 CYCLE_LIMIT  = 200000
-RUN_TIMEOUT  = 3600
+RUN_TIMEOUT  = 5400
 LISTED       = 8
 PASS_MASTERS = ("BUF", "HB", "INV", "CKINV")
 
@@ -133,6 +133,7 @@ def judge(output):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
+    add_argument(parser)
     parser.add_argument("--models", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--figure", required=True)
@@ -151,6 +152,11 @@ def main():
 
     if arguments.seed < 1:
         return fail(f"seed {arguments.seed} is not a positive integer")
+    try:
+        level = Level(arguments.level)
+        level.check_netlist(arguments.netlist)
+    except LevelError as error:
+        return fail(f"cannot run, {error}")
 
     # Clock gates in the netlist
     problems = []
@@ -170,12 +176,12 @@ def main():
 
     # Workload
     beats = work / "beats.txt"
-    plusargs = [f"+script={SCRIPT}", f"+beats={beats}", f"+seed={arguments.seed}",
+    plusargs = [f"+script={level.workload}", f"+beats={beats}", f"+seed={arguments.seed}",
                 "+interrupted=1", f"+cycle_limit={CYCLE_LIMIT}"]
     started = time.monotonic()
     try:
         sources = [WORKLOAD] + icarus.netlist_sources(arguments.netlist, arguments.models)
-        output = icarus.run(BENCH, TOP, sources, work, plusargs, timeout=RUN_TIMEOUT)
+        output = icarus.run(BENCH, TOP, sources, work, plusargs, timeout=RUN_TIMEOUT, defines=level.defines)
     except icarus.SimulationError as error:
         lines = [line.strip() for line in str(error).splitlines() if line.strip()]
         return fail(f"simulation of the netlist did not run ({' '.join(lines[:2])})")

@@ -7,10 +7,12 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-odb=${OWN_ODB:-build/flow/results/asap7/scamander/base/6_final.odb}
-spef_dir=${OWN_SPEF_DIR:-build/signoff/scamander/parasitics}
+# The paths are the level's and come from make own-advance-bad
+odb=${OWN_ODB:?}
+spef_dir=${OWN_SPEF_DIR:?}
+config=${OWN_CONFIG:?}
 threads=${OWN_THREADS:-3}
-work=$(realpath -m "${OWN_WORK:-build/own/advance_bad}")
+work=$(realpath -m "${OWN_WORK:?}")
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -20,7 +22,7 @@ missed=0
 check() {
     local name=$1
     shift
-    env OWN_ODB="$odb" OWN_SPEF_DIR="$spef_dir" OWN_THREADS="$threads" OWN_WORK="$work/$name" \
+    env OWN_ODB="$odb" OWN_SPEF_DIR="$spef_dir" OWN_CONFIG="$config" OWN_THREADS="$threads" OWN_WORK="$work/$name" \
         OWN_FIGURE="$work/$name.txt" "$@" bash scripts/own/advance_enable.sh > "$work/$name.log" 2>&1
 }
 

@@ -7,8 +7,10 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
+level=${OWN_LEVEL:?}
 netlist=${OWN_NETLIST:?}
-models=${OWN_MODELS:-build/own/models}
+models=${OWN_MODELS:?}
+jobs=${OWN_SIM_JOBS:-2}
 work=$(realpath -m "${OWN_WORK:?}")
 rm -rf "$work"
 mkdir -p "$work"
@@ -18,7 +20,7 @@ python3 tests/own/random_enable_tie.py "$netlist" "$work/tied_advance.v" \
 
 # The steady run of the copy still matches, so only the stalls can fail it
 echo "=== bad input for random_enable"
-if python3 scripts/own/random_enable.py --netlist "$work/tied_advance.v" --models "$models" \
+if python3 scripts/own/random_enable.py --level "$level" --netlist "$work/tied_advance.v" --models "$models" --jobs "$jobs" \
        --work "$work/random_enable" --figure "$work/random_enable.txt" > "$work/random_enable.log" 2>&1; then
     echo "MISSED  random_enable passed on its bad input, see $work/random_enable.log"
     exit 1

@@ -7,8 +7,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
+level=${OWN_LEVEL:?}
 netlist=${OWN_NETLIST:?}
-models=${OWN_MODELS:-build/own/models}
+models=${OWN_MODELS:?}
 work=$(realpath -m "${OWN_WORK:?}")
 rm -rf "$work"
 mkdir -p "$work"
@@ -26,7 +27,7 @@ expect_failure() {
         missed=$((missed + 1))
         return
     fi
-    if python3 scripts/own/sram_clock.py --netlist "$work/$mode.v" --models "$models" \
+    if python3 scripts/own/sram_clock.py --level "$level" --netlist "$work/$mode.v" --models "$models" \
            --work "$work/$mode" --figure "$work/$mode.txt" >> "$work/$mode.log" 2>&1; then
         echo "MISSED  $mode passed, see $work/$mode.log"
         missed=$((missed + 1))
