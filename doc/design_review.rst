@@ -10,9 +10,14 @@ worked through the plan later, by reading alone. A third set (R3-1 to R3-3)
 came from the plan for the power release (Release 1.1), which was reviewed
 by reading it against the requirements, the architecture plan, the RTL of
 the SRAM wrapper and weight store, the clock-tree scripts and the macro's
-Liberty view. The table below keeps each fault that was shown, its
-severity, the fix that the specification now carries, and the testbench
-run, script or sign-off check that covers it. Runs are named as in the
+Liberty view. A fourth set (R4-1 to R4-5) came from the plan for the
+four-lane derivative ``scamander_l4``, which was reviewed by reading it
+against the requirements, the rest of the architecture plan, the RTL at
+``LANES`` = 4, the flow and sign-off configuration, the testbench's set-up,
+the case generator and the run records "Lane count from the first synthesis"
+and "Release 1.1". The table below keeps each fault that was shown, its
+severity, the fix that the specification now carries, and the testbench run,
+script or sign-off check that covers it. Runs are named as in the
 verification plan, section 2, and own checks as in ``make own-checks``.
 
 .. list-table::
@@ -188,3 +193,95 @@ verification plan, section 2, and own checks as in ``make own-checks``.
      - Prediction in run record "Power breakdown of Release 1.0" and the
        specification, section 7. Predicted and measured power by group in
        run record "Release 1.1".
+   * - R4-1
+     - The testbench instantiates ``scamander`` with a local ``LANES`` = 3
+       and reads the three-lane cases, and a bench may not override
+       parameters. Reused for ``scamander_l4`` it would run the three-lane
+       RTL and pass without a fourth lane, or fail to find its top at gate
+       level. Cases regenerated at four lanes would rewrite the three-lane
+       set (9,828 beats and ID 0x5C13 become 13,104 and 0x5C14), and both
+       sets in one folder exceed the generator's 4 MiB limit (about
+       6.8 MB).
+     - High
+     - One bench source, whose lane count, top and case folder come from
+       the bench defines of each level's design description. The model
+       takes the lane count and writes each set to its own folder
+       (``tests/cases`` and ``tests/cases_l4``), with the limit applied
+       per set. The three-lane cases stay byte for byte.
+     - Sign-off's function group on both levels, with the three-lane items
+       as in Release 1.1 (passed on both levels in each level's sign-off run: bench 10 of 10 runs, gate simulation 20 of 20, coverage and mutants; the block's coverage and mutant verdicts are Release 1.1's). A bench built with the
+       four-lane defines against a three-lane top must fail at the ID read
+       (``tests/bench_lane_mismatch.sh``, run in CI: ``ID`` reads 0x5C13 against 0x5C14 and the run ends BENCH FAIL, while the same bench passes on the four-lane top).
+   * - R4-2
+     - A one-instance wrapper named ``scamander_l4`` prefixes every
+       instance name after flattening. The enable check's classes are
+       anchored at the top (``^u_wload\.``, ``^u_wstore\.``,
+       ``^u_(csr|cdc_handshake)\.``, ``^u_epoch_ctrl\.``), so every
+       register of five classes would be unclassified and the check would
+       fail. The power tracer's paths and the configuration's crossing and
+       retimed names would stop matching.
+     - High
+     - The derivative's top is generated from the three-lane top by
+       ``scripts/gen_l4_top.py``, which changes only the module name and
+       the ``LANES`` default, so the instance names are the block's. With
+       ``--check`` the script fails when the committed top is not current.
+     - Own check ``advance_enable`` on the derivative's first routed
+       database with 0 unclassified registers and gates
+       (10 registers, 353 endpoints, setup +119.5 ps at SS and hold +27.5 ps at FF, all 10,401 registers and 278 gates classified), and its broken inputs still caught
+       (7 of 7 caught on the routed database).
+   * - R4-3
+     - The flow configuration, results path, floorplan check,
+       supply-source script, hand-off view names and the Liberty writer
+       carried the three-lane level and die. The derivative's Liberty
+       would name its cell ``scamander`` while its LEF and GDS say
+       ``scamander_l4``, the two Liberty libraries would collide in one
+       chip library, the floorplan check would fail the derivative's die,
+       and the two levels would overwrite each other's stage results in
+       one build folder.
+     - Medium
+     - One level variable of the make flow (``LEVEL``, ``scamander`` by
+       default) selects the flow configuration, die, supply sources, build
+       folder, hand-off folder and the Liberty library and cell names. The
+       floorplan check and the source script read the die of the level.
+     - ``make handoff`` and ``make handoff-check`` for both levels
+       (19 views for each level, and ``make handoff-check`` passed on both with 88 checks each). Both levels' Liberty and LEF read in one
+       session with a netlist that instantiates both
+       (pass, one session linked one instance of each level to its own LEF macro and Liberty cell and timed a path through each, and 4 of 4 broken pairs were caught). The three-lane views rebuilt at the head
+       equal those of Release 1.1, dates aside (19 of 19 equal, the GDS and the three SPEF files but for their dates).
+   * - R4-4
+     - The plan said that the two blocks differ to the integrator only in
+       cell name, outline and ID. A chain-end deframer built to the
+       three-lane notes takes a four-lane tail's beat 3 of subcarrier s as
+       beat 0 of s + 1. A loader that zeroes the fields unused at three
+       lanes (weight word 1 bits 47:24, phase pair 1 bits 31:16), as the
+       interface specification allows, gives layer 3 zero output. Chain
+       pitch, port clock arrival, scan chain lengths, ``ROT_3`` and power
+       differ too.
+     - Medium
+     - A table per level of every lane-dependent item, in the interface
+       specification (section 11) and the integration notes (section 1.1).
+       The chip reads the beat count from the low digit of ``ID``.
+     - Runs ``roles`` and ``workload`` on ``scamander_l4`` check four beats
+       per subcarrier and a nonzero layer-3 path, with ``ROT_3`` written
+       and read back, which as a read-only register must return the
+       predicted ``rot_3`` (10 of 10 runs pass at four lanes with four beats per subcarrier and 3,276 nonzero layer-3 beats in each checked symbol of ``workload``).
+   * - R4-5
+     - CI takes 844 to 895 s for one level. The derivative adds its
+       function group and its flow to placement, about 20% larger, for
+       about 1,600 to 1,800 s if the levels run one after the other.
+     - Low
+     - The two levels' flow steps run side by side, each in its own build
+       folder.
+     - A CI record from a fresh clone covering both levels, with its time
+       (17 of 17 steps passed from a fresh clone of commit 0344630 with an empty HOME in 1,077 s).
+
+For the derivative the review found no fault in the cascade at four beats
+(a FIFO of six entries, the tail's last beat taken at ``e + 37`` inside its
+window, and a latency of 4 enabled edges), the SRAM word map (210 of 256
+words at both lane counts), bank readiness (59 of 64 enabled edges),
+predictor timing, the ring register map, reset, stalls and scan. Nor did it
+find one in the outline estimate, the pins per edge, the 316 ps cascade
+port budget, the advance enable's copies and slack, the power estimate or
+the cell ceiling. It did not read ``dpred``, ``cordic``, ``ring_node``,
+``cdc_handshake``, the SRAM wrapper, the clock, grid, scan and repair
+scripts or the shift SDC in detail.

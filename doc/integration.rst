@@ -20,6 +20,74 @@ outline of section 2, unless a section names another run. Release 1.1 has
 the function, ports, outline and timing targets of Release 1.0, with gated
 SRAM clocks and smaller leaf clock buffers for lower power.
 
+The four-lane derivative, level ``scamander_l4``, is the same block at
+``LANES`` = 4. It has the ports, pin order, clocks, supply and modes of
+``scamander``, and its cell is named ``scamander_l4`` in every view, so both
+blocks can stand in one chip library. Figures of ``scamander_l4`` come from
+its first full pass (run record "Four-lane first full pass"), which is not a
+release and is not signed off. A figure that names no level is a figure of
+``scamander``.
+
+1.1 Lane-dependent items
+------------------------------------------------------------------------------
+
+The items that differ between the two levels are given in the table below.
+Every other item of these notes holds for both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - ``scamander``, ``LANES`` = 3
+     - ``scamander_l4``, ``LANES`` = 4
+   * - Cell name in every view
+     - ``scamander``
+     - ``scamander_l4``
+   * - ``ID``
+     - 0x5C13
+     - 0x5C14
+   * - Cascade beats per subcarrier, in 8 enabled edges
+     - 3 (layers 0 to 2)
+     - 4 (layers 0 to 3)
+   * - Head output register, beat ``l`` at ``e + 9 + l``
+     - ``l`` = 0 to 2
+     - ``l`` = 0 to 3
+   * - WEIGHT beat ``p`` = 1, bits 47:24
+     - Unused, stored as zero
+     - Weight of layer 3
+   * - PHASE beat ``p`` = 1, bits 31:16
+     - Ignored
+     - Phase of layer 3
+   * - ``ROT_3`` (0x13)
+     - Unlisted, reads 0
+     - ``rot_3`` of the current symbol
+   * - Die
+     - 241.92 x 120.96 um
+     - 254.88 x 127.44 um
+   * - Pitch of abutted instances in a chain
+     - 241.92 um
+     - 254.88 um
+   * - Mean ``clk`` arrival at the port registers, SS / FF
+     - 285.0 ps / 162.4 ps
+     - 312.3 ps / 179.4 ps
+   * - Mean ``ring_clk`` arrival at the port registers, SS / FF
+     - 157.7 ps / 92.3 ps
+     - 153.9 ps / 91.3 ps
+   * - Scan chain lengths, chains 0 to 15 and chain 16
+     - 531 or 532, and 193 flops
+     - 637 or 638, and 193 flops
+   * - Power at TT on the workload
+     - 28.2 mW
+     - 32.7 mW
+
+A chain end that counts three beats per subcarrier behind a four-lane tail
+takes beat 3 of subcarrier ``s`` as beat 0 of ``s + 1``. The chip must
+therefore take the beat count from the low digit of ``ID``, and every
+instance of a chain must be of one level. A loader that leaves the layer-3
+fields at 0, as three lanes allow, gives layer 3 of ``scamander_l4`` zero
+output.
+
 2 Outline and pins
 ==============================================================================
 
@@ -44,6 +112,10 @@ origin is the lower left corner of the die.
    * - Supply pins
      - ``VDD`` and ``VSS`` straps on M8 (horizontal) and M9 (vertical),
        1.6 um wide, in pairs at a 10 um pitch
+
+The outline of ``scamander_l4`` follows the same rules on its own die
+(specification, section 8.2). Its SRAM row keeps the pairs and channels of
+``scamander`` and lies at x = 18.56 to 236.32 um, y = 83.28 to 125.28 um.
 
 Signals route on M1 to M7. No chip routing across the block was planned, and
 the LEF abstract gives its blockages. The M8 and M9 straps end at the core
@@ -92,6 +164,12 @@ below gives the order, pitch and span of the pin centres that
 Each east pin has the y of its west counterpart, so two instances placed side
 by side connect by abutment with no wire between.
 
+The pins of ``scamander_l4`` have the same order, layers and pitch. The
+south and north rows are centred on the core, and the west and east band on
+the core below the SRAM row, so on the derivative's die the pin centres
+span x = 116.94 to 137.96 um (south), x = 122.60 to 132.25 um (north) and
+y = 23.00 to 58.43 um (west and east).
+
 3 Chains
 ==============================================================================
 
@@ -109,14 +187,48 @@ layers each, one per lane, and the sixth carries the last layer on lane 0.
 Lanes 1 and 2 of the sixth chain still produce beats 1 and 2 of each
 subcarrier, and the chip discards them.
 
+With ``scamander_l4`` the radio unit needs four chains of eight instances,
+32 in all, and each chain carries four layers, one per lane, with no lane
+left unused. The radio unit is given for each level in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``scamander``, Release 1.1
+     - ``scamander_l4``, first full pass
+   * - Instances and chains of eight
+     - 48 in 6 chains
+     - 32 in 4 chains
+   * - Cells of one instance at synthesis and placed
+     - 53,787 and 65,755
+     - 62,122 and 77,756
+   * - Die of one instance
+     - 29,262.6 um2
+     - 32,481.9 um2
+   * - Die of all instances
+     - 1.40 mm2
+     - 1.039 mm2
+   * - Power of all instances at TT on the workload
+     - 1.36 W
+     - 1.045 W
+   * - Ring cycles for a frame through all instances on one ring
+     - 384 (1.92 us)
+     - 256 (1.28 us)
+
+The architecture plan (Scamander-ULC architecture, section 10) estimated
+about 1.03 mm2 and about 1.0 W for the 32 instances, against 1.40 mm2 and
+1.36 W for the 48 of ``scamander``.
+
 3.2 Abutment and roles
 ------------------------------------------------------------------------------
 
 The eight instances of a chain stand in one row in R0 orientation, each
 abutting the next at a pitch of 241.92 um. A chain is 1,935.36 x 120.96 um
-with the head at the west end. The role is set by ``CTRL.head`` and
-``CTRL.tail`` over the register ring, and each role needs what the table below
-gives.
+with the head at the west end. A chain of ``scamander_l4`` abuts at a
+pitch of 254.88 um and is 2,039.0 um. The role is set by
+``CTRL.head`` and ``CTRL.tail`` over the register ring, and each role needs
+what the table below gives.
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +292,9 @@ therefore give the ``clk`` pins of a chain equal arrival, and any skew between
 two neighbours comes out of the margins in section 5.2. In the release run
 the ``clk`` port registers lie within 23.6 ps of the mean at SS, against a
 limit of 45.2 ps (5% of the period), and the ``ring_clk`` ones within
-14.3 ps, against 250 ps.
+14.3 ps, against 250 ps. The mean arrivals of ``scamander_l4`` are given in
+section 1.1, and its ``clk`` port registers lie within
+29.2 ps of the mean at SS.
 
 Each SRAM is clocked from ``clk`` through a clock gate of its own, which is
 enabled by the SRAM's registered chip enable. The SRAM's clock pin therefore
@@ -225,7 +339,10 @@ Inside the block the pin feeds nine parallel registers, which reach 303
 endpoints. In the release run the paths from the pin to the nine registers
 and from them to every endpoint have at worst +135.2 ps of setup at SS and
 +27.1 ps of hold at FF, both on input paths, against the pin's 50% budget
-(own check ``advance_enable``).
+(own check ``advance_enable``). In ``scamander_l4`` the pin feeds ten
+registers, one more for the fourth lane, which reach
+353 endpoints with at worst +119.5 ps of
+setup at SS and +27.5 ps of hold at FF.
 
 5 Port timing
 ==============================================================================
@@ -250,7 +367,8 @@ Ports                       Outside                 Inside
 All hold budgets are 0 from the mean clock edge. In the release run the
 worst setup slack is +34.1 ps at SS, on a path inside the block, and the
 worst hold slack is +8.3 ps at FF, from the port ``ring_in_data[13]`` into
-the ring node.
+the ring node. In the first full pass of ``scamander_l4`` they are
+-16.6 ps (6 endpoints miss) at SS and +7.4 ps at FF.
 
 5.2 Cascade joint
 ------------------------------------------------------------------------------
@@ -296,6 +414,9 @@ Chains     Clock         Flops in each
 16         ``ring_clk``  193
 =========  ============  =====================
 
+The derivative has the same 17 chains and ports. Its chains 0 to 15 hold
+637 or 638 flops and chain 16 holds 193.
+
 In shift mode ``scan_en`` is 1, which also opens all clock gates, and both
 clocks run at 10 ns from separate tester pins. The kit's scan flop has only
 an inverted output, so a chain inverts at each flop. A chain of odd length
@@ -329,7 +450,8 @@ Rail     x (um)          y (um)
 ``VSS``  39.96 + 50 i    10, 60, 110
 =======  ==============  ============
 
-This puts 10 VDD and 12 VSS bumps over the block. ``scripts/bump_sources.py``
+This puts 10 VDD and 12 VSS bumps over ``scamander`` and 10 VDD and 15 VSS
+bumps over the wider die of ``scamander_l4``. ``scripts/bump_sources.py``
 writes their feed points into the sign-off configuration, 4 um apart under
 each pad on both M9 straps of its rail. The results of the release run are
 given in the table below.
@@ -373,6 +495,26 @@ Of the 24.5 mW saved, 23.6 mW is on the SRAM clock pins, which now see an
 edge only in accessed cycles (section 4.1), and 0.87 mW is on the clock
 tree, whose leaf buffers are now BUFx6f.
 
+The power of one ``scamander_l4`` on its own four-lane workload is split in
+the table below, from its first full pass. The SRAMs are counted as for
+``scamander``, with the same 12.0 mW of estimate.
+
+=========================================  =========================
+Group                                      ``scamander_l4`` (mW)
+=========================================  =========================
+SRAM clock pins                            0.250
+SRAM leakage and other pins                1.033
+SRAM estimate of the limits, 1.5 mW each   12.000
+Combinational cells                        9.283
+Registers                                  5.384
+Clock tree buffers, inverters and gates    4.231
+Hold cells                                 0.485
+Total                                      32.667
+=========================================  =========================
+
+The static drop of ``scamander_l4`` is 1.05% on ``VDD`` and
+0.59% on ``VSS``, on its own bump lattice.
+
 8 Cascade latency
 ==============================================================================
 
@@ -397,12 +539,21 @@ table below.
      - Final netlist of the release run
      - 4 in both roles; the head ignores ``csc_in`` and loads beat ``l``
        at ``e + 9 + l``
+   * - Testbench on ``scamander_l4``, all beats of the chained symbols
+     - Middle and tail
+     - RTL, in the function group of the first full pass
+     - 4
+   * - Own check ``cascade_latency`` on ``scamander_l4``, four beats per
+       subcarrier
+     - Middle and tail, head timing
+     - Final netlist of the first full pass of ``scamander_l4``
+     - pass, 4 enabled edges in the middle and tail roles, head beats ``l`` = 0 to 3
 
 A head loads beat ``l`` of a subcarrier into its output register at enabled
 edge ``e + 9 + l``, where ``e`` is the edge that took antenna 7, and each
-later position adds 4, so the tail loads it at ``e + 37 + l``. This chain
-figure follows from the specification and was not simulated on eight
-instances.
+later position adds 4, so the tail loads it at ``e + 37 + l``, which is
+``e + 40`` for beat 3 of ``scamander_l4``. This chain figure follows from
+the specification and was not simulated on eight instances.
 
 9 Estimates
 ==============================================================================
@@ -426,15 +577,21 @@ The following figures rest on estimates:
   without cell delays.
 * The static drop assumes the bump lattice of section 7.
 * The chain latency of section 8 is derived, not measured.
+* The die area and power of the 32 instances in section 3.1 that the
+  architecture plan gives (about 1.03 mm2 and 1.0 W) are estimates. The
+  measured figures of ``scamander_l4`` come from a first full pass, not from
+  a release.
 
 10 Hand-off views
 ==============================================================================
 
 ``make handoff`` builds the views below into ``build/handoff/`` from the
 final database, its netlist and sign-off's parasitics, without running the
-flow again. They are build products and are not committed. The enable report
-of the release run (own check ``advance_enable``) and the cascade latency of
-section 8 go with them.
+flow again. ``make handoff LEVEL=scamander_l4`` builds those of the
+derivative into ``build/scamander_l4/handoff/``, and ``make handoff-check``
+takes the same level. The views are build products and are not committed.
+The enable report of the release run (own check ``advance_enable``) and the
+cascade latency of section 8 go with them.
 
 .. list-table::
    :header-rows: 1
@@ -461,7 +618,11 @@ section 8 go with them.
 
 The Liberty views and the SDCs are named after their mode and corner, so
 ``scamander_shift_FF.lib`` holds the library ``scamander_shift_FF``, and every
-Liberty view holds the one cell ``scamander``. Each Liberty view is written in
+Liberty view holds the one cell ``scamander``. The views of ``scamander_l4``
+carry its level in the same way (``scamander_l4.gds``, ``scamander_l4.lef``,
+``scamander_l4_func_SS.lib`` with the library ``scamander_l4_func_SS`` and
+the cell ``scamander_l4``), so the two levels' views can be read into one
+chip library without a collision. Each Liberty view is written in
 a separate session with only its corner's libraries loaded, from the SDC of
 its mode and corner. Its constraints leave out the driving cell of the clock
 ports, because the chip's clock tree drives them and the model would otherwise
@@ -491,13 +652,20 @@ for, that the shift views time every scan port at the clock of its chain, that
 the clock-to-output is shorter at FF than at SS, and that all SDCs read back.
 A missing view or section fails it.
 
+Both levels' Liberty and LEF views are also read in one session with a
+netlist that instantiates one ``scamander`` and one ``scamander_l4``, which
+must link and time a path through each instance (pass, one session linked one instance of each level to its own LEF macro and Liberty cell and timed a path through each, and 4 of 4 broken pairs were caught).
+
 11 Not checked
 ==============================================================================
 
 The following was not checked:
 
-* No chain of eight instances was simulated or timed. The joint rests on
-  each instance meeting its port checks (section 5.2).
+* ``scamander_l4`` is not signed off. Its figures and hand-off views come
+  from its first full pass.
+* No chain of eight instances was simulated or timed at either level. The
+  joint rests on each instance meeting its port checks (section 5.2).
+* The joint slacks of section 5.2 were measured on ``scamander`` only.
 * The hand-off views have not been read by a chip-level flow. The LEF
   abstract has not been placed in abutment, and the Liberty views have not
   been compared with flat timing beyond ``make handoff-check``.

@@ -6,9 +6,13 @@ Scamander-ULC combines the frequency-domain samples of eight antennas into
 ``LANES`` uplink layers and adds the result to the partial sums of its
 upstream neighbour in a cascade of eight instances. This document specifies
 everything that can be seen at the ports and in the registers. It is the
-reference for the testbench and for the Python model (``model/scamander.py``).
-``LANES`` is 3 in this release. Where a formula depends on it, ``P`` is
-``ceil(LANES / 2)``, the number of SRAM words per subband, antenna and epoch.
+reference for the testbench and for the Python model
+(``model/scamander.py``). It serves two levels of one RTL. ``LANES`` is 3 in
+the block ``scamander`` (Release 1.1) and 4 in the four-lane derivative
+``scamander_l4``, whose ports and formats are the same. Where a formula
+depends on the lane count, ``P`` is ``ceil(LANES / 2)``, the number of SRAM
+words per subband, antenna and epoch, which is 2 at both levels. The items
+that differ between the levels are collected in section 11.
 
 All arithmetic is two's complement. ``floor(x / 2**n)`` is an arithmetic
 right shift. ``sat(x, n)`` clamps ``x`` to the range of an ``n``-bit signed
@@ -292,6 +296,12 @@ WEIGHT beat, layer ``2p`` is in bits 23:0 (I in 23:12, Q in 11:0) and layer
 subband above 34 or a word index of ``P`` or more, and a PHASE beat with a
 pair index of ``P`` or more, is dropped and sets ``STATUS.bad_beat``. A phase is an unsigned 16-bit fraction of a turn. Unused
 fields should be 0 and are ignored.
+
+The fields of layer 3 (bits 47:24 of a WEIGHT beat with ``p`` = 1, and
+bits 31:16 of a PHASE beat with ``p`` = 1) are unused at three lanes and
+carry the weight and phase of layer 3 at four lanes. A loader that serves
+both levels must therefore fill them, because layer 3 of ``scamander_l4``
+is zero wherever they are left at 0.
 
 4.2 Epochs and slots
 ------------------------------------------------------------------------------
@@ -615,6 +625,13 @@ finds no local sum is passed with a local sum of zero and sets
 ``STATUS.underflow``. A subcarrier that finds the FIFO full is dropped and
 sets ``STATUS.overflow``. ``csc_out_valid`` is 1 with each beat.
 
+At full rate a subcarrier arrives every 8 enabled edges and leaves as
+``LANES`` beats, three in ``scamander`` and four in ``scamander_l4``. Every
+instance of a chain must have the same lane count. A chain end that counts
+three beats per subcarrier behind a four-lane tail takes beat 3 of
+subcarrier ``s`` as beat 0 of ``s + 1``, so the chip must take the beat
+count from the low digit of ``ID`` (section 10).
+
 9 Register ring
 ==============================================================================
 
@@ -697,7 +714,7 @@ set.
      - ``ID``
      - RO
      - 0x5C10 + ``LANES``
-     - Block identifier
+     - Block identifier, 0x5C13 or 0x5C14. The low digit is the lane count
    * - 0x01
      - ``CTRL``
      - RW
@@ -749,8 +766,66 @@ set.
      - ``ROT_l``
      - RO
      - 0
-     - ``rot_l`` of the current symbol
+     - ``rot_l`` of the current symbol, for ``l`` from 0 to ``LANES`` - 1
 
 ``EXTRAP`` and ``ROT_l`` belong to the parameter set of the symbol in
 ``SYMBOL`` and change at the strobe. The role, shift and ``k`` must be
 changed only while no cascade traffic or predictor update is in flight.
+
+``ROT_3`` (0x13) exists in ``scamander_l4`` only. In ``scamander`` its
+address is unlisted and reads 0.
+
+11 Lane-dependent items
+==============================================================================
+
+The two levels differ only in the items of the table below. The figures of
+``scamander`` are those of the release run of Release 1.1. The figures of
+``scamander_l4`` that a layout gives come from its first full pass, which
+is not a release and is not signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - ``scamander``, ``LANES`` = 3
+     - ``scamander_l4``, ``LANES`` = 4
+   * - Cell name in every view
+     - ``scamander``
+     - ``scamander_l4``
+   * - ``ID``
+     - 0x5C13
+     - 0x5C14
+   * - Cascade beats per subcarrier, in 8 enabled edges
+     - 3 (layers 0 to 2)
+     - 4 (layers 0 to 3)
+   * - Head output register, beat ``l`` at ``e + 9 + l``
+     - ``l`` = 0 to 2
+     - ``l`` = 0 to 3
+   * - WEIGHT beat ``p`` = 1, bits 47:24
+     - Unused, stored as zero
+     - Weight of layer 3
+   * - PHASE beat ``p`` = 1, bits 31:16
+     - Ignored
+     - Phase of layer 3
+   * - ``ROT_3`` (0x13)
+     - Unlisted, reads 0
+     - ``rot_3`` of the current symbol
+   * - Die
+     - 241.92 x 120.96 um
+     - 254.88 x 127.44 um
+   * - Pitch of abutted instances in a chain
+     - 241.92 um
+     - 254.88 um
+   * - Mean ``clk`` arrival at the port registers, SS / FF
+     - 285.0 ps / 162.4 ps
+     - 312.3 ps / 179.4 ps
+   * - Mean ``ring_clk`` arrival at the port registers, SS / FF
+     - 157.7 ps / 92.3 ps
+     - 153.9 ps / 91.3 ps
+   * - Scan chain lengths, chains 0 to 15 and chain 16
+     - 531 or 532, and 193 flops
+     - 637 or 638, and 193 flops
+   * - Power at TT on the workload
+     - 28.2 mW
+     - 32.7 mW

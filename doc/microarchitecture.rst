@@ -40,6 +40,10 @@ The modules are listed below with their function.
      - Function
    * - ``scamander``
      - Top: instances, advance copies, reset synchronizers
+   * - ``scamander_l4``
+     - Top of the four-lane derivative, generated from ``scamander`` by
+       ``scripts/gen_l4_top.py`` with the module name and the ``LANES``
+       default changed
    * - ``seq_ctrl``
      - Advance-enable port register and its copies, sample and strobe port
        registers, framing, antenna, subcarrier and subband counters, bank
@@ -156,6 +160,11 @@ the head of the queue by the cycle before enabled edge ``r + 3``, and
 
 A bank of 8 x ``LANES`` weights leaves the CORDIC 59 enabled edges after
 preparation starts, inside the 64 that the interface specification allows.
+Preparation runs 32 steps at both lane counts (8 antennas, 2 words and 2
+weights in each) and writes only the weights of layers below ``LANES``,
+so the bank is ready at the same edge in ``scamander`` and
+``scamander_l4``. The predictors of all layers run in parallel, which
+keeps the time to the next parameter set the same at both levels.
 The parameter set of the next symbol is ready about 490 enabled edges after
 the strobe, against 2,000 allowed.
 
@@ -286,3 +295,70 @@ needs it.
      - ``cdc_handshake``, ``csr``
      - ``csr``, ``cdc_handshake``
      - One-cycle register access in the core domain
+
+5 Lane count
+==============================================================================
+
+``LANES`` is 3 in ``scamander`` and 4 in ``scamander_l4``. The top passes it
+to the units that it sizes, which are given in the table below. All other
+units, the SRAM wrappers and the ring are the same at both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 20 20
+
+   * - Module
+     - Item
+     - ``LANES`` = 3
+     - ``LANES`` = 4
+   * - ``seq_ctrl``
+     - Parallel registers of ``seq_adv_en`` (its own, and a copy for each
+       of five units and each lane)
+     - 9
+     - 10
+   * - ``wload``
+     - Staged phases of 16 bits
+     - 3
+     - 4
+   * - ``wload``
+     - Zero fill of the upper weight of word 1
+     - Present
+     - None
+   * - ``epoch_ctrl``
+     - ``dpred`` instances (``u_dpred[l]``)
+     - 3
+     - 4
+   * - ``epoch_ctrl``
+     - Rotation bits in the two parameter sets
+     - 2 x 48
+     - 2 x 64
+   * - ``wprep``
+     - Weights written per bank, of 32 steps
+     - 24
+     - 32
+   * - ``wbank``
+     - Shadow and active banks
+     - 2 x 576 bits
+     - 2 x 768 bits
+   * - ``lane``
+     - Instances (``u_lane[l]``)
+     - 3
+     - 4
+   * - ``cascade``
+     - Local-sum FIFO, 6 subcarriers of ``LANES`` beats of 64 bits, one
+       clock gate per beat
+     - 1,152 flops, 18 gates
+     - 1,536 flops, 24 gates
+   * - ``cascade``
+     - Beats per subcarrier
+     - 3
+     - 4
+   * - ``csr``
+     - ``ROT_l`` registers, and the low digit of ``ID``
+     - 3
+     - 4
+
+The SRAM word map has 2 words per subband, antenna and epoch at both lane
+counts, so the addresses, the 210 words in use and the read schedule of
+preparation are the same. The cascade's beat counter and FIFO index widths
+(2 and 5 bits) also hold at both.

@@ -17,6 +17,12 @@ last layer, each over all 64 antennas. The lane count was set from the first
 synthesis, at which ``LANES`` = 4 gave 62,148 cells and ``LANES`` = 3 gave
 53,011, the nearer to the planned 50,000 (section 4).
 
+The four-lane derivative, level ``scamander_l4``, is the same RTL at
+``LANES`` = 4, the lane count that the requirements first planned. The
+radio unit then carries 32 instances in four chains of eight. The
+derivative is described in section 8. Sections 1 to 7 give the block,
+level ``scamander``, as Release 1.1 signs it off.
+
 The block is implemented flat as one level, ``scamander``, on ASAP7 with
 eight ``fakeram_256x64`` SRAMs, and closed at 904.22 ps (1105.92 MHz) at the
 slow corner (SS, 0.63 V, 100 C). The ports, formats and arithmetic are given
@@ -187,10 +193,11 @@ decoders. The row needs eight macros of 16.72 um, four pair channels, a
 12 um centre channel for the 68 weight-load and sequencer pins, and 2 um
 halos, which is about 214 to 222 um.
 
-Below the row, from north to south, lie the weight load control, the
-predictors and the weight preparation in the centre, the banks, and the four
-lanes side by side west to east, each under its own bank, with the sample
-pins at the south centre. The cascade runs as a horizontal band from its west
+Below the row lie the weight load control, the predictors and the weight
+preparation in the centre, then the banks and the lanes, with the sample
+pins at the south centre. No fence holds the units, and the timing-driven
+placer puts the three lanes west of the centre and the banks together
+south of it, rather than each lane under its own bank. The cascade runs as a horizontal band from its west
 pins through the local-sum FIFO at the centre to its east pins, and the ring
 node sits beside the registers at the centre. Every east pin has the y of its
 west counterpart, so that instances abut.
@@ -453,3 +460,128 @@ placement, the rest of the tree and the hold cells of Release 1.0, and the
 The release run of Release 1.1 took 28.2 mW at TT on the workload, against
 the predicted 28.3 mW. Its groups are compared with the prediction in run
 record "Release 1.1".
+
+8 Four-lane derivative
+==============================================================================
+
+8.1 Design
+------------------------------------------------------------------------------
+
+The derivative's top module ``scamander_l4`` (``rtl/l4/scamander_l4.sv``)
+is generated from ``rtl/scamander.sv`` by ``scripts/gen_l4_top.py``, which
+changes only the module name and the default of ``LANES``. All other
+source files are shared, and the instance names inside the derivative are
+the block's. The scripts, the sign-off crossings and the register classes that
+are anchored at the top therefore serve both levels. The cell name differs
+in every view (GDS, LEF, Liberty library and cell, netlists), because both
+blocks may stand in one chip library.
+
+The function, ports, modes, clocks and uncertainties are those of the
+block, and so are the port budgets, the utilization target, the routing
+layers, the drop limit, the Vt mix, the throughput of 8 cycles per
+subcarrier and the cascade latency of 4 enabled cycles. Every unit is built
+at four lanes: four predictors, four lanes, weight banks of 2 x 768 bits, a
+local-sum FIFO for four layers, and an SRAM word map in which both words of
+each subband, antenna and epoch are in use. The cascade carries four beats
+per subcarrier in its 8 cycles, ``ROT_3`` is a live register, and ``ID``
+reads 0x5C14. The sizes per level are given in the microarchitecture
+document, section 5, and what the integrator sees per level in the
+interface specification, section 11.
+
+Four chains of eight instances carry the 16 layers, four layers each, and
+no lane is left unused. Per layer of the radio unit the derivative is
+expected to take about a quarter less area and power than the block.
+
+The make flow and sign-off select the level with ``LEVEL=scamander``
+(default) or ``LEVEL=scamander_l4``. The level chooses the flow
+configuration (``flow/config_l4.mk`` on top of ``flow/config.mk``), the
+die, the supply sources, the build folder (``build/scamander_l4/``), the
+hand-off folder and the sign-off configuration
+(``signoff/scamander_l4.toml``), so the two levels never share stage
+results. The derivative is not a release. Its figures below come from its
+first full pass and are not signed off.
+
+8.2 Floorplan
+------------------------------------------------------------------------------
+
+The floorplan is that of section 4, scaled. The outline is 2:1 and long
+east-west, and the SRAM row along the north edge keeps its pairs, pin
+channels and centre channel. The plan puts the four lanes side by side west
+to east below the row, each under its own bank. In the first full pass the
+timing-driven placer placed them otherwise, as it did in the block (run
+record "Four-lane first full pass", section 2). Each west pin keeps the y
+of its east counterpart, so derivative instances abut one another. A
+derivative never abuts a block in one chain.
+
+The first die was derived from the synthesized area. The block's final
+standard cells were 1.227 times its synthesized area, so the derivative's
+8,316 um2 at synthesis give about 10,200 um2. With about 130 um2 of taps
+and the 5,618 um2 of SRAMs, a core at 52% is about 30,700 um2. With its
+height on the 2.16 um step this is a core of 250.56 x 123.12 um and, with
+the 2.16 um margin, a die of 254.88 x 127.44 um (32,482 um2). The SRAM row
+of 221.76 um then leaves 14.4 um at each end of the core. The extra width
+goes to the row's end margins, since the first placement's congestion did
+not ask for wider pair or centre channels.
+
+The die is fixed at the derivative's RTL freeze from its first full pass at
+52%, which gives 254.88 x 127.44 um (32,481.9 um2) at 52.3%
+utilization, the first die again.
+
+8.3 Timing, scan and power
+------------------------------------------------------------------------------
+
+The timing risks of section 3 grow with the lane count. The advance enable
+is expected to reach about a fifth more registers and gates, and its copies
+follow the lanes, which gives it one more copy. The sample broadcast feeds
+four lanes, the bank swap moves 768 bits, and the FIFO is a third larger.
+The margins and repair settings of section 6 are kept as derived for the
+block, and are checked again by a stage comparison on the derivative's
+first full pass.
+
+Scan keeps 16 chains on ``clk`` and one on ``ring_clk`` with the same
+ports. The chains on ``clk`` are expected to grow to about 650 flops.
+
+No power target is set for the derivative. The architecture plan
+(Scamander-ULC architecture, section 10) estimates its power at TT on the
+workload by keeping the 13.3 mW of the SRAMs (12.0 mW of it the limits'
+estimate) and scaling the other 15.0 mW of Release 1.1 by 1.2 to 1.33. This
+gives about 31 to 33 mW for one instance and about 1.0 W for the 32 of the
+radio unit, against 1.36 W for the 48 of Release 1.1.
+
+8.4 First full pass
+------------------------------------------------------------------------------
+
+The figures of the derivative's first full pass are given in the table
+below with those of the Release 1.1 release run. The first full pass is
+not a release, and the derivative is not signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``scamander``, Release 1.1
+     - ``scamander_l4``, first full pass
+   * - Cells at synthesis and placed
+     - 53,787 and 65,755
+     - 62,122 and 77,756
+   * - Die
+     - 241.92 x 120.96 um
+     - 254.88 x 127.44 um
+   * - Utilization (own check)
+     - 52.3%
+     - 52.3%
+   * - Setup at SS, hold at FF
+     - +34.1 ps, +8.3 ps
+     - -16.6 ps (6 endpoints miss), +7.4 ps
+   * - Mean ``clk`` arrival at the port registers, SS
+     - 285.0 ps
+     - 312.3 ps
+   * - Scan chains on ``clk``
+     - 531 or 532 flops
+     - 637 or 638
+   * - Static drop, VDD and VSS
+     - 0.83%, 0.66%
+     - 1.05%, 0.59%
+   * - Power at TT on the workload
+     - 28.2 mW
+     - 32.7 mW

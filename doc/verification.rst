@@ -5,17 +5,19 @@ Scamander-ULC verification plan
 The block is verified by a self-checking top-level testbench (``tb/``) that
 drives the ports as the interface specification describes and compares the
 cascade output and the registers with data that the bit-exact Python model
-(``model/``) writes into ``tests/cases/``. The model owns the values and the
-order of events in each case. The testbench owns the cycle timing: the
-advance enable pattern, the sample and cascade timing, the ring frames and
-the reset pulses.
+(``model/``) writes into ``tests/cases/``. The same bench and model serve
+the four-lane derivative ``scamander_l4`` with its own cases (section 5).
+The model owns the values and the order of events in each case. The
+testbench owns the cycle timing: the advance enable pattern, the sample and
+cascade timing, the ring frames and the reset pulses.
 
 1 Case files
 ==============================================================================
 
-Each case is a folder ``tests/cases/CASE/`` with two files, read with
-``$readmemh``. They are written by ``model/gen_cases.py`` and committed with
-it, and each starts with one ``//`` comment line.
+Each case is a folder ``tests/cases/CASE/`` (``tests/cases_l4/CASE/`` for
+``scamander_l4``) with two files, read with ``$readmemh``. They are written
+by ``model/gen_cases.py`` and committed with it, and each starts with one
+``//`` comment line.
 
 1.1 ``script.hex``
 ------------------------------------------------------------------------------
@@ -122,9 +124,9 @@ counts from 1 again after every core reset. The upstream beat of symbol
 ==============================================================================
 
 The testbench has the runs below, each selected by ``+test=NAME`` and
-reading ``tests/cases/CASE/``. Every run checks every output beat of its
-checked symbols, every register read of its script, and that
-``csc_out_valid`` and ``wld_ready`` are never unknown after reset.
+reading ``CASE`` from the case folder of its level. Every run checks every
+output beat of its checked symbols, every register read of its script, and
+that ``csc_out_valid`` and ``wld_ready`` are never unknown after reset.
 
 .. list-table::
    :header-rows: 1
@@ -361,3 +363,76 @@ results are given in the mutant record of the SRAM clock gate.
    * - Macro ``ce_in`` tied to 1
      - Function unchanged behind the gate, but every shift cycle writes
      - ``sram_clock``
+
+5 Both levels
+==============================================================================
+
+Both levels are verified with the one testbench source
+(``tb/scamander_tb.sv``) and the one model. A bench may not override
+parameters, so the lane count, the top that the bench instantiates and the
+case folder come from the bench defines in each level's design description.
+A bench built without them must fail to build or fail at once, and never
+runs three lanes in silence. The settings of each level are given in the
+table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``scamander``
+     - ``scamander_l4``
+   * - Design description
+     - ``design.json``
+     - ``designs/scamander_l4.json``
+   * - Top
+     - ``rtl/scamander.sv``
+     - ``rtl/l4/scamander_l4.sv``, generated
+   * - Lane count of bench and model (``SCAMANDER_LANES``)
+     - 3
+     - 4
+   * - Case folder
+     - ``tests/cases``, locked as in Release 1.1
+     - ``tests/cases_l4``
+   * - ``ID`` that the bench expects
+     - 0x5C13
+     - 0x5C14
+   * - Checked beats of the ``workload`` run
+     - 9,828
+     - 13,104
+   * - Sign-off configuration
+     - ``signoff/scamander.toml``
+     - ``signoff/scamander_l4.toml``
+
+The model reads its lane count from ``SCAMANDER_LANES`` (3 when it is not
+set) when it is imported, so every script that imports it judges the same
+level. ``model/gen_cases.py`` writes the set of each lane count into its own
+folder and applies the generator's 4 MiB limit to each set. The three-lane
+set must stay byte for byte as it is, and a set written again into a scratch
+folder must equal the committed one at both levels.
+
+The ten runs of section 2 run at both levels with the same checks. The
+four-lane cases load the layer-3 fields of the WEIGHT and PHASE beats, and
+the ``roles`` and ``workload`` runs of ``scamander_l4`` check four beats per
+subcarrier, a nonzero layer-3 output and ``ROT_3`` read back over the ring.
+The zero fill of the upper weight of word 1, and with it the first mutant of
+section 3, exists only at three lanes.
+
+Sign-off's function group (design, bench, gatesim, coverage and mutants)
+runs on both levels, and its three-lane items must come out as in
+Release 1.1. A bench built with the four-lane defines against a top named
+``scamander_l4`` that keeps three lanes must fail at the ``ID`` read, which
+shows that the bench cannot pass a three-lane RTL as the derivative. The
+generated top must be current, and ``scripts/gen_l4_top.py --check`` fails
+when it is not.
+
+The own checks run on the derivative with ``LEVEL=scamander_l4`` and take
+their expectations from the level: the enable report with no unclassified
+register or gate, the cascade latency with four beats in each role, the
+floorplan check on the derivative's die, the scan shift through its
+chains, and ``random_enable`` and ``sram_clock`` on the four-lane workload.
+Their broken inputs must be caught at either level. Four broken inputs
+test the level itself: the level's top at the other lane count, which
+``cascade_latency`` must fail at the ``ID`` read, a netlist checked as the
+other level, a model that ignores ``SCAMANDER_LANES``, and the database
+checked against the other level's flow configuration. CI runs both levels,
+with their flow steps side by side in their own build folders.

@@ -14,9 +14,10 @@ export DESIGN_NICKNAME        = scamander_l4
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# First die of the derivative, from its synthesized area at 52% of the core
-# (runs/l4_first_pass.rst): 2:1, long east-west, with the core height on the
-# 2.16 um step of the block. The SRAM row keeps the block's pairs and
-# channels, so the extra width goes to the row's end margins.
+# Fixed at the derivative's RTL freeze: a 2:1 die that holds the cells, taps
+# and SRAMs of its first full pass at 52.3% of the core, with the core height
+# on the 2.16 um step of the block (run record "Four-lane first full pass").
+# The SRAM row keeps the block's pairs and channels, so the extra width goes
+# to the row's end margins.
 export DIE_AREA               = 0 0 254.88 127.44
 export CORE_AREA              = 2.16 2.16 252.72 125.28

@@ -170,3 +170,13 @@ is one. Area is the standard-cell area without taps and fill.
      - 0 (router and deck)
      - 8,753
      - Release 1.1
+   * - ``scamander_l4`` first full pass, 4 lanes
+     - 30133cc
+     - GDS and sign-off (FAIL: setup at SS on 6 endpoints, clock pin slew on 11 pins)
+     - -16.6
+     - -48.4
+     - +7.4
+     - 0
+     - 0 (router and deck)
+     - 10,379
+     - Four-lane first full pass
