@@ -12,34 +12,14 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from verdict import check, fail, failures, listed  # noqa: E402
+
 SESSION_SCRIPT = Path(__file__).resolve().parent / "both_levels.tcl"
 TOP            = "handoff_both"
 TIMEOUT        = 900
 
-failures = []
-
-
-def ok(message):
-    print(f"ok    {message}")
-
-
-def fail(message):
-    print(f"FAIL  {message}")
-    failures.append(message)
-
-
-def check(condition, message, detail=""):
-    if condition:
-        ok(message)
-    else:
-        fail(f"{message}{': ' + detail if detail else ''}")
-    return condition
-
-
-def listed(names, count=6):
-    names = sorted(names)
-    more = f" and {len(names) - count} more" if len(names) > count else ""
-    return ", ".join(names[:count]) + more
 
 
 # ------------------------------------------------------------------------------

@@ -12,6 +12,10 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from verdict import check, fail, failures, listed, ok  # noqa: E402
+
 CORNERS = ["SS", "TT", "FF"]
 MODES   = ["func", "shift"]
 
@@ -29,30 +33,6 @@ TOLERANCE      = 0.0005
 # The level's cell name, from --cell
 TOP = None
 
-failures = []
-
-
-def ok(message):
-    print(f"ok    {message}")
-
-
-def fail(message):
-    print(f"FAIL  {message}")
-    failures.append(message)
-
-
-def check(condition, message, detail=""):
-    if condition:
-        ok(message)
-    else:
-        fail(f"{message}{': ' + detail if detail else ''}")
-    return condition
-
-
-def listed(names, count=6):
-    names = sorted(names)
-    more = f" and {len(names) - count} more" if len(names) > count else ""
-    return ", ".join(names[:count]) + more
 
 
 # ------------------------------------------------------------------------------
