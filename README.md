@@ -33,7 +33,24 @@ outline met and an empty `signoff/pending`, and then passed every own
 check and built and checked the hand-off views (`runs/release_1_1.rst`,
 `runs/release_1_0.rst`). The Release 1.1 run took 9,083 s and ended
 `SIGNOFF PASS scamander: 28 passed` with nine own checks passed
-(`runs/signoff_release_1_1.txt`).
+(`runs/signoff_release_1_1.txt`). At the head, the three-lane level still
+builds the netlist and database of Release 1.1 (equal checksums of the
+synthesized netlist and unchanged stage inputs), its sign-off ended
+`SIGNOFF PASS scamander: 29 passed` with the Release 1.1 figures, and its
+hand-off views equal Release 1.1's but for dates (`runs/l4_first_pass.rst`,
+section 8).
+
+The four-lane derivative `scamander_l4` is the same RTL at `LANES` = 4,
+for a radio unit of 32 instances in four chains of eight. It is **not
+signed off**. It has been through its first full pass and its RTL freeze, and its
+closure, hand-off and release follow. The first pass ended `SIGNOFF FAIL
+scamander_l4: 26 passed; failed: slack, clocks`, with setup at SS 16.6 ps
+short on 6 endpoints and the clock pin slew at TT 1.9 ps over its limit on
+11 ring-node registers, and fixed its outline at 254.88 x 127.44 um
+(`runs/l4_first_pass.rst`, `runs/signoff_l4_first_pass.txt`; Scamander-ULC
+uplink beamforming combiner, section 8). Its figures come from the flow and
+configuration of commit 30133cc and are recorded in `runs/signoff.csv`
+beside the block's.
 
 ## Targets and results
 
@@ -63,6 +80,24 @@ typical-only timing view, so they are estimates.
 | SLVT share | at most 35% of cells | 7.7% | 8.1% | met (`make own-checks`) |
 | Static IR drop | 2% per rail | 0.96% VDD, 0.98% VSS | 0.83% VDD, 0.66% VSS | met |
 | Routing | M1-M7 signals, M8-M9 supply | 0 router markers, DRC and LVS pass | 0 router markers, DRC and LVS pass | met |
+
+The derivative's first pass is compared with the same targets below. It is
+not signed off, and its limits hold no outline goal yet.
+
+| Target | Limit | `scamander_l4` first pass (`runs/l4_first_pass.rst`) | Status |
+|---|---|---|---|
+| Core clock, setup at SS | 904.22 ps, slack >= 0 | -16.6 ps, 6 of 21,650 endpoints (`u_csr.head` to `u_cascade.add_data`) | **missed** |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +7.4 ps at FF (+21.4 at SS, +12.0 at TT) | met |
+| Clock pin slew | 60 ps at TT | 61.9 ps on 11 `ring_clk` pins of the ring node | **missed** |
+| Port registers' clock skew | 45.2 ps of the mean (`clk`) | 29.2 ps (`ring_clk`: 15.8 ps) | met |
+| Slew | 320 ps | 254.2 ps | met |
+| Throughput and cascade latency | 8 cycles, 4 enabled cycles | 8.000, 4 (four beats per subcarrier) | met |
+| Cells | at most 124,000 | 62,122 at synthesis, 77,756 placed | met |
+| Die and utilization | 2:1, 52% within one point | 254.88 x 127.44 um, 52.3% | met, outline fixed |
+| SLVT share | at most 35% of cells | 9.2% | met |
+| Static IR drop | 2% per rail | 1.05% VDD, 0.59% VSS | met |
+| Power on the workload at TT | none set (plan: 31 to 33 mW) | 32.7 mW | figure only |
+| Routing, DRC, LVS | as the block | 0 router markers, DRC and LVS pass | met |
 
 The power target is not a bar of the sign-off tool, whose limits give power
 as a figure only. It is held here by reading `power_mw` of the release run.
@@ -110,22 +145,46 @@ target is checked by reading the figure, not by the sign-off tool; the
 worst hold at FF (+8.3 ps) is now on the port `ring_in_data[13]`, which
 leaves the ring joint about 80 ps of neighbour skew where Release 1.0 left
 96; the worst slew at SS is 8.7 ps under its limit; the
-`sram_clock` check takes 20 to 26 minutes in Icarus and its broken
-inputs about 43.
+`sram_clock` check takes 20 to 26 minutes in Icarus (27 at four lanes)
+and its broken inputs about 43 (54 on the derivative's placed netlist).
+
+Open for the derivative, from its first pass: the setup miss on the head
+role bit into the cascade adder, whose register is clocked 73 ps after
+the adder's, and the delay chain that the tree builder puts ahead of the
+register tree; the clock pin slew of one `ring_clk` leaf; the repair
+stage's rerouting round, which took 3,058 s and lost 8 ps of setup; the
+lanes and banks, which the placer did not put side by side under their
+banks as the plan asks (fences on regions had no effect on this
+OpenROAD's placers); and everything the block's list above gives.
 
 ## Building and testing
 
+Every make target takes the level: `LEVEL=scamander` (the default, the
+three-lane block) or `LEVEL=scamander_l4` (the four-lane derivative). Each
+level has its own flow configuration (`flow/config.mk`, and
+`flow/config_l4.mk` on top of it), design description (`design.json`,
+`designs/scamander_l4.json`), sign-off configuration
+(`signoff/scamander.toml`, `signoff/scamander_l4.toml`) and build folder
+(`build/`, `build/scamander_l4/`), so the two never share stage results.
+The derivative's top `rtl/l4/scamander_l4.sv` is written by
+`scripts/gen_l4_top.py` from `rtl/scamander.sv`; edit the block's top and
+run the script.
+
 The test command is `make ci` (what `.ci/run` calls after installing what
-it needs). It runs the model's tests, checks that the committed test cases
-are what the model generates and that the supply feed points are what
-`scripts/bump_sources.py` writes, runs the sign-off tool on the lock, design
-rules, testbench, coverage and mutants, runs the testbench again on seeds 2
-to 4, takes the flow through placement with its checks, and runs the
-sign-off tool's early check on the placed database and the floorplan rules.
-CI passed all nine steps from a fresh clone with an empty HOME on commit
-a583392, the last before the Release 1.1 records, in 844 s, again on
-10a3e45, which adds those records, in 859 s, on 5222f2f in 895 s, and on Release
-1.0's commit 01f9f3f in 810 s (`runs/release_1_1.rst`, `runs/release_1_0.rst`).
+it needs). It runs the model's tests, checks that both sets of test cases
+are what the model generates, that the derivative's top is what the
+generator writes and that the supply feed points are what
+`scripts/bump_sources.py` writes, and checks that the four-lane testbench
+fails at the ID read of a three-lane top. Then, for both levels side by
+side, it runs the sign-off tool on the lock, design rules, testbench,
+coverage and mutants, the testbench again on seeds 2 to 4, the flow
+through placement with its checks, and the sign-off tool's early check on
+the placed database and the floorplan rules. CI passed all 17 steps from a
+fresh clone with an empty HOME on commit 0344630 in 1,077 s, while the
+derivative's sign-off and own checks ran on the same machine
+(`runs/l4_first_pass.rst`). Before the derivative, CI passed its nine
+steps on Release 1.1's records (commit 5222f2f) in 895 s and on Release
+1.0's commit 01f9f3f in 810 s.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and runs the
 whole sign-off, then the project's own checks (`runs/own_checks.rst`) and
@@ -138,7 +197,11 @@ to 30 detailed-route passes and three hours.
 `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to
 `runs/signoff.csv`, which the sign-off tool's record check then compares.
 `make power-breakdown` splits the power of a sign-off run by group, unit,
-clock and SRAM access.
+clock and SRAM access. `make unit-area` synthesizes the level again with
+its module boundaries kept and prints cells and area by unit.
+`make signoff LEVEL=scamander_l4` builds and signs off the derivative; its
+first pass took 3 hours 14 minutes of flow with 8 threads, 84 minutes of it
+in detailed routing and 51 in the repair stage's rerouting round.
 
 Release 1.0 stays buildable from its commit:
 `git clone <repository> scamander-1.0 && cd scamander-1.0 && git checkout 01f9f3f && make signoff FLOW_THREADS=8`,
@@ -152,7 +215,13 @@ clock pins, Liberty for each mode at SS, TT and FF (each written in its own
 session with one corner loaded), sign-off's SPEF at each corner and a
 stand-alone SDC for each mode and corner. `make handoff-check` holds them to
 each other. None of them are committed. The chip team's datasheet is
-`doc/integration.rst`.
+`doc/integration.rst`. `make handoff LEVEL=scamander_l4` builds the
+derivative's views into `build/scamander_l4/handoff/`, each named after its
+level, down to the Liberty library and cell, the LEF macro and the GDS top
+cell. `make handoff-both` reads both levels' Liberty, LEF, netlist and GDS
+in one OpenROAD session with a netlist of one instance of each, and
+`make handoff-compare HANDOFF_REFERENCE=<folder>` compares a level's views
+with a released set, dates aside.
 
 The project needs these tools, all installed on the build machine:
 
@@ -169,12 +238,13 @@ The project needs these tools, all installed on the build machine:
 | Folder | Contents |
 |---|---|
 | `doc/` | The specification (`scamander.rst`), interface specification, microarchitecture, verification plan, design review and integration notes |
-| `rtl/` | SystemVerilog RTL, one module per file, top `scamander` |
+| `rtl/` | SystemVerilog RTL, one module per file, top `scamander`; `rtl/l4/` holds the derivative's generated top |
+| `designs/` | The derivative's design description (the block's is `design.json`) |
 | `tb/` | Self-checking top-level testbench and the SRAM simulation model |
 | `model/` | Bit-exact Python reference model and the case generator |
-| `tests/` | Model tests and the generated test cases |
+| `tests/` | Model tests and the generated test cases of both levels (`tests/cases`, `tests/cases_l4`) |
 | `sdc/` | Constraints of the `func` and `shift` modes |
 | `flow/` | Flow settings and Tcl scripts by stage, driven by `make` |
 | `scripts/` | Flow checks, the project's own checks and the power breakdown |
-| `signoff/` | Sign-off configuration, the locked limits and the open items |
+| `signoff/` | Sign-off configuration of both levels, the settings they share, the locked limits and the open items |
 | `runs/` | Run records, report excerpts and layout pictures |
