@@ -279,7 +279,13 @@ layout, DRC, LVS and the static drop. ``runs/signoff_l4_first_pass.txt``
 holds the check lines, and ``runs/signoff.csv`` the derivative's figures
 beside the block's, which stay those of Release 1.1.
 
-The two misses are the first jobs of closure. The setup miss is the path
+The two misses are the first jobs of closure, and stand in
+``signoff/pending`` with their figures (rows ``scamander_l4:slack:setup/func/SS``,
+``scamander_l4:clocks:slew/func/TT`` and ``scamander_l4:clocks:slew/shift/TT``).
+With those rows, ``signoff run signoff/scamander_l4.toml --only
+slack,clocks`` on the same database printed both checks as ``OPEN`` with
+the same figures; the whole run above was made before the rows were added.
+``runs/scamander_l4_route.png`` is the final layout. The setup miss is the path
 of section 3, 6 endpoints in ``u_cascade.add_data``. The clock pin slew
 is on 11 registers of the ring node behind one ``ring_clk`` leaf, which
 the leaf stage had moved (``flow/clock_leaves.tcl``) and which drives them
@@ -424,7 +430,8 @@ The three-lane level keeps Release 1.1. Its stage inputs are unchanged
 so ``make`` takes the Release 1.1 build as current, and the synthesized
 netlist has the SHA-256 of the release run's (``03ac8727...``). At the head:
 
-- ``signoff run signoff/scamander.toml`` ended ``SIGNOFF PASS scamander:
+- ``signoff run signoff/scamander.toml``, on commit d701165 whose sign-off
+  inputs are the head's (``runs/signoff_head_scamander.txt``), ended ``SIGNOFF PASS scamander:
   29 passed`` with the figures of Release 1.1 (power 28.245 mW, setup
   +34.1 ps, hold +8.3 ps). It counts one check more than the release
   run, the record check, which compared the figures with

@@ -35,10 +35,11 @@ check and built and checked the hand-off views (`runs/release_1_1.rst`,
 `SIGNOFF PASS scamander: 28 passed` with nine own checks passed
 (`runs/signoff_release_1_1.txt`). At the head, the three-lane level still
 builds the netlist and database of Release 1.1 (equal checksums of the
-synthesized netlist and unchanged stage inputs), its sign-off ended
-`SIGNOFF PASS scamander: 29 passed` with the Release 1.1 figures, and its
-hand-off views equal Release 1.1's but for dates (`runs/l4_first_pass.rst`,
-section 8).
+synthesized netlist and unchanged stage inputs), its sign-off on commit
+d701165, whose sign-off inputs are the head's, ended `SIGNOFF PASS
+scamander: 29 passed` with the Release 1.1 figures, and its hand-off views
+equal Release 1.1's but for dates (`runs/signoff_head_scamander.txt`,
+`runs/l4_first_pass.rst`, section 8).
 
 The four-lane derivative `scamander_l4` is the same RTL at `LANES` = 4,
 for a radio unit of 32 instances in four chains of eight. It is **not
@@ -82,7 +83,15 @@ typical-only timing view, so they are estimates.
 | Routing | M1-M7 signals, M8-M9 supply | 0 router markers, DRC and LVS pass | 0 router markers, DRC and LVS pass | met |
 
 The derivative's first pass is compared with the same targets below. It is
-not signed off, and its limits hold no outline goal yet.
+not signed off, and its limits hold no outline goal yet. Its two misses
+stand in `signoff/pending` with their figures, so that its sign-off runs
+print them as open items.
+
+![Layout of the derivative](runs/scamander_l4_route.png)
+
+*Final layout of the derivative's first full pass (`runs/l4_first_pass.rst`,
+flow and configuration of commit 30133cc), drawn by
+`scripts/layout_image.tcl`.*
 
 | Target | Limit | `scamander_l4` first pass (`runs/l4_first_pass.rst`) | Status |
 |---|---|---|---|
@@ -148,7 +157,17 @@ leaves the ring joint about 80 ps of neighbour skew where Release 1.0 left
 `sram_clock` check takes 20 to 26 minutes in Icarus (27 at four lanes)
 and its broken inputs about 43 (54 on the derivative's placed netlist).
 
-Open for the derivative, from its first pass: the setup miss on the head
+Closed for the derivative in its first pass (issue "Four-lane derivative"):
+the level variable and the generated top, one testbench for both levels
+with two case sets, the first full pass to GDS with sign-off in both modes,
+the nine own checks and their broken inputs, the hand-off views of both
+levels read in one session, CI of both levels side by side, the stage
+comparison that keeps the repair margins, the power by group and the RTL
+freeze with its outline (review findings R4-1 to R4-5 in the design
+review).
+
+Open for the derivative, from its first pass (rows in `signoff/pending`):
+the setup miss on the head
 role bit into the cascade adder, whose register is clocked 73 ps after
 the adder's, and the delay chain that the tree builder puts ahead of the
 register tree; the clock pin slew of one `ring_clk` leaf; the repair
