@@ -447,7 +447,8 @@ fresh clone of commit 0344630 with an empty HOME in 1,077 s, while the
 derivative's sign-off and own checks ran on the same machine. Each level's
 flow to placement took 666 s (block) and 766 s (derivative) of that. It
 passed again on commit 9f87ddd, which adds this record, in 1,023 s with
-nothing else running.
+nothing else running, and on 9d59039, which adds the derivative's rows to
+``signoff/pending``, in 946 s.
 
 9 Power and the radio unit
 ==============================================================================

@@ -202,7 +202,8 @@ the placed database and the floorplan rules. CI passed all 17 steps from a
 fresh clone with an empty HOME on commit 0344630 in 1,077 s, while the
 derivative's sign-off and own checks ran on the same machine, and again on
 9f87ddd, with the first pass's records, in 1,023 s on an otherwise idle
-machine (`runs/l4_first_pass.rst`). Before the derivative, CI passed its nine
+machine, and on 9d59039, with the derivative's rows in `signoff/pending`,
+in 946 s (`runs/l4_first_pass.rst`). Before the derivative, CI passed its nine
 steps on Release 1.1's records (commit 5222f2f) in 895 s and on Release
 1.0's commit 01f9f3f in 810 s.
 
