@@ -101,5 +101,10 @@ max    = 8.0
 figure = "bench_cascade_latency"         # enabled core cycles, csc_in to csc_out
 max    = 4
 
-# The outline is fixed at the derivative's RTL freeze, from its first full
-# pass at 52%, and is then added here as a goal on die_area_um2.
+# Outline fixed at the derivative's RTL freeze: 2:1 die of 254.88 x 127.44 um
+# (core 250.56 x 123.12 um), which holds the first full pass's cells, taps
+# and SRAMs at 52.3%.
+[[goal]]
+figure = "die_area_um2"
+min    = 32430.0
+max    = 32530.0
