@@ -72,6 +72,13 @@ set ::clock_tree_built 1
 source $::env(SCAMANDER_SDC)
 estimate_parasitics -placement
 
+# Tree balance and leaf drive, on propagated clocks
+source [file join [file dirname [info script]] clock_balance.tcl]
+clock_leaves::restore
+detailed_placement
+source $::env(SCAMANDER_SDC)
+estimate_parasitics -placement
+
 # Scan chain ends on registers near the mean arrival, and scan port buffers
 source [file join [file dirname [info script]] scan_ends.tcl]
 detailed_placement

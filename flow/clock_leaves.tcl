@@ -19,6 +19,13 @@
 # At those loads BUFx6f is as fast as BUFx12 (19.1 and 22.1 ps at 11.5 fF,
 # TT) with the same input pin, for about half its internal energy, so the
 # tree's balance and the parent nets stay as they were.
+#
+# A leaf whose clock pins then see more than 50 ps of slew at SS on the
+# placement estimate gets its BUFx12 back, once the clocks are propagated.
+# The first pass of scamander_l4 had a ring_clk leaf of 16 registers, a
+# reset synchronizer 36 um away and a dummy load, whose BUFx6f gave 75 ps
+# there and 61.9 ps at TT once routed. Routed TT slew came out at 0.48 to
+# 1.04 times the SS placement estimate, so 50 ps stays under the 60 ps limit.
 
 namespace eval clock_leaves {
     variable reach [ord::microns_to_dbu 50.0]
@@ -128,6 +135,36 @@ proc clock_leaves::size {} {
         incr sized
     }
     utl::info FLW 950 "clock_leaves: $sized leaf buffers sized to BUFx6f"
+}
+
+proc clock_leaves::restore {} {
+    set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    set restored 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $inst
+            } elseif {[[$inst getMaster] isSequential] && [$iterm getMTerm] ne "NULL"
+                      && [[$iterm getMTerm] getName] eq "CLK"} {
+                set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
+                set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+            }
+        }
+        if {$driver eq "" || [[$driver getMaster] getName] ne "BUFx6f_ASAP7_75t_L" || $worst <= 50.0} {
+            continue
+        }
+        $driver swapMaster $master
+        utl::info FLW 955 [format "clock_leaves: %s back to BUFx12, %.1f ps at its clock pins" \
+                               [$driver getName] $worst]
+        incr restored
+    }
+    utl::info FLW 956 "clock_leaves: $restored leaf buffers back to BUFx12"
 }
 
 proc clock_leaves::place_at_middle {inst sinks} {

@@ -323,6 +323,15 @@ if {[tcl::mathop::+ {*}[dict values $misses]] == 0} {
 # 3. Repair with moves, then legalization and reroute
 # ------------------------------------------------------------------------------
 
+# The round's repair judges new and moved nets by their estimate. On the
+# first pass of scamander_l4 it took the head path from -8.5 to -16.6 ps
+# once rerouted and extracted, so the database before the round is written
+# here and kept if the round ends with less setup slack.
+set inplace_setup [worst_slack -max]
+set inplace_hold  [worst_slack -min]
+orfs_write_db $results/5_4_eco_inplace.odb
+orfs_write_sdc $results/5_4_eco_inplace.sdc
+
 # The incremental route opened in section 2 stays open for this round
 remove_fillers
 
@@ -491,25 +500,38 @@ proc eco_split_pin_nets {block} {
 # of run 4's round. It stops with DRT-1231 on a pin whose wire an earlier
 # route split on a gcell edge inside that pin, once a later pass puts a
 # worker edge there (pass 3 in runs 4 and 5, on the D and SI pins of two scan
-# flops). Both kinds are dropped ahead of every detailed route and routed
-# afresh.
+# flops). Nets of the second kind are dropped ahead of every detailed route
+# and routed afresh. The clock nets keep their wires and lose their rule for
+# the round only: dropping them, as the first pass of scamander_l4 did,
+# rerouted all 558 over the whole die, took 51 minutes and moved the
+# clock arrivals, which cost 8 ps of setup.
 proc eco_drop_wires {} {
     set block [ord::get_db_block]
     set split [eco_split_pin_nets $block]
-    set clock 0
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL"} {
             continue
         }
         if {[$net getNonDefaultRule] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr clock
-        } elseif {[dict exists $split [$net getName]]} {
+            dict set ::eco_clock_rules [$net getName] [$net getNonDefaultRule]
+            $net setNonDefaultRule NULL
+        }
+        if {[dict exists $split [$net getName]]} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    utl::info FLW 989 "eco: wires of $clock clock-rule nets and [dict size $split] nets split in a pin dropped"
+    utl::info FLW 989 "eco: [dict size $::eco_clock_rules] clock nets routed as they are, without their rule; wires of [dict size $split] nets split in a pin dropped"
 }
+
+proc eco_restore_rules {} {
+    set block [ord::get_db_block]
+    dict for {name rule} $::eco_clock_rules {
+        [$block findNet $name] setNonDefaultRule $rule
+    }
+    utl::info FLW 975 "eco: rule of [dict size $::eco_clock_rules] clock nets restored"
+}
+
+set ::eco_clock_rules {}
 
 # Should DRT-1231 still stop the route, every signal wire is dropped and the
 # block is routed afresh from its global route, as the route stage routes it.
@@ -540,6 +562,8 @@ for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
     eco_detailed_route $route_args
 }
 
+eco_restore_rules
+
 if {![design_is_routed]} {
     utl::error FLW 972 "eco: the block has unrouted nets after the round"
 }
@@ -569,3 +593,15 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/5_4_eco_after.spef
 eco_read_spef $results/5_4_eco_after.spef
 eco_report "after repair"
+
+set round_setup [worst_slack -max]
+set round_hold  [worst_slack -min]
+if {$round_setup <= $inplace_setup || $round_hold < min($inplace_hold, $::env(ECO_HOLD_MARGIN))} {
+    utl::warn FLW 991 [format "eco: the round took setup from %.1f to %.1f ps and hold from %.1f to %.1f ps; the database before it is kept" \
+                           $inplace_setup $round_setup $inplace_hold $round_hold]
+    file copy -force $results/5_4_eco_inplace.odb $results/5_4_eco.odb
+    file copy -force $results/5_4_eco_inplace.sdc $results/5_4_eco.sdc
+} else {
+    utl::info FLW 992 [format "eco: the round took setup from %.1f to %.1f ps and hold from %.1f to %.1f ps" \
+                           $inplace_setup $round_setup $inplace_hold $round_hold]
+}

@@ -55,7 +55,7 @@ FLOORPLAN_INPUTS = $(FLOW_STAGES)/synth.hash flow/setup.tcl \
                    flow/pins.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl
 PLACE_INPUTS     = $(FLOW_STAGES)/floorplan.hash flow/scan_stitch.tcl flow/supplies.tcl
 CTS_INPUTS       = $(FLOW_STAGES)/place.hash flow/config_route.mk flow/clock_prepare.tcl \
-                   flow/clock.tcl flow/clock_leaves.tcl flow/scan_ends.tcl
+                   flow/clock.tcl flow/clock_leaves.tcl flow/clock_balance.tcl flow/scan_ends.tcl
 GRT_INPUTS       = $(FLOW_STAGES)/cts.hash
 ROUTE_INPUTS     = $(FLOW_STAGES)/grt.hash
 ECO_INPUTS       = $(FLOW_STAGES)/route.hash flow/extract.tcl flow/eco.tcl
@@ -134,10 +134,16 @@ $(FLOW_STAGES)/grt.done: $(FLOW_STAGES)/grt.hash
 	$(call flow_timed,grt)
 	@touch $@
 
+# Two levels built side by side on one machine take turns in detailed
+# routing, which needs about 25 GB at either size, when FLOW_ROUTE_LOCK
+# names a lock file that both runs share.
+FLOW_ROUTE_LOCK ?=
+ROUTE_TURN       = $(if $(FLOW_ROUTE_LOCK),flock $(FLOW_ROUTE_LOCK))
+
 # Detailed routing and filler cells
 $(FLOW_STAGES)/route.done: $(FLOW_STAGES)/route.hash
 	@date +%s > $(FLOW_STAGES)/route.start
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ROUTE_TURN) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call flow_timed,route)
 	@touch $@
 
@@ -152,7 +158,7 @@ $(FLOW_STAGES)/eco.done: $(FLOW_STAGES)/eco.hash
 	rm -f $(FLOW_RESULTS)/5_4_eco*
 	$(ORFS) SCAMANDER_EXTRACT_ODB=5_3_fillcell.odb SCAMANDER_EXTRACT_SPEF=5_4_eco_before.spef \
 	        RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract run
-	timeout -s TERM $(ECO_TIME_LIMIT) $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run \
+	$(ROUTE_TURN) timeout -s TERM $(ECO_TIME_LIMIT) $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run \
 	    || { echo "eco: the repair stage failed or ran over $(ECO_TIME_LIMIT)"; exit 1; }
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
@@ -171,7 +177,8 @@ $(FLOW_STAGES)/final.done: $(FLOW_STAGES)/final.hash
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts grt route eco final check-floorplan check-place report-place place-image route-image unit-area clean-flow
+.PHONY: synth floorplan place cts grt route eco final check-floorplan check-place report-place place-image route-image clock-branches \
+        unit-area clean-flow
 
 synth: $(FLOW_STAGES)/synth.done
 
@@ -212,6 +219,20 @@ route-image: $(FLOW_STAGES)/final.done
 	SCAMANDER_ODB=$(FLOW_RESULTS)/6_final.odb SCAMANDER_IMAGE=$(abspath $(FLOW_STAGES))/route.png \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl
 	convert $(FLOW_STAGES)/route.png -colors 32 PNG8:runs/$(LEVEL)_route.png
+
+# Clock arrival by branch at SS, TT and FF, on sign-off's parasitics of the
+# final database
+BRANCH_DIR ?= $(LEVEL_BUILD)/clock_branches
+
+clock-branches:
+	@mkdir -p $(BRANCH_DIR)
+	for corner in SS TT FF; do \
+	    BRANCH_CORNER=$$corner BRANCH_ODB=$(FLOW_RESULTS)/6_final.odb BRANCH_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+	    BRANCH_OUT=$(BRANCH_DIR)/$$corner.tsv openroad -no_init -exit -threads 2 scripts/clock_branches.tcl \
+	        > $(BRANCH_DIR)/$$corner.log 2>&1 & \
+	done; wait
+	python3 scripts/clock_branches.py --corner SS $(BRANCH_DIR)/SS.tsv --corner TT $(BRANCH_DIR)/TT.tsv \
+	    --corner FF $(BRANCH_DIR)/FF.tsv | tee $(BRANCH_DIR)/clock_branches.txt
 
 # Area by unit from a synthesis that keeps the module boundaries, in a build
 # folder of its own. It has more cells than the flow's flat synthesis, since
