@@ -6,6 +6,7 @@
 include flow/flow.mk
 include flow/own_checks.mk
 include flow/handoff.mk
+include flow/chain.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -788,3 +788,45 @@ def run_script(script_path):
         elif opcode == OP_END:
             break
     return expected, mismatches
+
+
+# -----------------------------------------------------------------------------
+# Chain of instances
+# -----------------------------------------------------------------------------
+
+def chain_symbol(blocks, seeds, subcarriers=SUBCARRIERS):
+    """Strobe every block of a chain, head first, and run the first
+    subcarriers of a symbol through it, each block on its own samples.
+    Returns the output beats of every position."""
+    if not blocks[0].role & ROLE_HEAD:
+        raise ScriptError("the first block of a chain must have the head bit set")
+    if not 0 < subcarriers <= SUBCARRIERS:
+        raise ScriptError(f"{subcarriers} subcarriers asked of a symbol of {SUBCARRIERS}")
+
+    outputs = []
+    upstream = None
+    for block, seed in zip(blocks, seeds):
+        block.strobe()
+        symbol = block.symbol_number
+        if block.shadow_symbol != symbol:
+            raise ScriptError("first bank was not prepared for this symbol")
+
+        banks = [block.shadow_bank]
+        for subband in range(1, SUBBANDS):
+            banks.append(block.prepare_bank(block.current_set, subband))
+        block.prepare_next_first_bank()
+
+        role = block.role
+        shift = block.shift
+        beats = []
+        for subcarrier in range(subcarriers):
+            bank = banks[subband_of(subcarrier)]
+            samples = [sample(seed, symbol, subcarrier, antenna) for antenna in range(ANTENNAS)]
+            for layer in range(LANES):
+                local = lane_sum(samples, [bank[antenna][layer] for antenna in range(ANTENNAS)])
+                before = unpack_beat(upstream[len(beats)]) if upstream is not None else (0, 0)
+                beats.append(pack_beat(cascade_output(role, shift, before[0], local[0]),
+                                       cascade_output(role, shift, before[1], local[1])))
+        outputs.append(beats)
+        upstream = beats
+    return outputs

@@ -185,7 +185,7 @@ SDC read again).
    * - Placement, ideal clocks
      - -61.5 ps (6.8% of the period)
      - -12.6 ps
-     - -68.7 ps
+     - -15.6 ps
      - -12.6 ps
    * - Clock tree and its repair
      - -36.4 ps (4.0%)

@@ -1,0 +1,68 @@
+# ==============================================================================
+# chain.mk
+# Chain of eight instances, timed and simulated
+# ==============================================================================
+
+CHAIN_WORK         ?= $(LEVEL_BUILD)/chain
+
+# ------------------------------------------------------------------------------
+# Joint timing from the hand-off views
+# ------------------------------------------------------------------------------
+
+# Chain pitch of each level, from the integration notes
+CHAIN_PITCH_scamander    := 241.92
+CHAIN_PITCH_scamander_l4 := 254.88
+CHAIN_OTHER_LEVEL        := $(if $(filter scamander,$(LEVEL)),scamander_l4,scamander)
+
+CHAIN_VIEWS        ?= $(HANDOFF_DIR)
+CHAIN_PITCH        ?= $(CHAIN_PITCH_$(LEVEL))
+CHAIN_MODE         ?= func
+
+# The Liberty views of Release 1.1 and of the derivative's first pass hold
+# no derate, so the check puts the SDC's on the models' arcs. Views that
+# carry the derates already are timed with none.
+CHAIN_DERATE       ?= sdc
+
+# Clock arrival at each instance in ps, head first. Every second instance
+# is late by the neighbour skew that the integration notes allow at the
+# cascade and ring joints, so that odd joints see it against hold and even
+# joints against setup.
+CHAIN_CLK_ARRIVAL  ?= 0 83 0 83 0 83 0 83
+CHAIN_RING_ARRIVAL ?= 0 80 0 80 0 80 0 80
+
+.PHONY: chain-eight chain-eight-bad chain-sim chain-sim-bad
+
+chain-eight:
+	python3 scripts/chain/chain_eight.py --cell $(LEVEL) --views $(CHAIN_VIEWS) --mode $(CHAIN_MODE) \
+	    --pitch $(CHAIN_PITCH) --clk-arrival "$(CHAIN_CLK_ARRIVAL)" --ring-arrival "$(CHAIN_RING_ARRIVAL)" \
+	    --derate $(CHAIN_DERATE) --tech-lef $(HANDOFF_TECH_LEF) --work $(CHAIN_WORK)/eight \
+	    --figure $(CHAIN_WORK)/chain_eight.txt
+
+# The timing check once on each broken input, which it must fail
+chain-eight-bad:
+	CHAIN_CELL=$(LEVEL) CHAIN_VIEWS=$(CHAIN_VIEWS) CHAIN_MODE=$(CHAIN_MODE) CHAIN_PITCH=$(CHAIN_PITCH) \
+	CHAIN_OTHER_PITCH=$(CHAIN_PITCH_$(CHAIN_OTHER_LEVEL)) CHAIN_CLK_ARRIVAL="$(CHAIN_CLK_ARRIVAL)" \
+	CHAIN_RING_ARRIVAL="$(CHAIN_RING_ARRIVAL)" CHAIN_DERATE=$(CHAIN_DERATE) CHAIN_TECH_LEF=$(HANDOFF_TECH_LEF) \
+	CHAIN_WORK=$(CHAIN_WORK)/eight_bad \
+	    bash tests/own/chain_eight_bad.sh
+
+# ------------------------------------------------------------------------------
+# RTL simulation against the model
+# ------------------------------------------------------------------------------
+
+# Verilator, because it builds and runs the chain in a fraction of the time
+# that Icarus takes (run record "Chain of eight")
+CHAIN_SIMULATOR    ?= verilator
+CHAIN_SUBCARRIERS  ?= 3276
+CHAIN_SIM_BUILD    ?= $(CHAIN_WORK)/build_$(CHAIN_SIMULATOR)
+
+chain-sim:
+	python3 scripts/chain/chain_sim.py --level $(LEVEL) --simulator $(CHAIN_SIMULATOR) \
+	    --subcarriers $(CHAIN_SUBCARRIERS) --build $(CHAIN_SIM_BUILD) --work $(CHAIN_WORK)/sim \
+	    --figure $(CHAIN_WORK)/chain_sim.txt
+
+# The simulation once with a misconfigured instance of each kind, which it
+# must fail, on the build of chain-sim
+chain-sim-bad:
+	CHAIN_LEVEL=$(LEVEL) CHAIN_SIMULATOR=$(CHAIN_SIMULATOR) CHAIN_SUBCARRIERS=$(CHAIN_SUBCARRIERS) \
+	CHAIN_BUILD=$(CHAIN_SIM_BUILD) CHAIN_WORK=$(CHAIN_WORK)/sim_bad bash tests/own/chain_sim_bad.sh
