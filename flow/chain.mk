@@ -18,9 +18,11 @@ CHAIN_VIEWS        ?= $(HANDOFF_DIR)
 CHAIN_PITCH        ?= $(CHAIN_PITCH_$(LEVEL))
 CHAIN_MODE         ?= func
 
-# The Liberty views of Release 1.1 and of the derivative's first pass hold
-# no derate, so the check puts the SDC's on the models' arcs. Views that
-# carry the derates already are timed with none.
+# The SDC's derates go on the models' arcs. Views written since the derates
+# were carried (run record "Derated Liberty views") then count them twice,
+# which is pessimistic for setup. For hold it offsets part of the views'
+# late-only clock-to-output, which is up to 76 ps above the early arrival at
+# SS. CHAIN_DERATE=none times the views as they are.
 CHAIN_DERATE       ?= sdc
 
 # Clock arrival at each instance in ps, head first. Every second instance

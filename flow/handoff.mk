@@ -105,6 +105,15 @@ $(HANDOFF_DIR)/$(HANDOFF_CELL)_%.spef: $(HANDOFF_SAME_LAYOUT)
 # Constraints and timing models
 # ------------------------------------------------------------------------------
 
+# The output port nets' parasitics alone, which the timing sessions read
+# again after each new port load
+HANDOFF_PORT_NETS  := $(HANDOFF_DIR)/port_nets
+HANDOFF_PORT_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PORT_NETS)/$(HANDOFF_CELL)_$(corner).spef)
+
+$(HANDOFF_PORT_NETS)/$(HANDOFF_CELL)_%.spef: $(HANDOFF_SAME_LAYOUT) scripts/handoff/port_spef.py
+	@mkdir -p $(HANDOFF_PORT_NETS)
+	$(call handoff_step,python3 scripts/handoff/port_spef.py $(HANDOFF_SPEF_DIR)/$*.spef $@)
+
 $(HANDOFF_DIR)/$(HANDOFF_CELL)_func_%.sdc: $(HANDOFF_SAME_LAYOUT) sdc/scamander_func.sdc scripts/handoff/write_sdc.tcl
 	$(call handoff_step,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_SPEF_DIR)/$*.spef HANDOFF_SDC=sdc/scamander_func.sdc \
 	    HANDOFF_MODE=func HANDOFF_CORNER=$* HANDOFF_CELL=$(HANDOFF_CELL) HANDOFF_OUTPUT=$@ HANDOFF_LIBS="$(call handoff_libs,$*)" \
@@ -116,15 +125,44 @@ $(HANDOFF_DIR)/$(HANDOFF_CELL)_shift_%.sdc: $(HANDOFF_SAME_LAYOUT) sdc/scamander
 	    $(HANDOFF_OPENROAD) scripts/handoff/write_sdc.tcl)
 
 # Each model is timed with the stand-alone SDC of its mode and corner
-$(HANDOFF_DIR)/$(HANDOFF_CELL)_func_%.lib: $(HANDOFF_DIR)/$(HANDOFF_CELL)_func_%.sdc $(HANDOFF_SAME_LAYOUT) scripts/handoff/write_liberty.tcl
+$(HANDOFF_DIR)/$(HANDOFF_CELL)_func_%.lib: $(HANDOFF_DIR)/$(HANDOFF_CELL)_func_%.sdc $(HANDOFF_PORT_NETS)/$(HANDOFF_CELL)_%.spef \
+        $(HANDOFF_SAME_LAYOUT) scripts/handoff/write_liberty.tcl scripts/handoff/model_sdc.tcl
 	$(call handoff_step,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_SPEF_DIR)/$*.spef HANDOFF_SDC=$< \
+	    HANDOFF_PORT_SPEF=$(HANDOFF_PORT_NETS)/$(HANDOFF_CELL)_$*.spef \
 	    HANDOFF_MODE=func HANDOFF_CORNER=$* HANDOFF_CELL=$(HANDOFF_CELL) HANDOFF_OUTPUT=$@ HANDOFF_LIBS="$(call handoff_libs,$*)" \
 	    $(HANDOFF_OPENROAD) scripts/handoff/write_liberty.tcl)
 
-$(HANDOFF_DIR)/$(HANDOFF_CELL)_shift_%.lib: $(HANDOFF_DIR)/$(HANDOFF_CELL)_shift_%.sdc $(HANDOFF_SAME_LAYOUT) scripts/handoff/write_liberty.tcl
+$(HANDOFF_DIR)/$(HANDOFF_CELL)_shift_%.lib: $(HANDOFF_DIR)/$(HANDOFF_CELL)_shift_%.sdc $(HANDOFF_PORT_NETS)/$(HANDOFF_CELL)_%.spef \
+        $(HANDOFF_SAME_LAYOUT) scripts/handoff/write_liberty.tcl scripts/handoff/model_sdc.tcl
 	$(call handoff_step,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_SPEF_DIR)/$*.spef HANDOFF_SDC=$< \
+	    HANDOFF_PORT_SPEF=$(HANDOFF_PORT_NETS)/$(HANDOFF_CELL)_$*.spef \
 	    HANDOFF_MODE=shift HANDOFF_CORNER=$* HANDOFF_CELL=$(HANDOFF_CELL) HANDOFF_OUTPUT=$@ HANDOFF_LIBS="$(call handoff_libs,$*)" \
 	    $(HANDOFF_OPENROAD) scripts/handoff/write_liberty.tcl)
+
+# ------------------------------------------------------------------------------
+# Flat timing for the check
+# ------------------------------------------------------------------------------
+
+# Flat timing of the database in each mode and corner, with the view's SDC
+# and the corner's parasitics, against which the check holds every value of
+# the Liberty views. It is timed again whenever a view or its SDC changes.
+HANDOFF_FLAT      ?= $(HANDOFF_DIR)/flat
+HANDOFF_FLAT_RUNS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(HANDOFF_FLAT)/$(HANDOFF_CELL)_$(mode)_$(corner).flat))
+
+$(HANDOFF_FLAT)/$(HANDOFF_CELL)_func_%.flat: $(HANDOFF_DIR)/$(HANDOFF_CELL)_func_%.lib $(HANDOFF_DIR)/$(HANDOFF_CELL)_func_%.sdc \
+        $(HANDOFF_PORT_NETS)/$(HANDOFF_CELL)_%.spef $(HANDOFF_SAME_LAYOUT) scripts/handoff/flat_arcs.tcl scripts/handoff/model_sdc.tcl
+	$(call handoff_step,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_SPEF_DIR)/$*.spef \
+	    HANDOFF_PORT_SPEF=$(HANDOFF_PORT_NETS)/$(HANDOFF_CELL)_$*.spef HANDOFF_SDC=$(HANDOFF_DIR)/$(HANDOFF_CELL)_func_$*.sdc \
+	    HANDOFF_VIEW=$(HANDOFF_DIR)/$(HANDOFF_CELL)_func_$*.lib HANDOFF_LIBS="$(call handoff_libs,$*)" \
+	    HANDOFF_REPORTS=$(HANDOFF_FLAT)/$(HANDOFF_CELL)_func_$* HANDOFF_OUTPUT=$@ $(HANDOFF_OPENROAD) scripts/handoff/flat_arcs.tcl)
+
+$(HANDOFF_FLAT)/$(HANDOFF_CELL)_shift_%.flat: $(HANDOFF_DIR)/$(HANDOFF_CELL)_shift_%.lib $(HANDOFF_DIR)/$(HANDOFF_CELL)_shift_%.sdc \
+        $(HANDOFF_PORT_NETS)/$(HANDOFF_CELL)_%.spef $(HANDOFF_SAME_LAYOUT) scripts/handoff/flat_arcs.tcl scripts/handoff/model_sdc.tcl
+	$(call handoff_step,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_SPEF_DIR)/$*.spef \
+	    HANDOFF_PORT_SPEF=$(HANDOFF_PORT_NETS)/$(HANDOFF_CELL)_$*.spef HANDOFF_SDC=$(HANDOFF_DIR)/$(HANDOFF_CELL)_shift_$*.sdc \
+	    HANDOFF_VIEW=$(HANDOFF_DIR)/$(HANDOFF_CELL)_shift_$*.lib HANDOFF_LIBS="$(call handoff_libs,$*)" \
+	    HANDOFF_REPORTS=$(HANDOFF_FLAT)/$(HANDOFF_CELL)_shift_$* HANDOFF_OUTPUT=$@ $(HANDOFF_OPENROAD) scripts/handoff/flat_arcs.tcl)
 
 # ------------------------------------------------------------------------------
 # Targets
@@ -133,18 +171,20 @@ $(HANDOFF_DIR)/$(HANDOFF_CELL)_shift_%.lib: $(HANDOFF_DIR)/$(HANDOFF_CELL)_shift
 .PHONY: handoff handoff-check handoff-bad-inputs handoff-both handoff-both-bad handoff-compare \
         handoff-compare-bad clean-handoff
 
-handoff: $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_PORT_SPEFS)
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR)"
 
-handoff-check:
+handoff-check: $(HANDOFF_FLAT_RUNS)
 	python3 scripts/handoff/check_views.py --cell $(HANDOFF_CELL) --views $(HANDOFF_DIR) --odb $(HANDOFF_ODB) \
 	    --liberty SS "$(call handoff_libs,SS)" --liberty TT "$(call handoff_libs,TT)" \
-	    --liberty FF "$(call handoff_libs,FF)" --work $(HANDOFF_DIR)/check
+	    --liberty FF "$(call handoff_libs,FF)" --flat $(HANDOFF_FLAT) --work $(HANDOFF_DIR)/check
 
-# The check once on each broken copy of the views, which it must fail
-handoff-bad-inputs:
+# The check once on each broken copy of the views, which it must fail. The
+# copies are held to the flat timing of the views that they were made from.
+handoff-bad-inputs: $(HANDOFF_FLAT_RUNS)
 	HANDOFF_CELL=$(HANDOFF_CELL) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(HANDOFF_ODB) \
-	HANDOFF_SPEF_DIR=$(HANDOFF_SPEF_DIR) HANDOFF_WORK=$(HANDOFF_DIR)/bad \
+	HANDOFF_SPEF_DIR=$(HANDOFF_SPEF_DIR) HANDOFF_PORT_NETS=$(HANDOFF_PORT_NETS) HANDOFF_FLAT=$(HANDOFF_FLAT) \
+	HANDOFF_WORK=$(HANDOFF_DIR)/bad \
 	HANDOFF_LIBS_SS="$(call handoff_libs,SS)" HANDOFF_LIBS_TT="$(call handoff_libs,TT)" \
 	HANDOFF_LIBS_FF="$(call handoff_libs,FF)" bash tests/own/handoff_bad.sh views
 

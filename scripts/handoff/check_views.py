@@ -339,6 +339,22 @@ def arcs_of(pin):
     return found
 
 
+# Every table of every arc, as {(pin, related pin, timing type, table): (loads, values)}
+def arc_tables(pins):
+    found = {}
+    for name, pin in pins.items():
+        for group in pin["groups"]:
+            if group["kind"] != "timing":
+                continue
+            related = group["attributes"].get("related_pin", "")
+            kind = group["attributes"].get("timing_type", "")
+            for table in group["groups"]:
+                numbers = [[float(v) for v in ",".join(table["attributes"].get(axis, [])).split(",") if v.strip()]
+                           for axis in ("index_1", "values")]
+                found[(name, related, kind, table["kind"])] = tuple(numbers)
+    return found
+
+
 def corner_voltage(files):
     for file in files:
         opener = gzip.open if file.endswith(".gz") else open
@@ -362,13 +378,17 @@ def read_constraints(path):
     for clock, port in re.findall(r"^set_(?:input|output)_delay \S+ -clock \[get_clocks \{([^}]+)\}\].*"
                                   r"\[get_ports \{([^}]+)\}\]$", text, re.M):
         budgets.setdefault(port, set()).add(sources.get(clock, clock))
-    return {"clocks": set(sources.values()), "constant": constant, "no_hold": no_hold, "budgets": budgets}
+    loads = {port: float(load) for load, port in
+             re.findall(r"^set_load -pin_load (\S+) \[get_ports \{([^}]+)\}\]$", text, re.M)}
+    return {"clocks": set(sources.values()), "constant": constant, "no_hold": no_hold, "budgets": budgets,
+            "sources": sources, "loads": loads}
 
 
 def check_liberties(views, database, lef_area, voltages, mode):
     signal = {name: port["direction"] for name, port in database["ports"].items() if not port["supply"]}
     supply = {name for name, port in database["ports"].items() if port["supply"]}
     models = {}
+    tables = {}
     for corner in CORNERS:
         path = views / f"{TOP}_{mode}_{corner}.lib"
         try:
@@ -396,7 +416,8 @@ def check_liberties(views, database, lef_area, voltages, mode):
         check(pg_pins == supply, f"{path.name} supply pins are {listed(supply)}", f"found {listed(pg_pins)}")
         models[corner] = {name: arcs_of(pin) for name, pin in pins.items()}
         models[corner]["_clocks"] = {name for name, pin in pins.items() if pin["attributes"].get("clock") == "true"}
-    return models
+        tables[corner] = arc_tables(pins)
+    return models, tables
 
 
 def check_arcs(models, database, constraints, mode):
@@ -462,6 +483,222 @@ def check_arcs(models, database, constraints, mode):
                 if not slow or len(slow) != len(fast) or any(f >= s for f, s in zip(fast, slow)):
                     slower.append(f"{name} {table}")
     check(compared and not slower, f"{mode} FF clock-to-output is below SS in all {compared} tables", listed(slower))
+
+
+# ------------------------------------------------------------------------------
+# Flat timing
+# ------------------------------------------------------------------------------
+
+# Every value of a Liberty view must agree with flat timing of the database
+# with the SDC, its derates and the corner's parasitics, within the larger of
+# the two limits.
+ARC_PERCENT = 2.0
+ARC_PS      = 3.0
+
+ARC_CLASSES = {"setup_rising": "setup", "setup_falling": "setup", "hold_rising": "hold", "hold_falling": "hold",
+               "min_clock_tree_path": "clock tree", "max_clock_tree_path": "clock tree",
+               "rising_edge": "clock-to-output", "falling_edge": "clock-to-output"}
+
+NUMBER = r"-?\d+\.\d+"
+CHECK_TERMS = re.compile(r"(library (setup|hold|recovery|removal) time|clock gating (setup|hold) time)$")
+
+
+def report_paths(path):
+    text = path.read_text()
+    if "Startpoint:" not in text:
+        raise RuntimeError(f"no paths in {path.name}")
+    for block in text.split("Startpoint:")[1:]:
+        group = re.search(r"^Path Group: (.*)$", block, re.M)
+        side = re.search(r"^Path Type: (max|min)$", block, re.M)
+        lines = []
+        for line in block.splitlines():
+            match = re.match(rf"^\s*((?:{NUMBER}\s+)*)(.*?)\s*$", line)
+            numbers = [float(value) for value in match.group(1).split()]
+            if numbers:
+                lines.append((numbers, match.group(2)))
+        if not group or not side:
+            raise RuntimeError(f"a path in {path.name} has no group or type")
+        yield group.group(1), side.group(1), lines
+
+
+def find_lines(lines, pattern):
+    return [(numbers, text) for numbers, text in lines if re.fullmatch(pattern, text)]
+
+
+# A check's value is its margin as the model defines it: the data arrival from
+# the port less the clock latency at the register, plus the setup or recovery
+# time, and the reverse for hold and removal.
+def input_arcs(path, side, clock_ports):
+    arcs = {}
+    for group, path_side, lines in report_paths(path):
+        names = group.split()
+        if len(names) != 2 or names[1] not in ("rise", "fall"):
+            continue
+        port, rf = names
+        edges = find_lines(lines, r"clock (\S+) \((rise|fall) edge\)")
+        networks = find_lines(lines, r"clock network delay \((propagated|ideal)\)")
+        delays = find_lines(lines, r"[v^] input external delay")
+        arrivals = find_lines(lines, r"data arrival time")
+        pessimism = find_lines(lines, r"clock reconvergence pessimism")
+        terms = [(numbers, text) for numbers, text in lines if CHECK_TERMS.search(text)]
+        if path_side != side or len(edges) != 2 or len(networks) != 2 or len(delays) != 1 or not arrivals \
+                or len(terms) != 1 or len(pessimism) != 1:
+            raise RuntimeError(f"unparsed path of {port} {rf} in {path.name}")
+        if abs(pessimism[0][0][0]) > 1e-4:
+            raise RuntimeError(f"clock reconvergence pessimism on the path of {port} in {path.name}")
+        clock, edge = re.fullmatch(r"clock (\S+) \((rise|fall) edge\)", edges[1][1]).groups()
+        if clock not in clock_ports:
+            raise RuntimeError(f"{port} is captured by {clock}, which has no port")
+        data = arrivals[0][0][-1] - edges[0][0][-1] - delays[0][0][0]
+        latency = networks[1][0][0]
+        term = terms[0][0][0]
+        margin = data - latency - term if side == "max" else latency + term - data
+        kind = ("setup" if side == "max" else "hold") + ("_rising" if edge == "rise" else "_falling")
+        arcs[(port, clock_ports[clock], kind, f"{rf}_constraint")] = margin
+    return arcs
+
+
+def output_arcs(path, clock_ports):
+    arcs = {}
+    for group, side, lines in report_paths(path):
+        edges = find_lines(lines, r"clock (\S+) \((rise|fall) edge\)")
+        ports = find_lines(lines, r"([v^]) (\S+) \(out\)")
+        if not edges or len(ports) != 1 or len(ports[0][0]) != 3:
+            raise RuntimeError(f"unparsed output path in {path.name}")
+        clock, edge = re.fullmatch(r"clock (\S+) \((rise|fall) edge\)", edges[0][1]).groups()
+        marker, port = re.fullmatch(r"([v^]) (\S+) \(out\)", ports[0][1]).groups()
+        slew, _, time = ports[0][0]
+        rf = "rise" if marker == "^" else "fall"
+        kind = "rising_edge" if edge == "rise" else "falling_edge"
+        key = (port, clock_ports.get(clock, clock), kind)
+        arcs[key + (f"cell_{rf}",)] = time - edges[0][0][-1]
+        arcs[key + (f"{rf}_transition",)] = slew
+    return arcs
+
+
+def clock_arcs(path, port):
+    arcs = {}
+    text = path.read_text()
+    for rf in ("rise", "fall"):
+        match = re.search(rf"^{rf} -> {rf}$.*?^\s*({NUMBER})\s+({NUMBER})\s+latency$", text, re.M | re.S)
+        if not match:
+            raise RuntimeError(f"no {rf} latency in {path.name}")
+        arcs[(port, "", "min_clock_tree_path", f"cell_{rf}")] = float(match.group(1))
+        arcs[(port, "", "max_clock_tree_path", f"cell_{rf}")] = float(match.group(2))
+    return arcs
+
+
+def interpolated(loads, values, load):
+    for index in range(1, len(loads)):
+        if load <= loads[index] or index == len(loads) - 1:
+            share = (load - loads[index - 1]) / (loads[index] - loads[index - 1])
+            return values[index - 1] + share * (values[index] - values[index - 1])
+
+
+def check_flat(view, flat, mode, corner, constraints):
+    name = f"{TOP}_{mode}_{corner}"
+    reports = flat / name
+    if not (flat / f"{name}.flat").is_file():
+        raise RuntimeError(f"no flat timing in {flat}, run it with make handoff-check")
+    clock_ports = constraints["sources"]
+
+    reference = input_arcs(reports / "inputs_max.rpt", "max", clock_ports)
+    reference.update(input_arcs(reports / "inputs_min.rpt", "min", clock_ports))
+    for port in clock_ports.values():
+        reference.update(clock_arcs(reports / f"clock_{port}.rpt", port))
+    # Clock-to-output at the SDC's load of each port and at the table loads
+    late = {}
+    early = {}
+    for path in sorted(reports.glob("outputs_*.rpt")):
+        side, load = re.fullmatch(r"outputs_(max|min)_(.*)\.rpt", path.name).groups()
+        for key, value in output_arcs(path, clock_ports).items():
+            if side == "min":
+                if load == "sdc":
+                    early[key] = value
+                continue
+            point = constraints["loads"].get(key[0]) if load == "sdc" else float(load)
+            late.setdefault(key, {})[point] = value
+
+    compared = 0
+    out = []
+    missing = []
+    worst = (0.0, 0.0, "none")
+    below = (0.0, "none")
+    classes = {}
+    for key, (loads, values) in sorted(view.items()):
+        label = " ".join(part for part in key if part)
+        if key[2] in ("rising_edge", "falling_edge"):
+            if key not in late or len(loads) != len(values) or len(loads) < 2:
+                missing.append(label)
+                continue
+            # Flat loads outside a table's index are left out, not extrapolated
+            points = []
+            for load, flat_value in sorted(late[key].items(), key=lambda item: item[0] or 0):
+                if load is None:
+                    missing.append(f"{label} at the SDC's load")
+                    continue
+                if not loads[0] <= load <= loads[-1]:
+                    continue
+                value = interpolated(loads, values, load)
+                points.append((flat_value, value, f"{label} at {load:g} fF", load == constraints["loads"].get(key[0])))
+                if key[3].startswith("cell_") and load == constraints["loads"].get(key[0]) and key in early \
+                        and value - early[key] > below[0]:
+                    below = (value - early[key], f"{label} at {load:g} fF")
+        else:
+            if len(values) != 1:
+                missing.append(f"{label} (not one value)")
+                continue
+            points = [(reference.get(key), values[0], label, False)]
+        if not points:
+            missing.append(f"{label} at any load of its table")
+        kind = ARC_CLASSES.get(key[2], key[2]) if "transition" not in key[3] else "output transition"
+        for flat_value, value, where, at_sdc_load in points:
+            if flat_value is None:
+                missing.append(where)
+                continue
+            compared += 1
+            deviation = value - flat_value
+            limit = max(ARC_PS, ARC_PERCENT / 100 * abs(flat_value))
+            if abs(deviation) > limit:
+                out.append(f"{where} {value:.2f} ps against {flat_value:.2f}")
+            if abs(deviation) / limit > abs(worst[1]):
+                worst = (deviation, abs(deviation) / limit, where)
+            for group in [kind] + ([f"{kind}, SDC load"] if at_sdc_load else []):
+                count, largest = classes.get(group, (0, 0.0))
+                classes[group] = (count + 1, deviation if abs(deviation) > abs(largest) else largest)
+    extra = {key for key in set(reference) | set(late) if key not in view}
+    missing += [" ".join(part for part in key if part) + " (not in the view)" for key in extra]
+
+    check(compared and not out and not missing,
+          f"{name}.lib: {compared} values of {len(view)} tables agree with flat timing within "
+          f"{ARC_PERCENT:g}% or {ARC_PS:g} ps, worst {worst[0]:+.2f} ps ({worst[2]})",
+          f"{len(out)} out, first {listed(out, 3)}" if out else f"no flat timing for {listed(missing, 3)}")
+    return {"view": f"{name}.lib", "tables": len(view), "values": compared, "out": len(out) + len(missing),
+            "worst": worst, "below": below, "classes": classes,
+            "failures": out + [f"{where}, no flat timing" for where in missing]}
+
+
+def write_record(path, record):
+    lines = [f"# {path.name}",
+             "# Generated by scripts/handoff/check_views.py: the Liberty views against flat timing of the",
+             f"# database with the SDC's derates, limit the larger of {ARC_PERCENT:g}% and {ARC_PS:g} ps.",
+             "# early_gap is how far the view's clock-to-output lies above the early flat arrival at the SDC's load",
+             "# (not checked, the views hold late clock-to-output only).",
+             f"{'view':<28} {'tables':>6} {'values':>6} {'out':>4} {'worst_ps':>9} {'of_limit':>8} "
+             f"{'early_gap_ps':>12}  worst_at"]
+    for entry in record:
+        deviation, share, where = entry["worst"]
+        lines.append(f"{entry['view']:<28} {entry['tables']:>6} {entry['values']:>6} {entry['out']:>4} "
+                     f"{deviation:>+9.2f} {share:>8.2f} {entry['below'][0]:>12.1f}  {where}")
+    lines += ["", f"{'view':<28} {'arcs':<32} {'values':>6} {'largest_ps':>10}"]
+    for entry in record:
+        lines += [f"{entry['view']:<28} {kind:<32} {count:>6} {largest:>+10.2f}"
+                  for kind, (count, largest) in sorted(entry["classes"].items())]
+    lines.append("")
+    for entry in record:
+        lines += [f"out  {entry['view']}  {failure}" for failure in entry["failures"]]
+    path.write_text("\n".join(lines) + "\n")
+    print(f"record of the flat comparison in {path}")
 
 
 # ------------------------------------------------------------------------------
@@ -555,6 +792,7 @@ def main():
     parser.add_argument("--odb", type=Path, required=True)
     parser.add_argument("--liberty", nargs=2, action="append", default=[], metavar=("CORNER", "FILES"))
     parser.add_argument("--work", type=Path, required=True)
+    parser.add_argument("--flat", type=Path, required=True, help="folder of the flat timing reports (flat_arcs.tcl)")
     parser.add_argument("--cell", required=True, help="the level's cell name, scamander or scamander_l4")
     arguments = parser.parse_args()
     global TOP
@@ -614,10 +852,22 @@ def main():
     macro = results.get(f"{TOP}.lef")
     lef_area = macro["size"][0] * macro["size"][1] if macro and macro["size"] else None
     voltages = {corner: corner_voltage(libraries[corner].split()) for corner in CORNERS}
+    record = []
     for mode in MODES:
-        models = check_liberties(views, database, lef_area, voltages, mode)
+        models, tables = check_liberties(views, database, lef_area, voltages, mode)
         if mode in constraints:
             check_arcs(models, database, constraints[mode], mode)
+        for corner in CORNERS:
+            if corner not in tables:
+                fail(f"{TOP}_{mode}_{corner}.lib not compared with flat timing, it could not be read")
+            elif mode not in constraints:
+                fail(f"{TOP}_{mode}_{corner}.lib not compared with flat timing, no {mode} SDC")
+            else:
+                try:
+                    record.append(check_flat(tables[corner], arguments.flat, mode, corner, constraints[mode]))
+                except (OSError, RuntimeError, ValueError, IndexError) as error:
+                    fail(f"{TOP}_{mode}_{corner}.lib not compared with flat timing: {error}")
+    write_record(arguments.work / "flat_arcs.txt", record)
 
     if f"{TOP}.v" in absent:
         fail(f"SDCs not read back, {TOP}.v is missing")

@@ -62,7 +62,7 @@ expect_failure() {
     echo "=== bad input $name"
     python3 scripts/handoff/check_views.py --cell "$cell" --views "$work/$name" --odb "$odb_file" \
         --liberty SS "${HANDOFF_LIBS_SS:?}" --liberty TT "${HANDOFF_LIBS_TT:?}" --liberty FF "${HANDOFF_LIBS_FF:?}" \
-        --work "$work/$name.check" > "$work/$name.log" 2>&1
+        --flat "${HANDOFF_FLAT:?}" --work "$work/$name.check" > "$work/$name.log" 2>&1
     local status=$?
     local reason
     for reason in "$@"; do
@@ -102,6 +102,20 @@ expect_writer_refusal() {
         return
     fi
     grep "^write_netlist:" "$work/$name.log" | cut -c 1-160
+    caught=$((caught + 1))
+}
+
+# A hand-off step must refuse its input, and for the reason given
+expect_step_refusal() {
+    local name=$1 reason=$2
+    shift 2
+    echo "=== bad input $name"
+    if "$@" > "$work/$name.log" 2>&1 || ! grep -q -E "$reason" "$work/$name.log"; then
+        echo "MISSED  $name: no refusal '$reason', see $work/$name.log"
+        missed=$((missed + 1))
+        return
+    fi
+    grep -E "$reason" "$work/$name.log" | head -n 1 | cut -c 1-160
     caught=$((caught + 1))
 }
 
@@ -361,6 +375,34 @@ awk '/^    pin\("scan_in\[16\]"\) \{$/ {pin = 1}
      {print}' "$views/${cell}_shift_FF.lib" > "$work/scan_clock.${cell}_shift_FF.lib"
 replace scan_clock ${cell}_shift_FF.lib
 
+# The SS model written again by the same writer from its SDC without the
+# derates, as the views were before they carried them
+copy_views no_derates
+grep -v '^set_timing_derate ' "$views/${cell}_func_SS.sdc" > "$work/no_derates.sdc"
+HANDOFF_ODB="$odb" HANDOFF_SPEF="${HANDOFF_SPEF_DIR:?}/SS.spef" HANDOFF_SDC="$work/no_derates.sdc" HANDOFF_MODE=func \
+HANDOFF_PORT_SPEF="${HANDOFF_PORT_NETS:?}/${cell}_SS.spef" \
+HANDOFF_CORNER=SS HANDOFF_CELL="$cell" HANDOFF_OUTPUT="$work/no_derates.${cell}_func_SS.lib" HANDOFF_LIBS="$HANDOFF_LIBS_SS" \
+    openroad -no_init -exit -threads 1 scripts/handoff/write_liberty.tcl > "$work/no_derates.write.log" 2>&1 \
+    || stop "no_derates: the model without derates was not written, see $work/no_derates.write.log"
+replace no_derates ${cell}_func_SS.lib
+
+# The setup arc of csc_in_valid at TT is moved by 3.5 ps, just beyond the
+# 3 ps that the comparison allows an arc of its size
+copy_views arc_out
+python3 - "$views/${cell}_func_TT.lib" > "$work/arc_out.${cell}_func_TT.lib" <<'PYTHON'
+import re
+import sys
+text = open(sys.argv[1]).read()
+pin = text.index('pin("csc_in_valid")')
+setup = text.index("timing_type : setup_rising;", pin)
+match = re.compile(r'values\("(-?[0-9.]+)"\);').search(text, setup)
+value = float(match.group(1))
+if abs(value) * 0.02 > 3.0:
+    sys.exit(f"the arc is {value} ps, too large for a 3.5 ps step to leave the limit")
+sys.stdout.write(text[:match.start(1)] + f"{value + 3.5:.5f}" + text[match.end(1):])
+PYTHON
+replace arc_out ${cell}_func_TT.lib
+
 copy_views bad_sdc
 { cat "$views/${cell}_func_FF.sdc"; echo "set_input_delay 10 -clock [get_clocks {clk}] [get_ports {no_such_port}]"; } \
     > "$work/bad_sdc.${cell}_func_FF.sdc"
@@ -395,6 +437,13 @@ replace bad_spef ${cell}_TT.spef
 
 copy_views no_database
 
+# SS parasitics in which csc_out_valid is no output, and a func TT SDC
+# without the reset ports' bounds that the model sessions drop
+sed 's/^\*P csc_out_valid O$/*P csc_out_valid I/' "${HANDOFF_SPEF_DIR:?}/SS.spef" > "$work/port_direction.spef"
+cmp -s "$HANDOFF_SPEF_DIR/SS.spef" "$work/port_direction.spef" && stop "port_direction: the SPEF was not changed"
+grep -v '^set_max_delay -ignore_clock_latency -from \(\[list \)\?\[get_ports ' "$views/${cell}_func_TT.sdc" > "$work/no_bounds.sdc"
+cmp -s "$views/${cell}_func_TT.sdc" "$work/no_bounds.sdc" && stop "no_bounds: the SDC was not changed"
+
 # A database that sign-off did not read, and parasitics older than theirs
 touch "$work/other.odb"
 mkdir -p "$work/stale/layout" "$work/stale/parasitics"
@@ -421,6 +470,8 @@ expect_failure scan_arcs    "$odb" "${cell}_shift_SS.lib times all 34 scan ports
                                    "${cell}_shift_SS.lib has the arcs .*scan_in\[0\]"
 expect_failure scan_clock   "$odb" "${cell}_shift_FF.lib times all 34 scan ports .*: scan_in\[16\]$" \
                                    "the three shift models have the same arcs"
+expect_failure no_derates   "$odb" "${cell}_func_SS.lib: [0-9]+ values of [0-9]+ tables agree with flat timing .*: [0-9]+ out"
+expect_failure arc_out      "$odb" "${cell}_func_TT.lib: [0-9]+ values .*: 1 out, first csc_in_valid clk setup_rising rise_constraint"
 expect_failure bad_sdc      "$odb" "${cell}_func_FF.sdc reads back" "${cell}_shift_SS.sdc stands alone"
 expect_failure other_cell   "$odb" "${cell}_func_TT.lib is library ${cell}_func_TT: named \\['${other}_func_TT'\\]" \
                                    "${cell}_func_TT.lib holds the one cell $cell"
@@ -431,6 +482,13 @@ expect_failure bad_spef     "$odb" "${cell}_SS.spef is a complete SPEF of $cell"
                                    "${cell}_TT.spef is a complete SPEF of $cell, [0-9]+ nets: design $other$"
 expect_failure no_database  "$work/none.odb" "no database"
 expect_writer_refusal writer_cell "$odb" "$other"
+expect_step_refusal port_direction "^port_spef: [0-9]+ of [0-9]+ output ports have a net" \
+    python3 scripts/handoff/port_spef.py "$work/port_direction.spef" "$work/port_direction.ports.spef"
+expect_step_refusal no_bounds "^write_liberty: no set_max_delay on the reset ports" \
+    env HANDOFF_ODB="$odb" HANDOFF_SPEF="$HANDOFF_SPEF_DIR/TT.spef" HANDOFF_PORT_SPEF="$HANDOFF_PORT_NETS/${cell}_TT.spef" \
+    HANDOFF_SDC="$work/no_bounds.sdc" HANDOFF_MODE=func HANDOFF_CORNER=TT HANDOFF_CELL="$cell" \
+    HANDOFF_OUTPUT="$work/no_bounds.lib" HANDOFF_LIBS="$HANDOFF_LIBS_TT" \
+    openroad -no_init -exit -threads 1 scripts/handoff/write_liberty.tcl
 expect_refusal other_database  "$work/other.odb" "${HANDOFF_SPEF_DIR:?}" "sign-off's last run read .*, not $work/other.odb"
 expect_refusal old_parasitics  "$work/stale/6_final.odb" "$work/stale/parasitics" ".*SS.spef is missing or older"
 
