@@ -285,3 +285,118 @@ port budget, the advance enable's copies and slack, the power estimate or
 the cell ceiling. It did not read ``dpred``, ``cordic``, ``ring_node``,
 ``cdc_handshake``, the SRAM wrapper, the clock, grid, scan and repair
 scripts or the shift SDC in detail.
+
+The changes of Release 2.0 were not reviewed as a plan. They came from the
+derivative's first full pass and the runs that followed it. The rows below
+(C-1 to C-7) keep each fault that those runs showed, the fix that the flow
+or the documents now carry, its status and where it is recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 18 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Recorded in
+   * - C-1
+     - The tree builder balances the branch means with chains of delay
+       buffers. In the derivative's first full pass the head role register,
+       behind six delay buffers ahead of the ungated tree, was clocked 77 ps
+       after the cascade adder that it feeds (SS, derated), and setup at SS
+       missed by 16.6 ps on 6 endpoints. Each lane's ``stage4_first``,
+       behind one buffer, was clocked 51 ps after the accumulators.
+     - High
+     - The clock stage takes each delay chain's last buffers off, one at a
+       time, until the latest register behind it is clocked no later than
+       the gated registers' mean at SS on the placement estimate.
+     - On the first pass's placement 23 of 35 buffers were taken off and
+       the total negative setup slack before repair went from -14,406 to
+       -8,642 ps. Setup at SS in the release runs: +31.2 ps
+       (``scamander``), +16.1 ps (``scamander_l4``).
+     - Specification, section 6. Run record
+       "Release 2.0".
+   * - C-2
+     - A ``ring_clk`` leaf of 16 registers, a reset synchronizer 36 um away
+       and a dummy load, driven by a BUFx6f, gave 75.5 ps of clock pin slew
+       at SS on the placement estimate and 61.9 ps at TT once routed, over
+       the 60 ps limit on 11 pins.
+     - Medium
+     - A leaf whose clock pins see more than 50 ps at SS on the placement
+       estimate gets its BUFx12 back. Routed TT slew was 0.48 to 1.04 times
+       that estimate.
+     - Clock pin slew at TT in the release runs: 34.3 ps and
+       53.2 ps, with 6 and 10
+       leaves given BUFx12.
+     - Specification, section 6. Run record
+       "Release 2.0".
+   * - C-3
+     - The repair stage's rerouting round dropped the wires of all 558
+       clock nets and rerouted them over the whole die in 3,058 s. Its
+       repair, judged on estimates, took setup from -8.5 to -16.6 ps once
+       extracted.
+     - Medium
+     - The clock nets keep their wires and drop only their non-default
+       rule for the round. The database before the round is kept unless
+       the round gains setup slack and leaves hold at or above the lower
+       of its starting slack and 5 ps.
+     - A test on the first pass's database took 2,030 s at 4 threads and
+       routed clean in 4 passes. Repair stage in the release runs:
+       had nothing to repair and kept the routed database (``scamander``), repaired the routed block's 33 slew misses, one by two flavor swaps in place and the rest in one rerouting round of 10 cells and 22 nets, and kept setup at +16.1 ps
+       (``scamander_l4``).
+     - Specification, section 6. Run record
+       "Release 2.0".
+   * - C-4
+     - The plan's lanes side by side, each under its own bank, were not
+       reached, because this OpenROAD's placers ignore plain region fences.
+       Fences held as power domains placed each lane beside its bank and
+       measured better at global route, but leave four empty power domains
+       in every later database, which this OpenROAD cannot delete.
+     - Low
+     - No fences. Release 2.0 keeps the placer's arrangement at both
+       levels, and the lanes' clock skew is left to the clock stage (C-1).
+     - Closed by decision. The fenced arrangement was not routed or
+       signed off.
+     - Microarchitecture, section 6. Run record "Lanes under their banks".
+   * - C-5
+     - The Liberty views left out the SDC's derates, which the tool's model
+       writer drops, and the wire from each output driver to its port.
+       At SS the views of Release 1.1 had setup arcs up to 25.2 ps and
+       clock-to-output up to 68.5 ps below flat timing.
+     - Medium
+     - Every value of a view is taken from flat timing with the derates,
+       and ``make handoff-check`` holds each value to flat timing within
+       2% or 3 ps. The views keep late clock-to-output only, so chip-level
+       hold on the outputs cannot be taken from them.
+     - Worst deviation from flat timing on the rebuilt views of Release 1.1
+       and the first pass: +0.58 ps and +0.45 ps. In the release runs:
+       0.80 ps and 0.40 ps.
+     - Integration notes, section 10. Run record "Derated Liberty views".
+   * - C-6
+     - No chain of eight was timed or simulated at either level. The
+       joints rested on each instance's port checks, and the chain latency
+       was derived.
+     - Low
+     - ``make chain-eight`` times a chain from the hand-off views at the
+       neighbour skew of the integration notes, and ``make chain-sim``
+       simulates one on RTL against the model's chain, each with its
+       broken inputs.
+     - Joint slacks positive at both levels on the views of Release 1.1
+       and the first pass (least +18.4 ps, hold at the derivative's
+       cascade joint), tail beats equal to the model at both levels, 5 of
+       5 and 2 of 2 broken inputs caught. Hold from the views is
+       optimistic (C-5). Not timed on the views of Release 2.0.
+     - Verification plan, section 6. Integration notes, sections 5.2 and
+       8. Run record "Chain of eight".
+   * - C-7
+     - The derivative failed sign-off in its first full pass, and the
+       changes of C-1 to C-3 are in the flow of both levels, so the block's
+       next build is no longer the database of Release 1.1.
+     - High
+     - Both levels are signed off together as Release 2.0, each with one
+       ``make signoff`` from a fresh clone.
+     - SIGNOFF PASS scamander: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record (``scamander``), SIGNOFF PASS scamander_l4: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+       (``scamander_l4``).
+     - Specification, section 8.5. Run record "Release 2.0".

@@ -14,19 +14,24 @@ eight ``fakeram_256x64`` SRAMs, one supply and two clocks, closed at
 in the Scamander-ULC interface specification, and its floorplan, clocking and
 budgets in the Scamander-ULC uplink beamforming combiner specification.
 
-Measured figures in this document come from the release run of Release 1.1
-(commit 066afa2, RTL c912160, run record "Release 1.1") at the fixed
-outline of section 2, unless a section names another run. Release 1.1 has
-the function, ports, outline and timing targets of Release 1.0, with gated
-SRAM clocks and smaller leaf clock buffers for lower power.
-
 The four-lane derivative, level ``scamander_l4``, is the same block at
 ``LANES`` = 4. It has the ports, pin order, clocks, supply and modes of
 ``scamander``, and its cell is named ``scamander_l4`` in every view, so both
-blocks can stand in one chip library. Figures of ``scamander_l4`` come from
-its first full pass (run record "Four-lane first full pass"), which is not a
-release and is not signed off. A figure that names no level is a figure of
-``scamander``.
+blocks can stand in one chip library.
+
+Release 2.0 releases both levels together, each built from commit 8dfdff7
+and signed off from its own release run (run record "Release 2.0"). The block
+keeps the RTL, function, ports, outline and timing targets of Release 1.1,
+whose gated SRAM clocks and smaller leaf clock buffers lowered its power.
+Both levels are built with a clock stage and a repair stage that were
+changed to close the derivative (specification, section 6), and their
+Liberty views now carry the SDC's derates (section 10).
+
+Measured figures in this document come from the release runs of
+Release 2.0 at the fixed outlines of section 2. A few figures were
+measured only on Release 1.1 or on the derivative's first full pass (run
+record "Four-lane first full pass"), and the section that gives one names
+its run. A figure that names no level is a figure of ``scamander``.
 
 1.1 Lane-dependent items
 ------------------------------------------------------------------------------
@@ -69,17 +74,17 @@ Every other item of these notes holds for both.
      - 241.92 um
      - 254.88 um
    * - Mean ``clk`` arrival at the port registers, SS / FF
-     - 285.0 ps / 162.4 ps
-     - 312.3 ps / 179.4 ps
+     - 274.8 ps / 158.0 ps
+     - 296.1 ps / 169.9 ps
    * - Mean ``ring_clk`` arrival at the port registers, SS / FF
-     - 157.7 ps / 92.3 ps
-     - 153.9 ps / 91.3 ps
+     - 153.8 ps / 90.4 ps
+     - 154.0 ps / 91.7 ps
    * - Scan chain lengths, chains 0 to 15 and chain 16
      - 531 or 532, and 193 flops
      - 637 or 638, and 193 flops
    * - Power at TT on the workload
      - 28.2 mW
-     - 32.7 mW
+     - 32.5 mW
 
 A chain end that counts three beats per subcarrier behind a four-lane tail
 takes beat 3 of subcarrier ``s`` as beat 0 of ``s + 1``. The chip must
@@ -178,11 +183,12 @@ y = 23.00 to 58.43 um (west and east).
 
 ``LANES`` was set to 3 at the first synthesis, which gave 53,011 cells
 against 62,148 at ``LANES`` = 4 (run record "Lane count from the first
-synthesis"). The release run has 53,787 cells at synthesis and 65,755
-placed, of which 11,058 are hold cells inserted by the hold repair.
+synthesis"). The release run of Release 2.0 has 53,787 cells at
+synthesis and 65,921 placed, of which 11,301 are hold
+cells inserted by the hold repair.
 
 A radio unit of 16 layers then needs six chains of eight instances, 48 in
-all, which take 1.40 mm2 of die at the fixed outline. Five chains carry three
+all, which take 1.405 mm2 of die at the fixed outline. Five chains carry three
 layers each, one per lane, and the sixth carries the last layer on lane 0.
 Lanes 1 and 2 of the sixth chain still produce beats 1 and 2 of each
 subcarrier, and the chip discards them.
@@ -195,30 +201,39 @@ left unused. The radio unit is given for each level in the table below.
    :header-rows: 1
 
    * - Figure
-     - ``scamander``, Release 1.1
-     - ``scamander_l4``, first full pass
+     - ``scamander``, Release 2.0
+     - ``scamander_l4``, Release 2.0
    * - Instances and chains of eight
      - 48 in 6 chains
      - 32 in 4 chains
    * - Cells of one instance at synthesis and placed
-     - 53,787 and 65,755
-     - 62,122 and 77,756
+     - 53,787 and 65,921
+     - 62,122 and 77,812
+   * - Standard-cell area of one instance
+     - 8,761.1 um2
+     - 10,379.5 um2
    * - Die of one instance
      - 29,262.6 um2
      - 32,481.9 um2
    * - Die of all instances
-     - 1.40 mm2
+     - 1.405 mm2
      - 1.039 mm2
+   * - Power of one instance at TT on the workload
+     - 28.2 mW
+     - 32.5 mW
    * - Power of all instances at TT on the workload
-     - 1.36 W
-     - 1.045 W
+     - 1.352 W
+     - 1.040 W
    * - Ring cycles for a frame through all instances on one ring
      - 384 (1.92 us)
      - 256 (1.28 us)
 
-The architecture plan (Scamander-ULC architecture, section 10) estimated
-about 1.03 mm2 and about 1.0 W for the 32 instances, against 1.40 mm2 and
-1.36 W for the 48 of ``scamander``.
+The dies follow from the fixed outlines, so the derivative takes 26% less
+die area than the block for the same 16 layers, and 23%
+less power. The architecture plan (Scamander-ULC architecture, section 10)
+estimated about 1.03 mm2 and about 1.0 W for the 32 instances, against
+1.40 mm2 and 1.36 W for the 48 instances of Release 1.1. Each instance's
+power includes 12.0 mW of the limits' SRAM estimate (section 9).
 
 3.2 Abutment and roles
 ------------------------------------------------------------------------------
@@ -226,7 +241,7 @@ about 1.03 mm2 and about 1.0 W for the 32 instances, against 1.40 mm2 and
 The eight instances of a chain stand in one row in R0 orientation, each
 abutting the next at a pitch of 241.92 um. A chain is 1,935.36 x 120.96 um
 with the head at the west end. A chain of ``scamander_l4`` abuts at a
-pitch of 254.88 um and is 2,039.0 um. The role is set by
+pitch of 254.88 um and is 2,039.04 x 127.44 um. The role is set by
 ``CTRL.head`` and ``CTRL.tail`` over the register ring, and each role needs
 what the table below gives.
 
@@ -264,8 +279,9 @@ flight. In functional mode ``scan_en`` is held low.
 The ring ports abut in the same way. A node passes each beat on after
 8 ``ring_clk`` cycles and is addressed by a 6-bit hop count, so one ring can
 address up to 64 nodes and all 48 instances fit on one ring, which a frame
-then passes in 384 ring cycles (1.92 us). How the six chains are joined into
-rings, and where the ring controller sits, is left to the chip.
+then passes in 384 ring cycles (1.92 us). The 32 instances of
+``scamander_l4`` take 256 ring cycles (1.28 us). How the chains are joined
+into rings, and where the ring controller sits, is left to the chip.
 
 4 Clocks, resets and the advance enable
 ==============================================================================
@@ -273,28 +289,41 @@ rings, and where the ring controller sits, is left to the chip.
 4.1 Clocks
 ------------------------------------------------------------------------------
 
-The clocks are given in the table below with the mean clock arrival at the
-port registers in the release run, which is the insertion delay that the
-port budgets see.
+The clocks are given in the table below. The insertion delay that the
+port budgets see is the mean clock arrival at the port registers, which
+section 1.1 gives for each level.
 
-============  ============================  ============  =====================
-Clock         Mode ``func``                 Mode          Mean arrival, SS / FF
-                                            ``shift``     (release)
-============  ============================  ============  =====================
-``clk``       904.22 ps (1105.92 MHz)       10 ns         285.0 ps / 162.4 ps
-``ring_clk``  5.0 ns (200 MHz),             10 ns         157.7 ps / 92.3 ps
+============  ============================  ============
+Clock         Mode ``func``                 Mode
+                                            ``shift``
+============  ============================  ============
+``clk``       904.22 ps (1105.92 MHz)       10 ns
+``ring_clk``  5.0 ns (200 MHz),             10 ns
               asynchronous to ``clk``
-============  ============================  ============  =====================
+============  ============================  ============
 
 Both clocks carry 27 ps of setup and 8 ps of hold uncertainty. Port budgets
 are counted from the mean arrival at the port registers. The chip must
 therefore give the ``clk`` pins of a chain equal arrival, and any skew between
-two neighbours comes out of the margins in section 5.2. In the release run
-the ``clk`` port registers lie within 23.6 ps of the mean at SS, against a
-limit of 45.2 ps (5% of the period), and the ``ring_clk`` ones within
-14.3 ps, against 250 ps. The mean arrivals of ``scamander_l4`` are given in
-section 1.1, and its ``clk`` port registers lie within
-29.2 ps of the mean at SS.
+two neighbours comes out of the margins in section 5.2. How far the port
+registers lie from their mean at SS in the release runs is given in the
+table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``scamander``
+     - ``scamander_l4``
+     - Limit (5% of the period)
+   * - ``clk``
+     - 33.5 ps
+     - 23.9 ps
+     - 45.2 ps
+   * - ``ring_clk``
+     - 15.1 ps
+     - 15.9 ps
+     - 250 ps
 
 Each SRAM is clocked from ``clk`` through a clock gate of its own, which is
 enabled by the SRAM's registered chip enable. The SRAM's clock pin therefore
@@ -304,10 +333,10 @@ these gates along with all other clock gates. ``seq_adv_en`` never gates the
 SRAM clocks, because the weight-load port is never frozen and a read issued
 at the last enabled edge must still reach the SRAM at the next edge. The
 gates lie inside the block and need nothing from the chip. In the release
-run the own check ``sram_clock`` saw an SRAM clock edge in each of the
-2,864 accesses of the eight SRAMs and in none of their 444,608 idle cycles,
-with ``seq_adv_en`` low in 39.7% of the cycles, and found the gates open in
-shift mode.
+run of Release 1.1 the own check ``sram_clock`` saw an SRAM clock edge in
+each of the 2,864 accesses of the eight SRAMs and in none of their 444,608
+idle cycles, with ``seq_adv_en`` low in 39.7% of the cycles, and found the
+gates open in shift mode.
 
 4.2 Resets
 ------------------------------------------------------------------------------
@@ -336,13 +365,24 @@ the eight instances of a chain in the same ``clk`` cycle, and any pipeline
 registers that the chip adds on the way must be equal in number for each.
 
 Inside the block the pin feeds nine parallel registers, which reach 303
-endpoints. In the release run the paths from the pin to the nine registers
-and from them to every endpoint have at worst +135.2 ps of setup at SS and
-+27.1 ps of hold at FF, both on input paths, against the pin's 50% budget
-(own check ``advance_enable``). In ``scamander_l4`` the pin feeds ten
-registers, one more for the fourth lane, which reach
-353 endpoints with at worst +119.5 ps of
-setup at SS and +27.5 ps of hold at FF.
+endpoints. In ``scamander_l4`` it feeds ten, one more for the fourth lane,
+which reach 353 endpoints. The worst slacks of the paths from the pin to
+these registers and from them to every endpoint, against the pin's 50%
+budget, are given in the table below (own check ``advance_enable`` in the
+release runs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack
+     - ``scamander``
+     - ``scamander_l4``
+   * - Setup at SS
+     - +140.5 ps
+     - +131.1 ps
+   * - Hold at FF
+     - +37.4 ps
+     - +29.7 ps
 
 5 Port timing
 ==============================================================================
@@ -364,11 +404,21 @@ Ports                       Outside                 Inside
 ``scan_*``, shift mode      50% of 10 ns            5 ns
 ==========================  ======================  ========
 
-All hold budgets are 0 from the mean clock edge. In the release run the
-worst setup slack is +34.1 ps at SS, on a path inside the block, and the
-worst hold slack is +8.3 ps at FF, from the port ``ring_in_data[13]`` into
-the ring node. In the first full pass of ``scamander_l4`` they are
--16.6 ps (6 endpoints miss) at SS and +7.4 ps at FF.
+All hold budgets are 0 from the mean clock edge. The worst slacks of the
+release runs, over all paths, are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack
+     - ``scamander``
+     - ``scamander_l4``
+   * - Setup at SS
+     - +31.2 ps
+     - +16.1 ps
+   * - Hold at FF
+     - +10.5 ps
+     - +7.7 ps
 
 5.2 Cascade joint
 ------------------------------------------------------------------------------
@@ -382,9 +432,9 @@ holds, and any hold repair that it needs is made inside the block on
 ``csc_*`` joint add up to 632 ps, so the joint keeps 272 ps of the period
 for setup beyond the slacks below.
 
-Timed on the release database with sign-off's SS and FF parasitics and the
-``func`` constraints (``scripts/joint_slack.tcl``), the worst slacks of the
-joint ports are given in the table below.
+Timed on the release database of Release 1.1 with sign-off's SS and FF
+parasitics and the ``func`` constraints (``scripts/joint_slack.tcl``), the
+worst slacks of the joint ports are given in the table below.
 
 ==============  ==================  =================
 Ports           Setup at SS (ps)    Hold at FF (ps)
@@ -400,12 +450,35 @@ before that of its downstream neighbour at FF therefore still meets hold at
 the cascade joint. At the ring joint the margin is about 80 ps of
 ``ring_clk`` (71.5 + 8.3).
 
+A chain of eight of each level was also timed from its hand-off views,
+with the instances placed in R0 at the chain pitch and every joint pin on
+its neighbour's (run record "Chain of eight"). Every second instance had
+its ``clk`` 83 ps and its ``ring_clk`` 80 ps late, so that four joints saw
+this skew against hold and three against setup. The views were the
+derated views of the Release 2.0 databases, and the SDC's derates were put
+on their arcs once more. The worst joint slacks are given in the table
+below (run record "Release 2.0", section 6).
+
+================  =========================  =========================
+Level             Setup at SS, csc / ring    Hold at FF, csc / ring
+                  (ps)                       (ps)
+================  =========================  =========================
+``scamander``     +350.2 / +4,476.9          +24.1 / +34.3
+``scamander_l4``  +314.0 / +4,461.0          +42.3 / +37.8
+================  =========================  =========================
+
+On the views of Release 1.1 and of the derivative's first full pass, which
+held no derates, the same check gave hold slacks of +33.5 / +21.2 ps and
++18.4 / +38.1 ps (run record "Chain of eight"). The hold slacks from the views rest on
+their late clock-to-output (section 10), so the flat joint slacks above
+remain the reference for hold.
+
 6 Scan
 ==============================================================================
 
 Scan is full. All flops are scan flops except the four of the two reset
 synchronizers. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, and
-the chains of the release run are given in the table below.
+the chains of ``scamander`` are given in the table below.
 
 =========  ============  =====================
 Chains     Clock         Flops in each
@@ -429,10 +502,23 @@ The transitions of ``scan_en`` are not timed at sign-off, because it is held
 by case analysis in both modes. The flow bounds its paths at 5 ns, and the
 test program must let it settle for half a shift period before the next edge.
 
-In the release run all 17 chains shift a pattern through and back (own
-check ``scan_shift``), with +4,594 ps of setup at SS in shift mode. Hold
-at FF is at least +8.3 ps in shift mode, which is what the tester's
-drivers of the scan inputs may use after the block's mean clock edge.
+The own check ``scan_shift`` shifts a pattern through all 17 chains and
+back. The worst slacks in shift mode in the release runs are given in the
+table below. The hold slack at FF is what the tester's drivers of the scan
+inputs may use after the block's mean clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack in shift mode
+     - ``scamander``
+     - ``scamander_l4``
+   * - Setup at SS
+     - +4,587.9 ps
+     - +4,585.1 ps
+   * - Hold at FF
+     - +10.5 ps
+     - +7.7 ps
 
 7 Supply and power
 ==============================================================================
@@ -453,67 +539,92 @@ Rail     x (um)          y (um)
 This puts 10 VDD and 12 VSS bumps over ``scamander`` and 10 VDD and 15 VSS
 bumps over the wider die of ``scamander_l4``. ``scripts/bump_sources.py``
 writes their feed points into the sign-off configuration, 4 um apart under
-each pad on both M9 straps of its rail. The results of the release run are
-given in the table below.
+each pad on both M9 straps of its rail. The results of the release runs
+are given in the table below.
 
-============================  ==============================  ==============
-Figure                        Release run                     Limit
-============================  ==============================  ==============
-Static drop, ``VDD``          0.83% (5.78 mV), below SRAMs    2%
-Static drop, ``VSS``          0.66% (4.61 mV), between SRAMs  2%
-Power on the workload at TT   28.2 mW                         30.0 mW target
-============================  ==============================  ==============
+.. list-table::
+   :header-rows: 1
 
-The 2% limit is shared with the chip level above, because the drops add. The
-block's figure holds only for the assumed lattice, and the chip's bump map
-must be checked against it.
+   * - Figure
+     - ``scamander``
+     - ``scamander_l4``
+     - Limit
+   * - Static drop, ``VDD``
+     - 0.97%
+     - 1.24%
+     - 2%
+   * - Static drop, ``VSS``
+     - 0.69%
+     - 0.58%
+     - 2%
+   * - Power on the workload at TT
+     - 28.2 mW
+     - 32.5 mW
+     - 30.0 mW target for ``scamander``
 
-The power is that of one instance on the activity of the workload. It
-counts each SRAM at its Liberty view plus an estimate of 1.5 mW that the
-sign-off limits add on top, and these estimates make up 12.0 mW of the
-28.2 mW. At the same workload the 48 instances of the radio unit take
-1.36 W (48 x 28.2 mW). Release 1.0 took 52.7 mW for one instance and about
-2.5 W for 48, with the same 12.0 mW of estimate in each. The power of one
-instance is split by group in the table below (``scripts/power/breakdown.py``
-on the release run, and run record "Power breakdown of Release 1.0").
+The 2% limit is shared with the chip level above, because the drops add.
+Each level's figure holds only for the assumed lattice, and the chip's bump
+map must be checked against it.
 
-=========================================  ===========  ===========
-Group                                      Release 1.0  Release 1.1
-                                           (mW)         (mW)
-=========================================  ===========  ===========
-SRAM clock pins                            23.805       0.250
-SRAM leakage and other pins                1.035        1.033
-SRAM estimate of the limits, 1.5 mW each   12.000       12.000
-Combinational cells                        7.036        6.978
-Registers                                  4.286        4.300
-Clock tree buffers, inverters and gates    4.231        3.364
-Hold cells                                 0.339        0.320
-Total                                      52.732       28.245
-=========================================  ===========  ===========
+The power is that of one instance on the activity of its level's workload.
+It counts each SRAM at its Liberty view plus an estimate of 1.5 mW that the
+sign-off limits add on top, and these estimates make up 12.0 mW of each
+level's figure. At the same workload the 48 instances of ``scamander`` take
+1.352 W and the 32 of ``scamander_l4`` take 1.040 W
+(section 3.1). Release 1.0 took 52.7 mW for one instance and about 2.5 W for
+48, with the same 12.0 mW of estimate in each.
 
-Of the 24.5 mW saved, 23.6 mW is on the SRAM clock pins, which now see an
-edge only in accessed cycles (section 4.1), and 0.87 mW is on the clock
-tree, whose leaf buffers are now BUFx6f.
+The power of one instance was split by group on Release 1.0, Release 1.1
+and the derivative's first full pass, as given in the table below
+(``scripts/power/breakdown.py``, run records "Power breakdown of
+Release 1.0", "Release 1.1" and "Four-lane first full pass", section 9).
+Release 2.0 keeps the RTL and the workloads of these runs, so its SRAM
+groups are the same, and the other groups change with the layout.
 
-The power of one ``scamander_l4`` on its own four-lane workload is split in
-the table below, from its first full pass. The SRAMs are counted as for
-``scamander``, with the same 12.0 mW of estimate.
+.. list-table::
+   :header-rows: 1
 
-=========================================  =========================
-Group                                      ``scamander_l4`` (mW)
-=========================================  =========================
-SRAM clock pins                            0.250
-SRAM leakage and other pins                1.033
-SRAM estimate of the limits, 1.5 mW each   12.000
-Combinational cells                        9.283
-Registers                                  5.384
-Clock tree buffers, inverters and gates    4.231
-Hold cells                                 0.485
-Total                                      32.667
-=========================================  =========================
+   * - Group
+     - Release 1.0 (mW)
+     - Release 1.1 (mW)
+     - ``scamander_l4``, first full pass (mW)
+   * - SRAM clock pins
+     - 23.805
+     - 0.250
+     - 0.250
+   * - SRAM leakage and other pins
+     - 1.035
+     - 1.033
+     - 1.033
+   * - SRAM estimate of the limits, 1.5 mW each
+     - 12.000
+     - 12.000
+     - 12.000
+   * - Combinational cells
+     - 7.036
+     - 6.978
+     - 9.283
+   * - Registers
+     - 4.286
+     - 4.300
+     - 5.384
+   * - Clock tree buffers, inverters and gates
+     - 4.231
+     - 3.364
+     - 4.231
+   * - Hold cells
+     - 0.339
+     - 0.320
+     - 0.485
+   * - Total
+     - 52.732
+     - 28.245
+     - 32.667
 
-The static drop of ``scamander_l4`` is 1.05% on ``VDD`` and
-0.59% on ``VSS``, on its own bump lattice.
+Of the 24.5 mW that Release 1.1 saved against Release 1.0, 23.6 mW is on
+the SRAM clock pins, which see an edge only in accessed cycles
+(section 4.1), and 0.87 mW is on the clock tree, whose leaf buffers are
+BUFx6f.
 
 8 Cascade latency
 ==============================================================================
@@ -526,34 +637,44 @@ table below.
    :header-rows: 1
 
    * - Measurement
-     - Role
+     - Level
      - View and run
      - Result
-   * - Testbench, all beats of the chained symbols
-     - Middle and tail
+   * - Testbench, all beats of the chained symbols, middle and tail roles
+     - ``scamander``
+     - RTL, in the sign-off of the release run
+     - 4
+   * - Testbench, all beats of the chained symbols, middle and tail roles
+     - ``scamander_l4``
      - RTL, in the sign-off of the release run
      - 4
    * - Own check ``cascade_latency``, 8 beats each under a random enable,
-       ``CTRL`` written over the ring
-     - Middle and tail, head timing
+       ``CTRL`` written over the ring, middle and tail roles and head timing
+     - ``scamander``
      - Final netlist of the release run
-     - 4 in both roles; the head ignores ``csc_in`` and loads beat ``l``
-       at ``e + 9 + l``
-   * - Testbench on ``scamander_l4``, all beats of the chained symbols
-     - Middle and tail
-     - RTL, in the function group of the first full pass
-     - 4
-   * - Own check ``cascade_latency`` on ``scamander_l4``, four beats per
+     - 4 enabled edges from csc_in to csc_out, and the head loads beat l at e + 9 + l (l = 0 to 2)
+   * - Own check ``cascade_latency``, as above with four beats per
        subcarrier
-     - Middle and tail, head timing
-     - Final netlist of the first full pass of ``scamander_l4``
-     - pass, 4 enabled edges in the middle and tail roles, head beats ``l`` = 0 to 3
+     - ``scamander_l4``
+     - Final netlist of the release run
+     - 4 enabled edges from csc_in to csc_out, and the head loads beat l at e + 9 + l (l = 0 to 3)
+   * - ``make chain-sim``, a chain of eight over one symbol of 3,276
+       subcarriers
+     - ``scamander_l4``
+     - RTL (run record "Chain of eight")
+     - Every position on the schedule below, 13,104 tail beats equal to
+       the model
+   * - ``make chain-sim``, as above
+     - ``scamander``
+     - RTL (run record "Chain of eight")
+     - Every position on the schedule below, 9,828 tail beats equal to
+       the model
 
 A head loads beat ``l`` of a subcarrier into its output register at enabled
 edge ``e + 9 + l``, where ``e`` is the edge that took antenna 7, and each
 later position adds 4, so the tail loads it at ``e + 37 + l``, which is
-``e + 40`` for beat 3 of ``scamander_l4``. This chain figure follows from
-the specification and was not simulated on eight instances.
+``e + 40`` for beat 3 of ``scamander_l4``. The chain simulations found
+every position of both levels on this schedule.
 
 9 Estimates
 ==============================================================================
@@ -563,7 +684,8 @@ The following figures rest on estimates:
 * Paths into and out of the SRAMs use the macro's typical-only timing view at
   all corners, derated by 10% where the cells are derated by 5%, and so do
   the Liberty views of section 10.
-* Of the 28.2 mW, 13.28 mW is the power of the SRAMs. Their Liberty view
+* Of each level's power, 13.28 mW is the power of the SRAMs, as measured
+  on Release 1.1 and on the derivative's first full pass. Their Liberty view
   gives 1.28 mW for the eight, of which 0.25 mW is on the clock pins and
   1.03 mW is leakage and other pins. A clock pin takes 1.345 pJ an edge and
   sees two edges per access, and each SRAM was accessed in 358 of the
@@ -576,11 +698,8 @@ The following figures rest on estimates:
 * Glitch power is left out, because the activity comes from a simulation
   without cell delays.
 * The static drop assumes the bump lattice of section 7.
-* The chain latency of section 8 is derived, not measured.
 * The die area and power of the 32 instances in section 3.1 that the
-  architecture plan gives (about 1.03 mm2 and 1.0 W) are estimates. The
-  measured figures of ``scamander_l4`` come from a first full pass, not from
-  a release.
+  architecture plan gives (about 1.03 mm2 and 1.0 W) are estimates.
 
 10 Hand-off views
 ==============================================================================
@@ -590,7 +709,7 @@ final database, its netlist and sign-off's parasitics, without running the
 flow again. ``make handoff LEVEL=scamander_l4`` builds those of the
 derivative into ``build/scamander_l4/handoff/``, and ``make handoff-check``
 takes the same level. The views are build products and are not committed.
-The enable report of the release run (own check ``advance_enable``) and the
+The enable report of each release run (own check ``advance_enable``) and the
 cascade latency of section 8 go with them.
 
 .. list-table::
@@ -610,6 +729,7 @@ cascade latency of section 8 go with them.
    * - Liberty, ``func`` and ``shift``, each at SS, TT and FF
      - Timing model of the routed block in that mode at 0.63 V and 100 C,
        0.70 V and 25 C, and 0.77 V and 0 C, with that corner's parasitics
+       and the SDC's derates
    * - SPEF at SS, TT and FF
      - Sign-off's extracted parasitics
    * - SDC, ``func`` and ``shift``, each at SS, TT and FF
@@ -628,6 +748,34 @@ its mode and corner. Its constraints leave out the driving cell of the clock
 ports, because the chip's clock tree drives them and the model would otherwise
 carry a buffer delay in each arc.
 
+The tool's model writer leaves out the SDC's derates (0.95 early and 1.05
+late on cells and nets, 0.90 and 1.10 on the SRAM), and its clock-to-output
+tables leave out the wire from the output driver to the port. From
+Release 2.0 on, every value of a Liberty view is therefore taken from flat
+timing of the routed block in the same session, with the view's SDC and
+parasitics and the derates in place. Setup arcs come from late data and
+early clock, hold arcs from early data and late clock, and clock-to-output
+from the late arrival at the port, wire included. A chip-level run must
+not derate the block's arcs again, so the chip's SDC must set the derate
+of the ``scamander`` and ``scamander_l4`` cells to 1.0. The
+``set_max_delay -ignore_clock_latency`` of ``rst_n`` and ``ring_rst_n``
+cannot be carried by a Liberty arc and is left out of the views. Their
+recovery arcs are timed against the clock, and the bound must be applied
+at the chip level. The views of Release 1.1 and of the
+derivative's first full pass were optimistic in every kind of arc. At SS
+their setup arcs lay up to 25.2 ps (``scamander``) and 27.3 ps
+(``scamander_l4``) below flat timing with the derates, and their
+clock-to-output at 4 fF up to 68.5 ps and 84.6 ps below it (run record
+"Derated Liberty views").
+
+A view carries one clock-to-output per arc, the late one. At 4 fF and SS
+the early arrival at the outputs lay up to 74.8 ps (``scamander``) and
+75.8 ps (``scamander_l4``) below the view's value on the views rebuilt from
+the Release 1.1 and first-pass databases. A hold check at the chip level on
+the block's outputs that uses the views is therefore optimistic by up to
+that much, and the hold margin of a joint must be taken from flat timing
+of the block, as in section 5.2.
+
 In shift mode ``scan_en`` holds the SE pin of every clock gate at 1, and
 OpenSTA passes no rising edge through an ICG in that state. The sessions that
 write the views therefore hold the SE pins of the gates at 0, which lets the
@@ -638,8 +786,8 @@ the shift model, and chains 0 to 15 have none. With it, flat timing on the
 shift SDCs of that database gives sign-off's worst shift slacks at SS and FF.
 
 Because ``scan_en`` reaches only the SE pins of the scan flops and the clock
-gates, the ``shift`` and ``func`` models of the release run have the same
-arcs with the same values to within 0.001 ps, as in Release 1.0. The modes
+gates, the ``shift`` and ``func`` models of Release 1.1 have the same arcs
+with the same values to within 0.001 ps, as in Release 1.0. The modes
 differ in their clock periods and port budgets, which only the SDCs carry,
 so each Liberty view must be used with the SDC of its mode.
 
@@ -650,25 +798,42 @@ Liberty views against the ports of both netlists. It also checks that each
 Liberty view has the timing arcs that the ports and the SDC of its mode call
 for, that the shift views time every scan port at the clock of its chain, that
 the clock-to-output is shorter at FF than at SS, and that all SDCs read back.
-A missing view or section fails it.
+It then times each mode and corner flat from the routed database and holds
+every value of each Liberty view to that timing within 2% or 3 ps,
+whichever is larger. Clock-to-output and the output transition are
+compared at the SDC's 4 fF and at the smallest and largest load of each
+table, and the comparison is written to ``check/flat_arcs.txt`` in the
+views folder. On the views built again from the Release 2.0 databases the
+worst deviation was 0.80 ps on ``scamander`` and 0.40 ps on
+``scamander_l4``. A missing view or section, or a value out or missing,
+fails it.
 
 Both levels' Liberty and LEF views are also read in one session with a
 netlist that instantiates one ``scamander`` and one ``scamander_l4``, which
-must link and time a path through each instance (pass, one session linked one instance of each level to its own LEF macro and Liberty cell and timed a path through each, and 4 of 4 broken pairs were caught).
+must link each instance to its own LEF macro and Liberty cell and time a
+path through each (``make handoff-both``). On the views of Release 1.1 and
+of the derivative's first full pass it did, and it caught 4 of 4 broken
+pairs (run record "Four-lane first full pass", section 7).
 
 11 Not checked
 ==============================================================================
 
 The following was not checked:
 
-* ``scamander_l4`` is not signed off. Its figures and hand-off views come
-  from its first full pass.
-* No chain of eight instances was simulated or timed at either level. The
-  joint rests on each instance meeting its port checks (section 5.2).
-* The joint slacks of section 5.2 were measured on ``scamander`` only.
+* A chain of eight was timed only from the Liberty and LEF views, in
+  ``func`` mode for setup at SS and hold at FF, on Release 1.1 and the
+  derivative's first full pass and again on the derated views of
+  Release 2.0. It was simulated only on RTL with a steady advance enable. On
+  ``scamander`` the joints' hold margins from the views exceed the flat
+  sums of section 5.2 by about 25 ps on the cascade and 13 ps on the ring.
+  The views hold the late clock-to-output only (section 10), which may
+  account for part of this, but it was not traced.
+* The flat joint slacks of section 5.2 were measured on ``scamander`` of
+  Release 1.1 only.
 * The hand-off views have not been read by a chip-level flow. The LEF
-  abstract has not been placed in abutment, and the Liberty views have not
-  been compared with flat timing beyond ``make handoff-check``.
+  abstracts were placed in abutment only by the chain check of section 5.2,
+  which checks the joint pins but runs no DRC, and the Liberty views were
+  compared with flat timing of their own database only.
 * The bump lattice is an assumption. Dynamic drop and electromigration were
   not analysed.
 * Antennas were not checked, because the kit has no antenna rules.
@@ -677,11 +842,12 @@ The following was not checked:
 * The SRAM has no slow or fast view.
 * Flat shift-mode timing with the clock gates' SE pins at 0 was compared
   with sign-off only on the Release 1.0 database, at SS and FF.
-* The Liberty views appear to leave out the SDC's derates. On the
-  Release 1.0 database one arc (``csc_out_valid`` clock to output at SS and
-  1.44 fF) is 450.8 ps in the model, where flat timing gives 474.2 ps with
-  the derates and 451.6 ps without, so the late arcs may be about 5%
-  optimistic. This was not repeated on Release 1.1.
+* The Liberty views hold late clock-to-output only, so hold at the
+  block's outputs cannot be timed from them (section 10). Setup and hold
+  arcs are single values at the SDC's driving cell (``BUFx2_ASAP7_75t_L``).
+  ``make handoff-check`` compares the clock-to-output tables at 4 fF and at
+  the ends of each table only, and skips the 4 fF point of the
+  ``scan_out[15]`` tables of ``scamander_l4``, which start at 11.52 fF.
 * The shift-mode SDCs of Release 1.0 were written while the clock gates
   passed no rising edge in OpenSTA, so their mean clock arrival on the
   ``clk`` side was wrong. Their minimum port delays were 9.2 to 9.4 ps and

@@ -7,12 +7,12 @@ Scamander-ULC combines the frequency-domain samples of eight antennas into
 upstream neighbour in a cascade of eight instances. This document specifies
 everything that can be seen at the ports and in the registers. It is the
 reference for the testbench and for the Python model
-(``model/scamander.py``). It serves two levels of one RTL. ``LANES`` is 3 in
-the block ``scamander`` (Release 1.1) and 4 in the four-lane derivative
-``scamander_l4``, whose ports and formats are the same. Where a formula
-depends on the lane count, ``P`` is ``ceil(LANES / 2)``, the number of SRAM
-words per subband, antenna and epoch, which is 2 at both levels. The items
-that differ between the levels are collected in section 11.
+(``model/scamander.py``). It serves two levels of one RTL, which are released
+together as Release 2.0. ``LANES`` is 3 in the block ``scamander`` and 4 in
+the four-lane derivative ``scamander_l4``, whose ports and formats are the
+same. Where a formula depends on the lane count, ``P`` is ``ceil(LANES / 2)``,
+the number of SRAM words per subband, antenna and epoch, which is 2 at both
+levels. The items that differ between the levels are collected in section 11.
 
 All arithmetic is two's complement. ``floor(x / 2**n)`` is an arithmetic
 right shift. ``sat(x, n)`` clamps ``x`` to the range of an ``n``-bit signed
@@ -620,7 +620,9 @@ input register at enabled edge ``x`` is loaded into the output register at
 ``x + 3``, so a value at ``csc_in`` reaches ``csc_out`` in 4 enabled edges.
 Every beat of subcarrier ``s`` must be taken between enabled edges ``e + 6``
 and ``e + 52``. This window holds the chain of eight, in which position
-``p`` (head 0) takes beat ``l`` at ``e + 6 + 4p + l``. An upstream beat that
+``p`` (head 0) takes beat ``l`` at ``e + 6 + 4p + l`` and loads it into its
+output register at ``e + 9 + 4p + l``, so the tail (position 7) loads beat
+``l`` at ``e + 37 + l``. An upstream beat that
 finds no local sum is passed with a local sum of zero and sets
 ``STATUS.underflow``. A subcarrier that finds the FIFO full is dropped and
 sets ``STATUS.overflow``. ``csc_out_valid`` is 1 with each beat.
@@ -778,10 +780,8 @@ address is unlisted and reads 0.
 11 Lane-dependent items
 ==============================================================================
 
-The two levels differ only in the items of the table below. The figures of
-``scamander`` are those of the release run of Release 1.1. The figures of
-``scamander_l4`` that a layout gives come from its first full pass, which
-is not a release and is not signed off.
+The two levels differ only in the items of the table below. The figures
+that a layout gives come from each level's release run of Release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -818,14 +818,14 @@ is not a release and is not signed off.
      - 241.92 um
      - 254.88 um
    * - Mean ``clk`` arrival at the port registers, SS / FF
-     - 285.0 ps / 162.4 ps
-     - 312.3 ps / 179.4 ps
+     - 274.8 ps / 158.0 ps
+     - 296.1 ps / 169.9 ps
    * - Mean ``ring_clk`` arrival at the port registers, SS / FF
-     - 157.7 ps / 92.3 ps
-     - 153.9 ps / 91.3 ps
+     - 153.8 ps / 90.4 ps
+     - 154.0 ps / 91.7 ps
    * - Scan chain lengths, chains 0 to 15 and chain 16
      - 531 or 532, and 193 flops
      - 637 or 638, and 193 flops
    * - Power at TT on the workload
      - 28.2 mW
-     - 32.7 mW
+     - 32.5 mW

@@ -362,3 +362,65 @@ The SRAM word map has 2 words per subband, antenna and epoch at both lane
 counts, so the addresses, the 210 words in use and the read schedule of
 preparation are the same. The cascade's beat counter and FIFO index widths
 (2 and 5 bits) also hold at both.
+
+6 Floorplan
+==============================================================================
+
+The floorplan fixes the outline, the SRAM row along the north edge and the
+pins (specification, sections 4 and 8.2). Below the row the units are left
+to the timing-driven placer at both levels, with no fence or region. The
+placer does not put each lane under its own bank of ``wbank``. In the
+derivative's first full pass lane 3 lies above lane 2, and the four banks
+sit together south of the centre, in the pattern of the block (run record
+"Four-lane first full pass", section 2).
+
+The architecture plan (Scamander-ULC architecture, section 10) puts the
+four lanes of ``scamander_l4`` side by side west to east, each under its
+own bank. A trial held each lane with its bank in a fence of its own
+during global placement, and was measured at global route against the
+unfenced first full pass (run record "Lanes under their banks"). The
+results are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at global route
+     - First full pass, no fences
+     - Lanes fenced
+   * - Failing lane endpoints at SS
+     - 15
+     - 3
+   * - Worst setup slack of the block at SS
+     - -24.6 ps
+     - -25.7 ps
+   * - Total negative setup slack of the block at SS
+     - -333.2 ps
+     - -109.8 ps
+   * - Bank-to-lane wire
+     - 7,701 um
+     - 5,645 um (-27%)
+   * - Sample broadcast wire
+     - 4,567 um
+     - 5,533 um (+21%)
+   * - Router's total wire
+     - 479,605 um
+     - 490,352 um (+2.2%)
+
+The fences are not used, and Release 2.0 keeps the placer's arrangement at
+both levels, for two reasons:
+
+* The global placer of this OpenROAD honours a fence only as the group of
+  a power domain, and it can neither delete a power domain nor clear its
+  group. Four empty power domains would therefore stay in every later
+  database of the derivative, and no sign-off check, hand-off view writer
+  or DEF reader has been run on such a database.
+* A lane's worst path is its accumulate stage, from ``stage4_first`` to
+  the accumulators. The clock skew between the lane's control and
+  accumulate clock gates costs it 40 to 81 ps at global route. The
+  bank-to-lane and sample paths keep more than 500 ps in either
+  arrangement, so their wires decide no slack. The skew is set by the
+  clock tree, which now shortens the delay chains that add to it
+  (specification, section 6).
+
+Each arrangement was placed once, so the spread between placements of the
+same arrangement is not known.

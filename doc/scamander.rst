@@ -21,7 +21,7 @@ The four-lane derivative, level ``scamander_l4``, is the same RTL at
 ``LANES`` = 4, the lane count that the requirements first planned. The
 radio unit then carries 32 instances in four chains of eight. The
 derivative is described in section 8. Sections 1 to 7 give the block,
-level ``scamander``, as Release 1.1 signs it off.
+level ``scamander``.
 
 The block is implemented flat as one level, ``scamander``, on ASAP7 with
 eight ``fakeram_256x64`` SRAMs, and closed at 904.22 ps (1105.92 MHz) at the
@@ -38,6 +38,12 @@ the cycles. In Release 1.1 each SRAM clock is gated by the SRAM's own chip
 enable (section 2.1), and every leaf buffer of the clock tree is a smaller
 cell (section 6). The power target and its derivation are given in
 section 7.
+
+Release 2.0 releases the block and the derivative together. The block
+keeps the RTL, function, ports, outline and timing targets of Release 1.1.
+The clock stage and the repair stage of the flow were changed to close the
+derivative (section 6), and both levels are built with them, so the block
+is built and signed off again (section 8.5).
 
 1.1 Throughput
 ------------------------------------------------------------------------------
@@ -292,17 +298,19 @@ the project's own steps in them are given in the table below.
      - Scan chains stitched by location after global placement
    * - Clock tree
      - SRAM clock gates fed beside each SRAM, leaf buffers moved to the
-       middle of distant registers and changed to BUFx6f, SDC read again
-       after the tree, scan chain ends and port buffers, repair of slew and
-       setup on global-route parasitics and of hold on the placement
-       estimate
+       middle of distant registers and changed to BUFx6f, delay chains
+       shortened to the gated registers' mean, BUFx12 back on leaves with
+       slow clock pins, SDC read again after the tree, scan chain ends and
+       port buffers, repair of slew and setup on global-route parasitics
+       and of hold on the placement estimate
    * - Global and detailed routing
      - Repair at global routing, filler cells
    * - Repair on the routed block
      - Repair from extracted parasitics, only when the extracted timing
        shows a miss: first by threshold-voltage flavor swaps that keep every
        cell and wire in place, then, if misses remain, by a repair with new
-       cells and a new detailed route
+       cells and a new detailed route, which is kept only when it gains
+       setup slack
    * - Final
      - Metal fill, netlist, SPEF and GDS
 
@@ -331,6 +339,19 @@ them and routes the block in detail again. That route is limited to 30
 passes and the stage to three hours, and the stage fails unless the route
 ends with no violation.
 
+In that route the clock nets keep their wires and lose their non-default
+rule for the round only, and the rule is restored after it. The
+derivative's first full pass dropped the wires of all 558 clock nets, and
+its round rerouted them over the whole die in 3,058 s at 8 threads. On the
+same database, a round that kept the clock wires took 2,030 s at 4 threads
+and ended clean after 4 passes (run record "Four-lane closure", section 5). In the first full pass the
+round took setup at SS from -8.5 to -16.6 ps, and in the test to -17.3 ps,
+although the test's clock arrivals were the same before and after it. The
+loss came from the round's own repair, which judges new and moved nets on
+estimates. The database before the round is therefore written, and it is
+kept unless the round ends with more setup slack than it started with and
+with hold at or above the lower of its starting hold slack and 5 ps.
+
 A leaf buffer of the tree whose registers lie more than 50 um away is moved
 to the middle of their bounding box before the tree is timed, to keep the
 clock pin slew within 60 ps at TT. Where a register still lies more than
@@ -349,6 +370,67 @@ change.
 In the release run of Release 1.1, 897 leaf buffers were changed, the
 clock pin slew at TT was at most 40.3 ps, and the port registers of
 ``clk`` lay within 23.6 ps of the mean at SS (run record "Release 1.1").
+
+The tree builder balances the branches of the tree against one another
+with chains of delay buffers at their heads (CTS-0033), and it matches the
+branches' mean arrivals. The late end of a delayed branch then launches
+into the early end of another. In the derivative's first full pass at SS,
+with the derates, the head role register (``u_csr.head``), behind the six
+delay buffers ahead of the ungated register tree, was clocked 77 ps after
+the cascade adder that it feeds. Each lane's ``stage4_first`` register,
+behind the one buffer ahead of its control gate, was clocked 51 ps after
+the lane's accumulators (run record "Four-lane closure", section 2). The first path missed setup at
+sign-off (section 8.4), and the second set the worst slack of the lanes
+(run record "Lanes under their banks", section 5).
+
+Once the tree is built and the clocks are propagated, each delay chain
+therefore loses its last buffer, one at a time, until the latest register
+behind it is clocked no later than the mean arrival of the registers
+behind clock gates on ``clk``, at SS on the placement estimate. On the
+placement of the derivative's first full pass this took 23 of the 35
+delay buffers off, among them 2 of the 6 ahead of the ungated tree. Before
+repair, the total negative setup slack went from -14,406 to -8,642 ps and
+the worst hold slack from -80.0 to -63.5 ps (run record "Four-lane
+closure", section 2).
+
+A BUFx6f can be too weak for a leaf with a long net. In the derivative's
+first full pass one ``ring_clk`` leaf drove 16 registers, a reset
+synchronizer 36 um away and a dummy load. Its clock pins saw 75.5 ps at SS
+on the placement estimate and 61.9 ps at TT once routed, above the 60 ps
+limit. After the delay chains are shortened, every leaf whose clock pins see
+more than 50 ps at SS on the placement estimate therefore gets its BUFx12
+back. In that pass the routed slew at TT was 0.48 to 1.04 times the slew at
+SS on the placement estimate, so a leaf kept at BUFx6f is expected to stay
+below about 52 ps at TT once routed.
+
+The clock stage's figures in the release runs of Release 2.0 are given in
+the table below (run record "Release 2.0").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``scamander``
+     - ``scamander_l4``
+   * - Delay buffers taken off, of those built
+     - 18 of 26
+     - 23 of 35
+   * - Leaf buffers given BUFx12 back
+     - 6
+     - 10
+   * - Clock pin slew at TT (limit 60 ps)
+     - 34.3 ps
+     - 53.2 ps
+   * - ``clk`` port registers from their mean at SS (limit 45.2 ps)
+     - 33.5 ps
+     - 23.9 ps
+
+``make clock-branches`` reports the clock arrival at every clock pin of a
+level's final database, late and early, on sign-off's parasitics at SS, TT
+and FF. It groups the pins by branch (ungated registers, gated registers,
+clock gates, SRAM clock gates, SRAMs and ``ring_clk``). It also gives the
+arrivals at the head role register and the cascade adder, and the number of
+delay buffers ahead of the ungated registers.
 
 Each SRAM clock gate drives only the SRAM's clock pin (25 fF), and it must
 clock the SRAM ahead of the wrapper's input registers to give the SRAM's
@@ -377,8 +459,9 @@ scan port then gets a buffer of its own.
 
 Power is measured by sign-off at TT, on the activity of the ``workload``
 run and the extracted TT parasitics. Each SRAM is counted at its Liberty
-view plus the 1.5 mW estimate that the limits add for it. The target of
-Release 1.1 is at most 30.0 mW on this figure.
+view plus the 1.5 mW estimate that the limits add for it. The block's
+target, set for Release 1.1, is at most 30.0 mW on this figure, and the
+derivative's is at most 33.0 mW, the top of the plan's 31 to 33 mW.
 
 7.1 Release 1.0
 ------------------------------------------------------------------------------
@@ -461,6 +544,33 @@ The release run of Release 1.1 took 28.2 mW at TT on the workload, against
 the predicted 28.3 mW. Its groups are compared with the prediction in run
 record "Release 1.1".
 
+7.3 Release 2.0
+------------------------------------------------------------------------------
+
+The power of both levels in the release runs of Release 2.0 is given in
+the table below, each at TT on its own workload (run record
+"Release 2.0").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power (mW)
+     - Target (mW)
+   * - ``scamander``
+     - 28.2
+     - 30.0
+   * - ``scamander_l4``
+     - 32.5
+     - 33.0
+
+Each SRAM is accessed as often at four lanes as at three, so the SRAMs
+take about 13.3 mW at both levels, of which 12.0 mW is the limits'
+estimate (run record "Four-lane first full pass", section 9). The block's
+RTL and workload are those of Release 1.1, so a change against its
+28.2 mW comes from the layout, that is the clock tree, the repair cells
+and the hold cells.
+
 8 Four-lane derivative
 ==============================================================================
 
@@ -490,7 +600,9 @@ interface specification, section 11.
 
 Four chains of eight instances carry the 16 layers, four layers each, and
 no lane is left unused. Per layer of the radio unit the derivative is
-expected to take about a quarter less area and power than the block.
+expected to take about a quarter less area and power than the block. The
+radio unit's figures at both levels are given in the integration notes,
+section 3.1.
 
 The make flow and sign-off select the level with ``LEVEL=scamander``
 (default) or ``LEVEL=scamander_l4``. The level chooses the flow
@@ -498,20 +610,26 @@ configuration (``flow/config_l4.mk`` on top of ``flow/config.mk``), the
 die, the supply sources, the build folder (``build/scamander_l4/``), the
 hand-off folder and the sign-off configuration
 (``signoff/scamander_l4.toml``), so the two levels never share stage
-results. The derivative is not a release. Its figures below come from its
-first full pass and are not signed off.
+results. The derivative's first full pass failed sign-off (section 8.4).
+It was closed by the changes to the clock and repair stages of section 6,
+with no change of RTL, outline or limits, and is released with the block
+as Release 2.0 (section 8.5).
 
 8.2 Floorplan
 ------------------------------------------------------------------------------
 
 The floorplan is that of section 4, scaled. The outline is 2:1 and long
 east-west, and the SRAM row along the north edge keeps its pairs, pin
-channels and centre channel. The plan puts the four lanes side by side west
-to east below the row, each under its own bank. In the first full pass the
-timing-driven placer placed them otherwise, as it did in the block (run
-record "Four-lane first full pass", section 2). Each west pin keeps the y
-of its east counterpart, so derivative instances abut one another. A
-derivative never abuts a block in one chain.
+channels and centre channel. The architecture plan (Scamander-ULC
+architecture, section 10) puts the four lanes side by side west to east
+below the row, each under its own bank. The lanes and banks are left to
+the timing-driven placer instead, as in the block, and the placer does not
+put each lane under its own bank (run record "Four-lane first full pass",
+section 2). A trial with a fence for each lane measured better at global
+route but is not used, for the reasons given in the microarchitecture
+document, section 6 (run record "Lanes under their banks"). Each west pin
+keeps the y of its east counterpart, so derivative instances abut one
+another. A derivative never abuts a block in one chain.
 
 The first die was derived from the synthesized area. The block's final
 standard cells were 1.227 times its synthesized area, so the derivative's
@@ -535,8 +653,10 @@ is expected to reach about a fifth more registers and gates, and its copies
 follow the lanes, which gives it one more copy. The sample broadcast feeds
 four lanes, the bank swap moves 768 bits, and the FIFO is a third larger.
 The margins and repair settings of section 6 are kept as derived for the
-block, and are checked again by a stage comparison on the derivative's
-first full pass.
+block. A stage comparison on the derivative's first full pass confirmed
+them: from global route to extraction the 1,000 worst endpoints lost at
+most 16.1 ps of setup at SS against the 35 ps margin, and 12.7 ps of hold
+at FF against 20 ps (run record "Four-lane first full pass", section 6).
 
 Scan keeps 16 chains on ``clk`` and one on ``ring_clk`` with the same
 ports. The chains on ``clk`` are expected to grow to about 650 flops.
@@ -553,7 +673,7 @@ radio unit, against 1.36 W for the 48 of Release 1.1.
 
 The figures of the derivative's first full pass are given in the table
 below with those of the Release 1.1 release run. The first full pass is
-not a release, and the derivative is not signed off.
+not a release.
 
 .. list-table::
    :header-rows: 1
@@ -585,3 +705,56 @@ not a release, and the derivative is not signed off.
    * - Power at TT on the workload
      - 28.2 mW
      - 32.7 mW
+
+The pass missed setup at SS on 6 endpoints, from the head role register
+into the cascade adder, and the clock pin slew at TT on 11 ``ring_clk``
+pins behind one leaf (61.9 ps against 60 ps). Both causes lay in the clock
+stage, whose fix section 6 gives. The repair stage's rerouting round took
+3,058 s and lost 8 ps of setup in that pass (run record "Four-lane first
+full pass", sections 4 and 5).
+
+8.5 Release 2.0
+------------------------------------------------------------------------------
+
+Both levels were built with the flow of section 6, each with one
+``make signoff`` from a fresh clone of commit 8dfdff7, and signed
+off together as Release 2.0 (run record "Release 2.0"). The derivative's
+outline stays at 254.88 x 127.44 um (32,481.9 um2), fixed at its RTL
+freeze. The figures of both release runs are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``scamander``
+     - ``scamander_l4``
+   * - Sign-off
+     - SIGNOFF PASS scamander: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+     - SIGNOFF PASS scamander_l4: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   * - Cells at synthesis and placed
+     - 53,787 and 65,921
+     - 62,122 and 77,812
+   * - Die
+     - 241.92 x 120.96 um (29,262.6 um2)
+     - 254.88 x 127.44 um (32,481.9 um2)
+   * - Standard-cell area
+     - 8,761.1 um2
+     - 10,379.5 um2
+   * - Utilization (own check)
+     - 52.3%
+     - 52.3%
+   * - Setup at SS, hold at FF
+     - +31.2 ps, +10.5 ps
+     - +16.1 ps, +7.7 ps
+   * - Clock pin slew at TT
+     - 34.3 ps
+     - 53.2 ps
+   * - Mean ``clk`` arrival at the port registers, SS
+     - 274.8 ps
+     - 296.1 ps
+   * - Static drop, VDD and VSS
+     - 0.97%, 0.69%
+     - 1.24%, 0.58%
+   * - Power at TT on the workload
+     - 28.2 mW
+     - 32.5 mW

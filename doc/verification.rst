@@ -5,11 +5,12 @@ Scamander-ULC verification plan
 The block is verified by a self-checking top-level testbench (``tb/``) that
 drives the ports as the interface specification describes and compares the
 cascade output and the registers with data that the bit-exact Python model
-(``model/``) writes into ``tests/cases/``. The same bench and model serve
-the four-lane derivative ``scamander_l4`` with its own cases (section 5).
-The model owns the values and the order of events in each case. The
-testbench owns the cycle timing: the advance enable pattern, the sample and
-cascade timing, the ring frames and the reset pulses.
+(``model/``) writes into ``tests/cases/``. The same bench and model serve the
+four-lane derivative ``scamander_l4`` with its own cases (section 5), and a
+chain of eight instances is simulated against the model's chain (section 6).
+The model owns the values and the order of events in each case. The testbench
+owns the cycle timing: the advance enable pattern, the sample and cascade
+timing, the ring frames and the reset pulses.
 
 1 Case files
 ==============================================================================
@@ -436,3 +437,56 @@ test the level itself: the level's top at the other lane count, which
 other level, a model that ignores ``SCAMANDER_LANES``, and the database
 checked against the other level's flow configuration. CI runs both levels,
 with their flow steps side by side in their own build folders.
+
+Release 2.0 signs off both levels, each with one ``make signoff`` from a
+fresh clone. The run builds the level from its RTL, runs the whole
+sign-off with its function group, then the own checks and the hand-off
+views with ``make handoff-check``.
+
+6 Chain of eight
+==============================================================================
+
+``make chain-sim`` simulates eight instances of the level's RTL with the
+SRAM model (``tb/chain/chain_eight_tb.sv``): a head, six middles and a
+tail with a shift of 3, cascaded and on one ring. Each instance has its
+own samples and two epochs of its own weights, and all have the same
+phases, because every predictor of a chain sees the same input. The bench
+writes ``CTRL`` of every position over the ring, reads back ``ID`` and
+``CTRL``, runs three empty symbols and then symbol 4 with all 3,276
+subcarriers. The model's chain (``chain_symbol`` in ``model/scamander.py``)
+runs the same sequence. The rules are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Rule
+     - Miss
+   * - Every beat of every position equals the model's chain bit for bit
+     - Beat wrong
+   * - Position ``p`` loads beat ``l`` into its output register at enabled
+       edge ``e + 9 + 4p + l``
+     - Beat early or late
+   * - Every ring frame returns after 64 ring cycles
+     - Frame late or lost
+
+``make chain-sim-bad`` runs the unbroken chain on the same build, which
+must pass, and then two broken chains, which must fail at the tail. In one
+position 5 is written as a head, and in the other the phase of layer 1 in
+position 5's second epoch is changed. The model's tests
+(``tests/own/test_chain_model.py``) hold ``chain_symbol`` to each
+instance's own symbol. CI runs ``make chain-sim chain-sim-bad`` for both
+levels with Verilator.
+
+``make chain-eight`` times a chain of eight from a level's hand-off views,
+at the chain pitch and with the neighbour skew of the integration notes
+(section 5.2). It fails on a negative joint slack, a missing view, a LEF
+that is not one pitch wide or a joint pin that does not touch its
+neighbour's. The check puts the SDC's derates on the views' arcs
+(``CHAIN_DERATE=sdc``, the default). The views of Release 2.0 carry the
+derates already, so they count twice, which is pessimistic for setup and
+makes up for part of the views' late-only clock-to-output in hold.
+``CHAIN_DERATE=none`` times the views as they are. The check's hold slacks
+can be optimistic at either setting (integration notes, section 10). ``make chain-eight-bad``
+must catch a late ``clk``, a late ``ring_clk``, a missing view, the other
+level's pitch and a moved pin.

@@ -180,3 +180,43 @@ is one. Area is the standard-cell area without taps and fill.
      - 0 (router and deck)
      - 10,379
      - Four-lane first full pass
+   * - ``scamander_l4`` lane fences, trial from the first pass's floorplan
+     - 30133cc
+     - global route
+     - -25.7 (global route)
+     - -109.8
+     - +19.5 (stage metrics)
+     - 0
+     - -
+     - 10,437
+     - Lanes under their banks
+   * - ``scamander_l4`` ungated delay chain trimmed, development run
+     - 30133cc
+     - global route
+     - -23.8 (global route)
+     - -213.1
+     - +14.6 (global route)
+     - 0
+     - -
+     - -
+     - Four-lane closure
+   * - Release 2.0, ``scamander``
+     - c912160 (flow 8dfdff7)
+     - GDS and sign-off (PASS), one make signoff from a fresh clone
+     - +31.2
+     - 0
+     - +10.5
+     - 0
+     - 0 (router and deck)
+     - 8,761
+     - Release 2.0
+   * - Release 2.0, ``scamander_l4``
+     - 30133cc (flow 8dfdff7)
+     - GDS and sign-off (PASS), one make signoff from a fresh clone
+     - +16.1
+     - 0
+     - +7.7
+     - 0
+     - 0 (router and deck)
+     - 10,379
+     - Release 2.0
