@@ -1,19 +1,19 @@
 name,figure,value
 scamander,bench_cascade_latency,4
 scamander,bench_cycles_per_subcarrier,8
-scamander,cell_area_um2,8753.19
+scamander,cell_area_um2,8761.14
 scamander,core_area_um2,27713.7
 scamander,die_area_um2,29262.6
 scamander,excepted_endpoints,452
 scamander,exceptions,16
-scamander,hold_slack_ns,0.008265
+scamander,hold_slack_ns,0.01048
 scamander,max_delays_ns,15.9042
 scamander,period_ns,0.90422
-scamander,power_mw,28.245
-scamander,setup_slack_ns,0.03413
+scamander,power_mw,28.1622
+scamander,setup_slack_ns,0.031188
 scamander,synth_cells,53787
 scamander,timed_endpoints,36632
-scamander,wire_length_um,310755
+scamander,wire_length_um,310355
 scamander_l4,bench_cascade_latency,4
 scamander_l4,bench_cycles_per_subcarrier,8
 scamander_l4,cell_area_um2,10379.5
@@ -21,11 +21,11 @@ scamander_l4,core_area_um2,30848.9
 scamander_l4,die_area_um2,32481.9
 scamander_l4,excepted_endpoints,452
 scamander_l4,exceptions,16
-scamander_l4,hold_slack_ns,0.007418
+scamander_l4,hold_slack_ns,0.007704
 scamander_l4,max_delays_ns,15.9042
 scamander_l4,period_ns,0.90422
-scamander_l4,power_mw,32.6669
-scamander_l4,setup_slack_ns,-0.016586
+scamander_l4,power_mw,32.5128
+scamander_l4,setup_slack_ns,0.01606
 scamander_l4,synth_cells,62122
 scamander_l4,timed_endpoints,43510
-scamander_l4,wire_length_um,360457
+scamander_l4,wire_length_um,360575
