@@ -383,10 +383,26 @@ release commit is part of CI (section 7).
 commit 8dfdff7 and every check of the release commit, with an empty HOME
 passed all 19 steps in 1,171 s (``ci: 19 passed, 0 failed``), while the
 derivative's release run was detail-routing on the same machine. The
-chain-of-eight simulation is a step of each level. The commits after it
-change only documents and records.
+chain-of-eight simulation is a step of each level. On the release commit
+78d9ac7 it passed all 19 steps again in 1,328 s, with the sign-off runs of
+section 8 on the same machine. The commit after it adds only this record.
 
-8 Not done
+8 Sign-off at the release commit
+==============================================================================
+
+``signoff run`` of each level was run again on the release databases from a
+clone of the release commit 78d9ac7 whose ``build/`` was the release
+run's, with ``-j 3`` and an output folder of its own. Both passed, and the
+``record`` check compared the figures that the release runs had written
+to ``runs/signoff.csv``::
+
+    SIGNOFF PASS scamander: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS scamander_l4: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The ``lock`` check found no locked copy beside that clone and compared
+nothing there; it passed in both release runs.
+
+9 Not done
 ==============================================================================
 
 - The broken inputs of ``sram_clock`` and ``random_enable`` were not run on

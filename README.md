@@ -35,7 +35,7 @@ The release commit keeps commit 8dfdff7's RTL, constraints and flow, so
 both levels' stage inputs are those of the runs. It adds the hand-off
 Liberty views with the SDC's derates, which were built again from the
 release databases, the chain-of-eight checks, the records and the
-documents. The RTL is unchanged since Release 1.1 and the block's netlist
+documents. The shared RTL is unchanged since Release 1.1 and the block's netlist
 is Release 1.1's (equal SHA-256). Release 1.1 (commit 066afa2) and Release
 1.0 (commit 01f9f3f) are the block's earlier releases
 (`runs/release_1_1.rst`, `runs/release_1_0.rst`).
@@ -159,9 +159,9 @@ coverage and mutants, the testbench again on seeds 2 to 4, the chain of
 eight on RTL with its broken inputs, the flow through placement with its
 checks, and the sign-off tool's early check on the placed database and the
 floorplan rules. CI passed all 19 steps from a fresh clone with an
-empty HOME on commit 391d04f, which holds the release's checks and flow,
-in 1,171 s, with the derivative's release run on the same machine
-(`runs/release_2_0.rst`, section 7).
+empty HOME on the Release 2.0 commit 78d9ac7 in 1,328 s, with two
+sign-off runs on the same machine, and before it on commit 391d04f in
+1,171 s (`runs/release_2_0.rst`, section 7).
 
 `make signoff` rebuilds the level from a clean checkout to GDS and runs the
 whole sign-off, then the project's own checks (`runs/own_checks.rst`) and
