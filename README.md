@@ -160,8 +160,9 @@ eight on RTL with its broken inputs, the flow through placement with its
 checks, and the sign-off tool's early check on the placed database and the
 floorplan rules. CI passed all 19 steps from a fresh clone with an
 empty HOME on the Release 2.0 commit 78d9ac7 in 1,328 s, with two
-sign-off runs on the same machine, and before it on commit 391d04f in
-1,171 s (`runs/release_2_0.rst`, section 7).
+sign-off runs on the same machine, before it on commit 391d04f in
+1,171 s (`runs/release_2_0.rst`, section 7), and on commit a9c59c7, which
+adds only the release records, in 1,098 s on an otherwise idle machine.
 
 `make signoff` rebuilds the level from a clean checkout to GDS and runs the
 whole sign-off, then the project's own checks (`runs/own_checks.rst`) and
