@@ -51,8 +51,9 @@ foreach inst [$block getInsts] {
 # Report
 # ------------------------------------------------------------------------------
 
-# Only the reset synchronizers should stay off the chains, because their
-# flops keep an asynchronous set that no scan flop has.
+# Only the reset synchronizers and the output registers that their reset
+# clears should stay off the chains, because they keep an asynchronous set
+# or clear that no scan flop has.
 set unscanned {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]

@@ -8,6 +8,7 @@ module cascade #(
 ) (
     input  logic                 clk,
     input  logic                 reset,
+    input  logic                 port_reset,
     input  logic                 advance,
     input  logic                 test_enable,
     input  logic                 head,
@@ -117,12 +118,21 @@ module cascade #(
         .gated_clk   (control_clk)
     );
 
+    // The output valid is cleared asynchronously, so it is 0 from the
+    // assertion of rst_n, and released with the core reset.
+    always_ff @(posedge control_clk or posedge port_reset) begin
+        if (port_reset) begin
+            csc_out_valid <= 1'b0;
+        end else begin
+            csc_out_valid <= round_valid;
+        end
+    end
+
     always_ff @(posedge control_clk) begin
         if (reset) begin
             input_valid   <= 1'b0;
             add_valid     <= 1'b0;
             round_valid   <= 1'b0;
-            csc_out_valid <= 1'b0;
             fifo_count    <= '0;
             write_pointer <= '0;
             read_pointer  <= '0;
@@ -131,7 +141,6 @@ module cascade #(
             input_valid   <= csc_in_valid;
             add_valid     <= add_next;
             round_valid   <= add_valid;
-            csc_out_valid <= round_valid;
             fifo_count    <= fifo_count + 3'(write_accept) - 3'(release_entry);
 
             if (write_accept) begin

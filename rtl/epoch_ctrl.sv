@@ -14,7 +14,10 @@ module epoch_ctrl #(
     // Control register
     input  logic [2:0]           forget_shift,
 
-    // Symbol time
+    // Symbol time: seq_sym is the strobe at the port, taken at an enabled
+    // edge, and symbol_strobe its stage-0 register, which the sequence after
+    // the strobe acts on at the following enabled edge
+    input  logic                 seq_sym,
     input  logic                 symbol_strobe,
     input  logic [15:0]          symbol_number,
 
@@ -24,6 +27,7 @@ module epoch_ctrl #(
     input  logic [15:0]          commit_symbol,
     input  logic [LANES*16-1:0]  commit_phase,
     output logic                 epoch_pending,
+    output logic                 epoch_activate,
     output logic [1:0]           free_slot,
 
     // Register fields
@@ -62,8 +66,14 @@ module epoch_ctrl #(
     logic        strobe;
     logic        activate;
 
+    // strobe is the enabled edge after the edge that took the strobe, where
+    // the sequence for the next symbol starts. activate is the edge that
+    // takes the strobe itself, at which a scheduled epoch becomes current, so
+    // that EPOCH, the free slot and wld_ready change with SYMBOL. A strobe at
+    // the next enabled edge (symbol_strobe still set) is not a second one.
     assign strobe = advance & symbol_strobe;
-    assign activate = strobe & scheduled;
+    assign activate = advance & seq_sym & ~symbol_strobe & scheduled;
+    assign epoch_activate = activate;
 
     // =========================================================================
     // Pending epoch
@@ -327,7 +337,11 @@ module epoch_ctrl #(
     // =========================================================================
 
     // Two sets alternate at each strobe. current_set serves the symbol in
-    // progress, and the other one is rewritten for the next symbol.
+    // progress, and the other one is rewritten for the next symbol. It turns
+    // at the enabled edge after the strobe, which is the timing of weight
+    // preparation. The register fields EXTRAP and ROT_l show the set of the
+    // symbol in SYMBOL, so they take the other set while symbol_strobe holds
+    // a strobe that current_set has not yet followed.
     assign write_set = (state == DIVIDE) & divide_done;
 
     for (genvar set = 0; set < 2; set++) begin : g_set
@@ -385,7 +399,10 @@ module epoch_ctrl #(
         assign set_rotation[set*LANES*16 +: LANES*16] = stored_rotation;
     end
 
-    assign current_factor = current_set ? set_factor[27:14] : set_factor[13:0];
-    assign current_rotation = current_set ? set_rotation[LANES*32-1:LANES*16] : set_rotation[LANES*16-1:0];
+    logic field_set;
+
+    assign field_set = current_set ^ symbol_strobe;
+    assign current_factor = field_set ? set_factor[27:14] : set_factor[13:0];
+    assign current_rotation = field_set ? set_rotation[LANES*32-1:LANES*16] : set_rotation[LANES*16-1:0];
 
 endmodule

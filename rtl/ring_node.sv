@@ -180,15 +180,22 @@ module ring_node (
     // Output register
     // -------------------------------------------------------------------------
 
-    // The status reports done only for an access that had completed when its
-    // data beat left, so a read never reports done without its data.
+    // The outcome of an access is decided when its data beat leaves: it is
+    // done only if the access had completed by then. A read is also refused
+    // if the node has seen the core in reset by then, counting this edge, and
+    // its data beat then passes unchanged; once its data has left, a later
+    // core reset no longer changes it. A write is refused if the core is
+    // reset at any time before the acknowledge falls.
     logic [15:0] output_next;
+    logic        read_kept;
+
+    assign read_kept = access_done & ~access_aborted & ~((request | releasing) & core_in_reset);
 
     always_comb begin
         output_next = line_data[6];
         case (beat_tag[6])
             TAG_DATA: begin
-                if (access_done & ~request_write) begin
+                if (read_kept & ~request_write) begin
                     output_next = read_data;
                 end
             end
@@ -196,7 +203,7 @@ module ring_node (
                 output_next[1] = 1'b1;
             end
             TAG_ACCEPTED: begin
-                if (answered & ~access_aborted) begin
+                if (answered & (~request_write | ~access_aborted)) begin
                     output_next[0] = 1'b1;
                 end else begin
                     output_next[1] = 1'b1;
@@ -209,14 +216,20 @@ module ring_node (
 
     always_ff @(posedge ring_clk) begin
         if (ring_reset) begin
-            answered       <= 1'b0;
+            answered <= 1'b0;
+        end else if (beat_tag[6] == TAG_DATA) begin
+            answered <= request_write ? access_done : read_kept;
+        end
+    end
+
+    // The output valid and first-beat flag are cleared asynchronously by the
+    // synchronized ring reset, so they are 0 from the assertion of
+    // ring_rst_n; their release stays synchronous.
+    always_ff @(posedge ring_clk or posedge ring_reset) begin
+        if (ring_reset) begin
             ring_out_valid <= 1'b0;
             ring_out_sof   <= 1'b0;
         end else begin
-            if (beat_tag[6] == TAG_DATA) begin
-                answered <= access_done;
-            end
-
             ring_out_valid <= line_valid[6];
             ring_out_sof   <= line_valid[6] & line_sof[6];
         end

@@ -64,19 +64,26 @@ module scamander #(
     // =========================================================================
 
     logic reset;
+    logic port_reset;
     logic ring_reset;
 
-    reset_sync u_core_reset (
-        .clk     (clk),
-        .reset_n (rst_n),
-        .reset   (reset)
+    reset_sync #(
+        .PORT_COPY (1'b1)
+    ) u_core_reset (
+        .clk        (clk),
+        .reset_n    (rst_n),
+        .reset      (reset),
+        .port_reset (port_reset)
     );
 
+    /* verilator lint_off PINCONNECTEMPTY */
     reset_sync u_ring_reset (
-        .clk     (ring_clk),
-        .reset_n (ring_rst_n),
-        .reset   (ring_reset)
+        .clk        (ring_clk),
+        .reset_n    (ring_rst_n),
+        .reset      (ring_reset),
+        .port_reset ()
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // =========================================================================
     // Sequencer control
@@ -122,6 +129,7 @@ module scamander #(
     // =========================================================================
 
     logic                 epoch_pending;
+    logic                 epoch_activate;
     logic [1:0]           free_slot;
     logic                 commit_valid;
     logic [15:0]          commit_time;
@@ -144,11 +152,13 @@ module scamander #(
     ) u_wload (
         .clk             (clk),
         .reset           (reset),
+        .port_reset      (port_reset),
         .test_enable     (scan_en),
         .wld_data        (wld_data),
         .wld_valid       (wld_valid),
         .wld_ready       (wld_ready),
         .epoch_pending   (epoch_pending),
+        .epoch_activate  (epoch_activate),
         .free_slot       (free_slot),
         .commit_valid    (commit_valid),
         .commit_time     (commit_time),
@@ -232,6 +242,7 @@ module scamander #(
         .advance          (advance[ADVANCE_EPOCH]),
         .test_enable      (scan_en),
         .forget_shift     (forget_shift),
+        .seq_sym          (seq_sym),
         .symbol_strobe    (symbol_strobe),
         .symbol_number    (symbol_number),
         .commit_valid     (commit_valid),
@@ -239,6 +250,7 @@ module scamander #(
         .commit_symbol    (commit_symbol),
         .commit_phase     (commit_phase),
         .epoch_pending    (epoch_pending),
+        .epoch_activate   (epoch_activate),
         .free_slot        (free_slot),
         .epoch_count      (epoch_count),
         .newest_slot      (newest_slot),
@@ -355,6 +367,7 @@ module scamander #(
     ) u_cascade (
         .clk           (clk),
         .reset         (reset),
+        .port_reset    (port_reset),
         .advance       (advance[ADVANCE_CASCADE]),
         .test_enable   (scan_en),
         .head          (head),

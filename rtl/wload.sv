@@ -8,6 +8,7 @@ module wload #(
 ) (
     input  logic                 clk,
     input  logic                 reset,
+    input  logic                 port_reset,
     input  logic                 test_enable,
 
     // Load port (bit 59 is unused in every beat type)
@@ -19,6 +20,7 @@ module wload #(
 
     // Epoch control
     input  logic                 epoch_pending,
+    input  logic                 epoch_activate,
     input  logic [1:0]           free_slot,
     output logic                 commit_valid,
     output logic [15:0]          commit_time,
@@ -263,12 +265,16 @@ module wload #(
     // =========================================================================
 
     // Held low from the commit until the epoch is current. commit_valid covers
-    // the cycle before epoch_pending rises.
-    always_ff @(posedge clk) begin
-        if (reset) begin
+    // the cycle before epoch_pending rises, and epoch_activate is the edge
+    // that takes the strobe at which the pending epoch becomes current. The
+    // register is cleared asynchronously, so the port is 0 from the
+    // assertion of rst_n, and released with the core reset.
+    always_ff @(posedge clk or posedge port_reset) begin
+        if (port_reset) begin
             wld_ready <= 1'b0;
         end else begin
-            wld_ready <= ~(transfer & commit_beat) & ~commit_valid & ~epoch_pending & (buffer_count_next != 2'd2);
+            wld_ready <= ~(transfer & commit_beat) & ~commit_valid & (~epoch_pending | epoch_activate)
+                         & (buffer_count_next != 2'd2);
         end
     end
 

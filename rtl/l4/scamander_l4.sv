@@ -66,19 +66,26 @@ module scamander_l4 #(
     // =========================================================================
 
     logic reset;
+    logic port_reset;
     logic ring_reset;
 
-    reset_sync u_core_reset (
-        .clk     (clk),
-        .reset_n (rst_n),
-        .reset   (reset)
+    reset_sync #(
+        .PORT_COPY (1'b1)
+    ) u_core_reset (
+        .clk        (clk),
+        .reset_n    (rst_n),
+        .reset      (reset),
+        .port_reset (port_reset)
     );
 
+    /* verilator lint_off PINCONNECTEMPTY */
     reset_sync u_ring_reset (
-        .clk     (ring_clk),
-        .reset_n (ring_rst_n),
-        .reset   (ring_reset)
+        .clk        (ring_clk),
+        .reset_n    (ring_rst_n),
+        .reset      (ring_reset),
+        .port_reset ()
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // =========================================================================
     // Sequencer control
@@ -124,6 +131,7 @@ module scamander_l4 #(
     // =========================================================================
 
     logic                 epoch_pending;
+    logic                 epoch_activate;
     logic [1:0]           free_slot;
     logic                 commit_valid;
     logic [15:0]          commit_time;
@@ -146,11 +154,13 @@ module scamander_l4 #(
     ) u_wload (
         .clk             (clk),
         .reset           (reset),
+        .port_reset      (port_reset),
         .test_enable     (scan_en),
         .wld_data        (wld_data),
         .wld_valid       (wld_valid),
         .wld_ready       (wld_ready),
         .epoch_pending   (epoch_pending),
+        .epoch_activate  (epoch_activate),
         .free_slot       (free_slot),
         .commit_valid    (commit_valid),
         .commit_time     (commit_time),
@@ -234,6 +244,7 @@ module scamander_l4 #(
         .advance          (advance[ADVANCE_EPOCH]),
         .test_enable      (scan_en),
         .forget_shift     (forget_shift),
+        .seq_sym          (seq_sym),
         .symbol_strobe    (symbol_strobe),
         .symbol_number    (symbol_number),
         .commit_valid     (commit_valid),
@@ -241,6 +252,7 @@ module scamander_l4 #(
         .commit_symbol    (commit_symbol),
         .commit_phase     (commit_phase),
         .epoch_pending    (epoch_pending),
+        .epoch_activate   (epoch_activate),
         .free_slot        (free_slot),
         .epoch_count      (epoch_count),
         .newest_slot      (newest_slot),
@@ -357,6 +369,7 @@ module scamander_l4 #(
     ) u_cascade (
         .clk           (clk),
         .reset         (reset),
+        .port_reset    (port_reset),
         .advance       (advance[ADVANCE_CASCADE]),
         .test_enable   (scan_en),
         .head          (head),
