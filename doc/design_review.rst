@@ -127,7 +127,7 @@ verification plan, section 2, and own checks as in ``make own-checks``.
        was refused until a ring reset.
      - High
      - The node drops its request and ends the access refused when it
-       sees the core in reset. The minimum ``rst_n`` length is 20 ns
+       sees the core in reset, unless a read's data beat has already left. The minimum ``rst_n`` length is 20 ns
        (4 ring cycles), so the ring domain always sees it.
      - Run ``ring``: core reset at its minimum length in mid-handshake,
        then a good access.

@@ -345,8 +345,8 @@ gates open in shift mode.
 asynchronously and released through a two-flop synchronizer in the block, and
 either pin may be driven from any domain. Both must be held low for at least
 20 ns (4 ``ring_clk`` cycles), because the ring node must also see a core
-reset. While the core is in reset ``wld_ready`` and ``csc_out_valid`` are 0,
-and the ring node refuses all frames addressed to the instance.
+reset. The port values in reset are given in the interface specification,
+section 2.1.
 
 4.3 Advance enable
 ------------------------------------------------------------------------------

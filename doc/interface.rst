@@ -195,14 +195,18 @@ value: the banks hold zero weights, no epoch is current or pending, the
 predictor state is zero, the symbol number is 0, the cascade FIFO is empty,
 the counters, status bits and staged phases are zero and ``CTRL`` returns to
 its reset value. SRAM contents are kept but are no longer read, because no epoch is
-valid. While the core is in reset ``wld_ready`` and ``csc_out_valid`` are 0,
-samples, strobes and cascade beats are ignored, and the ring node refuses
-every frame addressed to this instance. A ring access that is in the
-handshake when ``rst_n`` is asserted ends refused.
+valid. ``wld_ready`` and ``csc_out_valid`` are 0 from the assertion of
+``rst_n``, before any further ``clk`` edge, until the core leaves reset.
+While the core is in reset, samples, strobes and cascade beats are ignored,
+and the ring node refuses every frame addressed to this instance. A ring
+access that is in the handshake when ``rst_n`` is asserted ends refused,
+unless it is a read whose data beat has already left. ``wld_ready`` rises
+at the latest at the fourth ``clk`` edge after the release of ``rst_n``.
 
 A ring reset (``ring_rst_n`` alone) clears the ring node: frames inside the
-node are lost, ``ring_out_valid`` is 0 and a pending access request is
-withdrawn. A register access that the core had already performed stays
+node are lost, ``ring_out_valid`` and ``ring_out_sof`` are 0 from the
+assertion of ``ring_rst_n``, before any further ``ring_clk`` edge, and a
+pending access request is withdrawn. A register access that the core had already performed stays
 performed. The core datapath is not affected.
 
 The sequencer holds ``seq_adv_en`` and ``seq_sym`` low from the assertion of
@@ -256,9 +260,12 @@ next strobe may follow its last sample at the next enabled edge.
 ``seq_sym`` comes with a sample that lacks ``smp_sym``, when ``smp_sc``
 comes with an antenna other than 0 or is missing at antenna 0, or when a
 symbol starts before 3,276 subcarriers. The accumulation of the subcarrier
-then restarts at the new ``smp_sc``. Samples that follow a complete symbol
-or an empty strobe without a new ``smp_sym`` are dropped and also set
-``STATUS.framing``.
+then restarts at the new ``smp_sc``. After a framing error the cascade
+output is undefined until the symbol that follows the next empty symbol.
+Samples that follow a complete symbol or an empty strobe without a new
+``smp_sym`` are dropped and also set ``STATUS.framing``. Samples that follow
+an empty strobe before the first ``smp_sym`` after reset are ignored and
+set no status bit.
 
 4 Weight load
 ==============================================================================
@@ -316,13 +323,20 @@ words and layers that an epoch does not load.
 The COMMIT beat ends the epoch. The epoch is then *pending*, and
 ``wld_ready`` stays 0 from the edge after the commit until the epoch becomes
 current, so at most one epoch is pending. The commit must be accepted before
-strobe ``N`` - 1, that is while the symbol number is below ``N`` - 1. The
+strobe ``N`` - 1, that is while the symbol number is below ``N`` - 1. A
+commit accepted at the edge that takes strobe ``N`` - 1 is late. The
 predictor update then runs after strobe ``N`` - 1 and prepares symbol ``N``
 with the new epoch, and the epoch becomes current at strobe ``N``. A commit
 that comes later (symbol number at least ``N`` - 1 when it is accepted,
-compared as plain integers) is applied at the next strobe instead, becomes current one strobe after that,
-and sets ``STATUS.late`` when it is accepted. The predictor state after a late epoch equals the
-state after the same epoch on time.
+compared as plain integers) is applied at the next strobe instead, becomes
+current one strobe after that, and sets ``STATUS.late`` when it is accepted.
+The predictor state after a late epoch equals the state after the same
+epoch on time.
+
+An epoch becomes current at the edge that takes its strobe, the edge at
+which ``SYMBOL`` counts. ``EPOCH`` and the free slot change at that edge,
+and ``wld_ready`` is 1 in the next cycle unless the write buffer is full,
+whatever ``seq_adv_en`` does after the strobe.
 
 When an epoch becomes current its slot becomes the newest, the newest becomes
 the older, and the previous older slot becomes free. After reset no epoch is
@@ -643,7 +657,10 @@ count from the low digit of ``ID`` (section 10).
 A frame is three beats on consecutive ``ring_clk`` edges with
 ``ring_in_valid`` = 1, the first with ``ring_in_sof`` = 1. The beats are
 given in the table below. A ``ring_in_sof`` inside a frame starts a new
-frame, and the broken one is passed on unchanged.
+frame, and the broken one is passed on unchanged, its hop count included.
+Header bit 14 is passed on and otherwise ignored. A frame whose
+``ring_in_valid`` drops before its third beat is passed on unchanged and
+starts no access.
 
 .. list-table::
    :header-rows: 1
@@ -689,17 +706,20 @@ The core takes a request only after it has seen the request low since its
 reset ended, performs the access in one core cycle, and raises an
 acknowledge that holds the read data. The node drops the request when it sees
 the acknowledge, and is free again when it sees the acknowledge low. When
-the node sees the core in reset it drops the request and ends the access
-refused. A write that the core performed just before its reset can still be
-reported refused, so software repeats a refused write after a core reset. A
-refused read passes its data beat unchanged. At the specified clocks the
-acknowledge arrives within 4 ring cycles, well before the data beat leaves.
+the node sees the core in reset it drops the request. A write that the core
+performed just before its reset can still be reported refused, so software
+repeats a refused write after a core reset. The outcome of a read is decided
+when its data beat leaves: refused with the beat unchanged if the node has
+seen the core in reset by then, done with the value otherwise. At the
+specified clocks the acknowledge arrives within 4 ring cycles, well before
+the data beat leaves.
 
 10 Registers
 ==============================================================================
 
 Registers are 16 bits wide and live in the core domain. The table below gives
-them. Unlisted addresses read 0 and ignore writes. Write-to-clear registers
+them. Unlisted addresses read 0 and ignore writes. Bits that the table does
+not name read 0 and ignore writes. Write-to-clear registers
 are cleared by any write, and an event in the same cycle is counted after
 the clear. In ``STATUS`` a bit set in the same cycle as a write of 1 stays
 set.

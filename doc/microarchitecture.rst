@@ -19,8 +19,14 @@ test enable is ``test_enable`` (the ``scan_en`` port), so that a reset given
 while the enable is low still reaches them. The clock gate of each SRAM
 (``u_macro_gate`` in ``sram_256x64``) is the exception. Its enable is the
 SRAM's registered chip enable alone, with no ``advance`` term
-(section 3.4). Registers have synchronous resets only, because the kit's
-scan flops have no reset pin. The SRAMs, clock gates and synchronizers are
+(section 3.4). Registers have synchronous resets, because the kit's scan
+flops have no reset pin. The exceptions are the registers behind
+``wld_ready``, ``csc_out_valid``, ``ring_out_valid`` and ``ring_out_sof``,
+which are also cleared asynchronously so that the ports follow the
+assertion of their reset, and therefore stay off the scan chains. The core
+pair is cleared by a copy of the core reset synchronizer's second stage
+(``u_core_reset.g_port.port_stage``), which keeps their clear off the long
+reset tree. The SRAMs, clock gates and synchronizers are
 instantiated only through ``sram_256x64``, ``clock_gate``, ``sync_2ff`` and
 ``reset_sync``.
 
@@ -251,15 +257,20 @@ needs it.
    * - ``symbol_strobe``, ``symbol_number``
      - ``seq_ctrl``
      - ``epoch_ctrl``
-     - Strobe at stage 0, and the symbol number after it
+     - Strobe at stage 0, and the symbol number after it. ``epoch_ctrl``
+       also takes ``seq_sym`` from the port, so that a due epoch becomes
+       current at the edge that takes the strobe, while the sequence for
+       the next symbol and ``current_set`` follow ``symbol_strobe`` at the
+       next enabled edge
    * - ``commit_valid``, ``commit_time``, ``commit_symbol``, ``commit_phase``
      - ``wload``
      - ``epoch_ctrl``
      - Accepted COMMIT beat with the staged phases (not frozen)
-   * - ``epoch_pending``, ``free_slot``
+   * - ``epoch_pending``, ``epoch_activate``, ``free_slot``
      - ``epoch_ctrl``
      - ``wload``
-     - Ready is low while pending; WEIGHT beats write the free slot
+     - Ready is low while pending and rises after the edge that makes the
+       epoch current. WEIGHT beats write the free slot
    * - ``update_start``, ``update_time``, ``update_phase``, ``predict_start``,
        ``predict_symbol``, ``predictor_busy``, ``rotation``
      - ``epoch_ctrl``, ``dpred``

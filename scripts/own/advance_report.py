@@ -223,7 +223,7 @@ def count_registers(session):
             label = "gated"
         elif name in data_enabled:
             label = "data enable"
-        elif asynchronous:
+        elif asynchronous and re.search(r"^u_(core|ring)_reset\.", plain(name)):
             label = "reset synchronizer"
         elif clock_root(source) == "port:ring_clk":
             label = "ring_clk domain"
