@@ -66,24 +66,21 @@ module scamander #(
     logic reset;
     logic port_reset;
     logic ring_reset;
+    logic ring_port_reset;
 
-    reset_sync #(
-        .PORT_COPY (1'b1)
-    ) u_core_reset (
+    reset_sync u_core_reset (
         .clk        (clk),
         .reset_n    (rst_n),
         .reset      (reset),
         .port_reset (port_reset)
     );
 
-    /* verilator lint_off PINCONNECTEMPTY */
     reset_sync u_ring_reset (
         .clk        (ring_clk),
         .reset_n    (ring_rst_n),
         .reset      (ring_reset),
-        .port_reset ()
+        .port_reset (ring_port_reset)
     );
-    /* verilator lint_on PINCONNECTEMPTY */
 
     // =========================================================================
     // Sequencer control
@@ -398,6 +395,7 @@ module scamander #(
     ring_node u_ring_node (
         .ring_clk           (ring_clk),
         .ring_reset         (ring_reset),
+        .port_reset         (ring_port_reset),
         .ring_in_data       (ring_in_data),
         .ring_in_valid      (ring_in_valid),
         .ring_in_sof        (ring_in_sof),
