@@ -71,7 +71,9 @@
       "+test=reset_both",
       "+test=ring",
       "+test=roles",
-      "+test=port_rule"
+      "+test=port_rule",
+      "+test=reset_assert",
+      "+test=strobe_stall"
     ]
   },
   "spec": "doc/interface.rst",

@@ -49,6 +49,11 @@ else:
 
 STATUS_BITS = 0x007F
 
+# Argument bits of the script commands, beyond those the model reads
+CORE_AT_EDGE  = 1 << 1
+CORE_READ_CUT = 1 << 2
+READ_IN_STALL = 1 << 8
+
 
 def ctrl_value(head=False, tail=False, shift=0, k=2):
     return (k - 1) << 8 | shift << 4 | tail << 1 | head
@@ -151,9 +156,10 @@ class Case:
     def ring_write(self, address, data):
         self.command(model.OP_RING_WRITE, address, data)
 
-    def ring_read(self, address, mask=MASK16):
+    def ring_read(self, address, mask=MASK16, in_stall=False):
         value = self.block.read(address) & mask
-        self.commands.append(model.OP_RING_READ << 88 | address << 64 | mask << 16 | value)
+        flags = READ_IN_STALL if in_stall else 0
+        self.commands.append(model.OP_RING_READ << 88 | (flags | address) << 64 | mask << 16 | value)
         return value
 
     def read_parameters(self):
@@ -188,9 +194,9 @@ class Case:
         for beat in beats:
             self.load(beat)
 
-    # Symbols
-    def symbol(self, seed, checked=False, upstream_seed=None, position=0):
-        argument_a = 1 | checked << 1 | (upstream_seed is not None) << 2 | position << 4
+    # Symbols, with the enable held low for stall cycles after the strobe
+    def symbol(self, seed, checked=False, upstream_seed=None, position=0, stall=0):
+        argument_a = 1 | checked << 1 | (upstream_seed is not None) << 2 | position << 4 | stall << 8
         argument_b = (upstream_seed or 0) << 32 | seed
         self.command(model.OP_SYMBOL, argument_a, argument_b)
         if checked:
@@ -198,8 +204,8 @@ class Case:
             self.checked_symbols.append((self.block.symbol_number, parameters.valid,
                                          parameters.factor, list(parameters.rotations)))
 
-    def empty_symbol(self):
-        self.command(model.OP_SYMBOL, 0, 0)
+    def empty_symbol(self, stall=0):
+        self.command(model.OP_SYMBOL, stall << 8, 0)
 
     # Control
     def wait(self, edges):
@@ -208,8 +214,12 @@ class Case:
     def drain(self):
         self.command(model.OP_DRAIN)
 
-    def reset_core(self, in_symbol=False):
-        self.command(model.OP_RESET_CORE, int(in_symbol))
+    def reset_core(self, in_symbol=False, at_edge=False):
+        self.command(model.OP_RESET_CORE, int(in_symbol) | at_edge * CORE_AT_EDGE)
+
+    # rst_n asserted after ring edge h + cycle of a read of ID, where h takes its header
+    def reset_core_in_read(self, cycle):
+        self.command(model.OP_RESET_CORE, CORE_READ_CUT | (cycle & 0xFF) << 8)
 
     def reset_ring(self, in_frame=False):
         self.command(model.OP_RESET_RING, int(in_frame))
@@ -698,6 +708,86 @@ def case_port_rule():
     return case
 
 
+def case_reset_assert():
+    case = Case("reset_assert")
+    stream = Stream(0x52534153)
+    phases = PhaseTrack(stream, SLOPES)
+    first = random_weights(stream)
+    second = drifted_weights(first, stream, 200)
+
+    # Head role, epoch A current from symbol 2
+    case.ring_write(REG_CTRL, ctrl_value(head=True, k=2))
+    case.load_all(epoch_beats(first, phases.at(0), 0, 2))
+    case.empty_symbol()
+
+    # Both resets just after a clk edge of symbol 2, with frames to other
+    # nodes passing and WEIGHT beats of epoch B offered from the assertion
+    case.reset_ring()
+    case.reset_core(in_symbol=True, at_edge=True)
+    case.symbol(0x0A55E002)
+    case.load_all(epoch_beats(second, phases.at(1), 1, 3)[:8])
+    case.ring_read(REG_CTRL)
+    case.ring_read(REG_EPOCH)
+
+    # A read of ID cut by a core reset at every ring cycle of the access
+    for cycle in range(-1, 11):
+        case.reset_core_in_read(cycle)
+    case.ring_read(REG_CTRL)
+    case.end()
+    return case
+
+
+SHORT_STALL = 30
+LONG_STALL  = 3000
+HELD_BEATS  = 8
+
+
+def read_in_stall(case):
+    addresses = [REG_SYMBOL, REG_EPOCH, REG_EXTRAP] + [REG_ROT + layer for layer in range(LANES)]
+    for address in addresses:
+        case.ring_read(address, in_stall=True)
+
+
+def case_strobe_stall():
+    case = Case("strobe_stall")
+    stream = Stream(0x53544C4C)
+    phases = PhaseTrack(stream, SLOPES)
+    weights = random_weights(stream)
+    following = drifted_weights(weights, stream, 200)
+
+    # Epoch (0, 2) committed in symbol 0, and beats of the next one held behind it
+    case.ring_write(REG_CTRL, ctrl_value(head=True, k=2))
+    case.load_all(epoch_beats(weights, phases.at(0), 0, 2))
+    for beat in epoch_beats(following, phases.at(2), 2, 4)[:HELD_BEATS]:
+        case.load(beat, held=True)
+    case.empty_symbol()
+
+    # Strobe 2 starts a full symbol, and the enable falls for a short stall
+    case.symbol(0x57A11002, stall=SHORT_STALL)
+    case.ring_read(REG_SYMBOL)
+    case.ring_read(REG_EPOCH)
+    case.read_parameters()
+    case.drain()
+
+    # Epochs committed two symbols ahead, the last two strobes followed by
+    # long stalls with the registers read inside them. Only the first epoch
+    # writes every subband, because empty symbols prepare subband 0 alone.
+    case.reset_core()
+    case.ring_write(REG_CTRL, ctrl_value(head=True, k=2))
+    for stamp, activation in ((3, 2), (5, 4), (7, 6), (20, 8)):
+        subbands = range(SUBBANDS) if activation == 2 else range(1)
+        case.load_all(epoch_beats(weights, phases.at(stamp), stamp, activation, subbands=subbands))
+        weights = drifted_weights(weights, stream, 200)
+        for strobe in (activation - 1, activation):
+            if strobe < 7:
+                case.empty_symbol()
+            else:
+                case.empty_symbol(stall=LONG_STALL)
+                read_in_stall(case)
+    case.end()
+    return case
+
+
 BUILDERS = [
     case_workload,
     case_epochs,
@@ -708,6 +798,8 @@ BUILDERS = [
     case_ring,
     case_roles,
     case_port_rule,
+    case_reset_assert,
+    case_strobe_stall,
 ]
 
 

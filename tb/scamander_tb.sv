@@ -44,6 +44,15 @@ module scamander_tb;
     localparam int          RESET_AFTER_MIN    = 8;
     localparam int          RESET_AFTER_MAX    = 40;
     localparam int          MAX_ERRORS         = 50;
+    localparam int          EDGE_SEARCH        = 2000;
+    localparam real         EDGE_LOOK          = 0.04;
+    localparam real         CORE_ASSERT_DELAY  = 0.05;
+    localparam real         RING_ASSERT_DELAY  = 0.02;
+    localparam real         PORT_SETTLE        = 0.001;
+    localparam real         EDGE_GUARD         = 0.01;
+    localparam logic [15:0] CUT_READ_DATA      = 16'hA5A1;
+    localparam int          NO_CUT             = -1000;
+    localparam int          HANDSHAKE_EDGES    = 3;
 
     localparam int          SCRIPT_DEPTH       = 1 << 16;
     localparam int          EXPECTED_DEPTH     = 1 << 20;
@@ -70,6 +79,12 @@ module scamander_tb;
     localparam int          EXPECT_REFUSED     = 2;
     localparam int          EXPECT_EITHER      = 3;
     localparam int          EXPECT_SPACING     = 4;
+
+    // script argument bits
+    localparam int          CORE_IN_SYMBOL     = 0;
+    localparam int          CORE_AT_EDGE       = 1;
+    localparam int          CORE_READ_CUT      = 2;
+    localparam int          READ_IN_STALL      = 8;
 
     // -------------------------------------------------------------------------
     // Design under test
@@ -146,6 +161,7 @@ module scamander_tb;
     bit          exact_port_rule;
     bit          report_throughput;
     bit          every_layer;
+    bit          strobe_checks;
 
     // -------------------------------------------------------------------------
     // Case data
@@ -195,6 +211,12 @@ module scamander_tb;
     int          subband_edge;
     int          subband_index;
 
+    // enable held low after a strobe
+    int          sequence_stall;
+    int          strobe_hold;
+    int          symbol_ready_edge;
+    int          stall_reads;
+
     // output groups, one for every symbol that produces beats
     int          group_total    [GROUP_SLOTS];
     int          group_seen     [GROUP_SLOTS];
@@ -228,6 +250,10 @@ module scamander_tb;
     bit          epoch_pending;
     bit          pending_reported;
     logic [15:0] pending_symbol;
+    int          cycle_count;
+    int          last_transfer_cycle;
+    bit          ready_due;
+    int          ready_checks;
 
     // output monitor
     int          checked_count;
@@ -271,12 +297,18 @@ module scamander_tb;
     bit          frame_forced  [FRAME_SLOTS];
     int          frame_sent    [FRAME_SLOTS];
     bit          frame_closed  [FRAME_SLOTS];
+    int          frame_cut     [FRAME_SLOTS];
+    int          frame_stall   [FRAME_SLOTS];
+    real         ring_rise_time;
+    bit          stream_stop;
 
     // resets started by the script
     int          reset_threads;
     bit          armed_core;
     bit          armed_ring;
     bit          armed_mid_frame;
+    bit          armed_edge;
+    bit          hoist_in_reset;
     int          hoist_from;
     bit          hoist_active;
     int          resume_pc;
@@ -305,6 +337,9 @@ module scamander_tb;
                  checked_count, unchecked_count, frames_checked, frames_refused);
         $display("load beats %0d, spare load beats %0d", loads_sent, spares_sent);
         $display("data mismatches %0d, timing mismatches %0d", data_errors, timing_errors);
+        if (strobe_checks) begin
+            $display("wld_ready checked after %0d strobes, %0d registers read in stalls", ready_checks, stall_reads);
+        end
         foreach (layer_nonzero[layer]) begin
             $display("layer %0d: %0d nonzero checked beats", layer, layer_nonzero[layer]);
         end
@@ -421,6 +456,7 @@ module scamander_tb;
         exact_port_rule   = (test_name == "port_rule");
         report_throughput = (test_name == "workload");
         every_layer       = (case_name == "workload") || (case_name == "roles");
+        strobe_checks     = (test_name == "strobe_stall");
         $display("test %s, case %s, seed %0d, clk period %0.5f ns", test_name, case_name, seed, period_ns);
         $display("bench for %s: %0d lanes, %0d beats per subcarrier, ID %04h, cases in %s",
                  TOP_NAME, LANES, LANES, ID_VALUE, CASES_FOLDER);
@@ -542,6 +578,10 @@ module scamander_tb;
         last_sample_edge      = 0;
         subband_edge          = 0;
         subband_index         = -1;
+        sequence_stall        = 0;
+        strobe_hold           = 0;
+        symbol_ready_edge     = 0;
+        stall_reads           = 0;
 
         group_head            = 0;
         group_tail            = 0;
@@ -559,6 +599,10 @@ module scamander_tb;
         epoch_pending         = 0;
         pending_reported      = 0;
         pending_symbol        = '0;
+        cycle_count           = 0;
+        last_transfer_cycle   = -(1 << 20);
+        ready_due             = 0;
+        ready_checks          = 0;
 
         checked_count         = 0;
         unchecked_count       = 0;
@@ -595,11 +639,15 @@ module scamander_tb;
         foreach (frame_closed[index]) begin
             frame_closed[index] = 1;
         end
+        ring_rise_time        = 0.0;
+        stream_stop           = 0;
 
         reset_threads         = 0;
         armed_core            = 0;
         armed_ring            = 0;
         armed_mid_frame       = 0;
+        armed_edge            = 0;
+        hoist_in_reset        = 0;
         hoist_from            = -1;
         hoist_active          = 0;
         resume_pc             = -1;
@@ -630,6 +678,7 @@ module scamander_tb;
         if (enabled) begin
             edge_count++;
         end
+        cycle_count++;
 
         check_core_outputs(enabled);
         drive_load(enabled);
@@ -638,6 +687,9 @@ module scamander_tb;
 
         if (enable_hold > 0) begin
             enable_driven = 0;
+        end else if (strobe_hold > 0) begin
+            enable_driven = 0;
+            strobe_hold--;
         end else if (random_timing) begin
             enable_driven = random_enable();
         end else begin
@@ -674,10 +726,34 @@ module scamander_tb;
             end
         end
 
+        if (ready_due) begin
+            ready_due = 0;
+            if (strobe_checks) begin
+                check_ready_after_strobe();
+            end
+        end
+
         if (enabled && rst_n && csc_out_valid) begin
             take_beat(csc_out_data);
         end
     endtask
+
+    // A write waits only while preparation reads its SRAM, so the write
+    // buffer is empty once no beat has been taken for PREPARE_WINDOW cycles.
+    function automatic void check_ready_after_strobe();
+        int since;
+        since = cycle_count - last_transfer_cycle;
+        if (since <= PREPARE_WINDOW) begin
+            fail($sformatf("wld_ready after strobe %0d cannot be checked: a load beat was taken %0d cycles before",
+                           symbol_number, since));
+            return;
+        end
+        ready_checks++;
+        assert (wld_ready === 1'b1)
+        else fail({$sformatf("wld_ready is %b in the cycle after strobe %0d, which makes an epoch current", wld_ready,
+                             symbol_number),
+                   ": it must be 1 from the strobe edge while the write buffer is not full, whatever seq_adv_en does"});
+    endfunction
 
     // -------------------------------------------------------------------------
     // Output monitor
@@ -832,6 +908,7 @@ module scamander_tb;
             wld_data  = load_queue[0];
             if (wld_ready === 1'b1) begin
                 note_transfer(load_queue.pop_front());
+                last_transfer_cycle = cycle_count;
                 loads_sent++;
                 load_count--;
                 load_wait = 0;
@@ -929,6 +1006,7 @@ module scamander_tb;
             seq_sym         = 1;
             symbol_number   = symbol_number + 16'd1;
             strobe_edge     = edge_count;
+            strobe_hold     = sequence_stall;
             strobe_count++;
             sequence_active = 0;
             update_pending_epoch();
@@ -945,6 +1023,7 @@ module scamander_tb;
             symbol_number   = symbol_number + 16'd1;
             sequence_symbol = symbol_number;
             strobe_edge     = edge_count;
+            strobe_hold     = sequence_stall;
             strobe_count++;
             update_pending_epoch();
         end
@@ -981,6 +1060,7 @@ module scamander_tb;
     function automatic void update_pending_epoch();
         if (epoch_pending && symbol_number == pending_symbol) begin
             epoch_pending = 0;
+            ready_due     = 1;
         end
     endfunction
 
@@ -1023,14 +1103,17 @@ module scamander_tb;
         bit upstream;
         bit cut;
         int position;
+        int stall;
         int strobes_before;
 
         full     = arguments[0];
         checked  = arguments[1];
         upstream = arguments[2];
         position = int'(arguments[7:4]);
+        stall    = int'(arguments[23:8]);
 
         wait (!sequence_active);
+        wait (edge_count >= symbol_ready_edge);
 
         if (full) begin
             open_group(checked, upstream, position);
@@ -1041,6 +1124,7 @@ module scamander_tb;
         sequence_position   = position;
         sequence_seed       = seeds[31:0];
         upstream_seed       = seeds[63:32];
+        sequence_stall      = stall;
         sequence_subcarrier = 0;
         sequence_antenna    = 0;
         subband_index       = -1;
@@ -1055,8 +1139,13 @@ module scamander_tb;
 
         // The script runs on from the strobe while the samples are sent. A
         // symbol cut by a reset blocks, because the loads behind it are hoisted.
-        if (full && !cut) begin
+        // An empty symbol with a stall also runs on, so that the commands
+        // behind it fall into the stall, and the next strobe keeps the spacing.
+        if ((full || stall > 0) && !cut) begin
             wait (strobe_count != strobes_before);
+            if (!full) begin
+                symbol_ready_edge = strobe_edge + EMPTY_SYMBOL_EDGES;
+            end
             return;
         end
 
@@ -1092,28 +1181,42 @@ module scamander_tb;
         symbol_number         = '0;
         role_head             = 0;
         epoch_pending         = 0;
+        ready_due             = 0;
         reset_output_reported = 0;
     endfunction
 
+    task automatic start_hoist();
+        int first;
+        if (hoist_from < 0) begin
+            return;
+        end
+        first        = hoist_from;
+        hoist_from   = -1;
+        hoist_active = 1;
+        fork
+            run_hoisted(first);
+        join_none
+    endtask
+
     // The caller raises enable_hold beforehand. The port-rule tail releases
-    // it PORT_RULE_CYCLES core cycles after rst_n rises.
+    // it PORT_RULE_CYCLES core cycles after rst_n rises. Hoisted loads start
+    // at the release, or at the assertion when hoist_in_reset is set, so
+    // that a beat is offered throughout the reset.
     task automatic core_pulse(input bit probe, input bit release_enable);
         rst_n         = 0;
         core_in_reset = 1;
         core_reset_flush();
+        if (hoist_in_reset) begin
+            hoist_in_reset = 0;
+            start_hoist();
+        end
         #(RESET_LENGTH);
         rst_n              = 1;
         core_in_reset      = 0;
         self_ok_after      = ring_cycle + 8;
         first_cycle_sample = 1;
 
-        if (hoist_from >= 0) begin
-            hoist_active = 1;
-            fork
-                run_hoisted(hoist_from);
-            join_none
-            hoist_from = -1;
-        end
+        start_hoist();
         // The node may still see the core in reset, so either outcome is accepted
         if (probe) begin
             ring_probe(EXPECT_EITHER);
@@ -1212,6 +1315,147 @@ module scamander_tb;
         join
     endtask
 
+    // Both resets land just after a clk edge that left wld_ready,
+    // csc_out_valid and ring_out_valid at 1, rst_n CORE_ASSERT_DELAY after
+    // the edge and ring_rst_n RING_ASSERT_DELAY after rst_n, while frames to
+    // other nodes pass back to back. The enable stays high up to the
+    // assertion, and the loads behind the symbol are offered from it.
+    task automatic edge_reset_sequence();
+        real edge_time;
+        bit  found;
+
+        stream_stop = 0;
+        fork
+            ring_stream();
+        join_none
+
+        found = 0;
+        for (int edges = 0; edges < EDGE_SEARCH && !found; edges++) begin
+            @(posedge clk);
+            edge_time = $realtime;
+            #(EDGE_LOOK);
+            found = wld_ready === 1'b1 && csc_out_valid === 1'b1 && ring_out_valid === 1'b1
+                    && ring_rise_time + RING_PERIOD > edge_time + CORE_ASSERT_DELAY + RING_ASSERT_DELAY + EDGE_LOOK;
+        end
+        if (!found) begin
+            stream_stop = 1;
+            fail($sformatf("no clk edge in %0d left wld_ready, csc_out_valid and ring_out_valid at 1 for the reset",
+                           EDGE_SEARCH));
+            return;
+        end
+
+        #(CORE_ASSERT_DELAY - EDGE_LOOK);
+        $display("rst_n asserted %0.0f ps after the clk edge at %0.3f ns, ring_rst_n %0.0f ps later",
+                 CORE_ASSERT_DELAY * 1000.0, edge_time, RING_ASSERT_DELAY * 1000.0);
+        enable_hold++;
+        hoist_in_reset = 1;
+        stream_stop    = 1;
+        fork
+            core_pulse(0, 1);
+            begin
+                #(RING_ASSERT_DELAY);
+                ring_pulse(EXPECT_EITHER);
+            end
+            check_reset_assertion(edge_time);
+        join
+    endtask
+
+    // Outputs from the assertion of each reset up to the next edge of its clock
+    task automatic check_reset_assertion(input real edge_time);
+        real core_edge;
+        real ring_edge;
+
+        #(PORT_SETTLE);
+        assert (wld_ready === 1'b0 && csc_out_valid === 1'b0)
+        else fail({$sformatf("wld_ready %b and csc_out_valid %b %0.0f ps after rst_n is asserted", wld_ready,
+                             csc_out_valid, PORT_SETTLE * 1000.0),
+                   ": both must be 0 from the assertion of rst_n"});
+
+        #(RING_ASSERT_DELAY);
+        assert (ring_out_valid === 1'b0 && ring_out_sof === 1'b0)
+        else fail({$sformatf("ring_out_valid %b and ring_out_sof %b %0.0f ps after ring_rst_n is asserted",
+                             ring_out_valid, ring_out_sof, PORT_SETTLE * 1000.0),
+                   ": both must be 0 from the assertion of ring_rst_n"});
+
+        core_edge = edge_time + period_ns;
+        ring_edge = ring_rise_time + RING_PERIOD;
+        fork
+            begin
+                #(core_edge - EDGE_GUARD - $realtime);
+                assert (wld_ready === 1'b0 && csc_out_valid === 1'b0)
+                else fail({$sformatf("wld_ready %b and csc_out_valid %b just before the first clk edge",
+                                     wld_ready, csc_out_valid),
+                           ": both must be 0 from the assertion of rst_n"});
+                if (wld_valid !== 1'b1) begin
+                    fail("no load beat offered at the first clk edge in reset, so the transfer rule is not checked");
+                end else begin
+                    assert (wld_ready !== 1'b1)
+                    else fail({$sformatf("load beat %016h transferred at the first clk edge after rst_n is asserted",
+                                         wld_data),
+                               ": no port may accept a transfer while the core is in reset"});
+                end
+            end
+            begin
+                #(ring_edge - EDGE_GUARD - $realtime);
+                assert (ring_out_valid === 1'b0 && ring_out_sof === 1'b0)
+                else fail({$sformatf("ring_out_valid %b and ring_out_sof %b just before the first ring_clk edge",
+                                     ring_out_valid, ring_out_sof),
+                           ": both must be 0 from the assertion of ring_rst_n"});
+            end
+        join
+    endtask
+
+    // Frames to other nodes, back to back, until stream_stop
+    task automatic ring_stream();
+        ring_background++;
+        while (!stream_stop) begin
+            @(posedge ring_clk);
+            if (send_queue.size() == 0 && ring_rst_n) begin
+                void'(queue_other_frame());
+            end
+        end
+        ring_background--;
+    endtask
+
+    // A read of ID with rst_n asserted after ring edge h + cycle, where h
+    // takes the header. The request rises at h + 1 at the earliest, and the
+    // node sees the acknowledge rise and fall at two later edges, so a read
+    // cut before h + 3 is before or in its handshake and ends refused. The
+    // data beat leaves at h + 9, so a read cut after it is done.
+    task automatic read_cut_reset(input int cycle);
+        int id;
+        int slot;
+        int header;
+        int expect_kind;
+
+        wait_ring_idle();
+        enable_hold++;
+        @(negedge clk);
+
+        if (cycle < HANDSHAKE_EDGES) begin
+            expect_kind = EXPECT_REFUSED;
+        end else if (cycle > RING_LATENCY) begin
+            expect_kind = EXPECT_DONE;
+        end else begin
+            expect_kind = EXPECT_EITHER;
+        end
+        id   = queue_frame({1'b0, 1'b0, 6'd0, 8'h00}, CUT_READ_DATA, expect_kind, 16'hFFFF, ID_VALUE, RING_SPACING, 0);
+        slot = id % FRAME_SLOTS;
+        frame_cut[slot] = cycle;
+
+        wait (frame_sent[slot] >= 0);
+        header = frame_sent[slot];
+        if (cycle < 0) begin
+            #(0.2 + $urandom_range(0, 2000) / 1000.0);
+        end else begin
+            wait (ring_cycle == header + cycle);
+            @(posedge ring_clk);
+            #(0.2 + $urandom_range(0, 4600) / 1000.0);
+        end
+        core_pulse(0, 1);
+        wait_frame(id);
+    endtask
+
     // Core reset of the ring run. The first pulse lands while the node holds
     // the request of a read, and the second one holds a whole frame.
     task automatic ring_run_core_reset();
@@ -1247,12 +1491,15 @@ module scamander_tb;
         bit do_core;
         bit do_ring;
         bit mid_frame;
+        bit at_edge;
 
         do_core    = armed_core;
         do_ring    = armed_ring;
         mid_frame  = armed_mid_frame;
+        at_edge    = armed_edge;
         armed_core = 0;
         armed_ring = 0;
+        armed_edge = 0;
         point      = full ? $urandom_range(SUBBANDS / 4, 3 * SUBBANDS / 4)
                           : $urandom_range(100, EMPTY_SYMBOL_EDGES - 100);
         offset     = $urandom_range(RESET_AFTER_MIN, RESET_AFTER_MAX - 2);
@@ -1262,7 +1509,11 @@ module scamander_tb;
         fork
             begin
                 wait_reset_point(full, point, offset);
-                reset_sequence(do_core, do_ring, mid_frame);
+                if (at_edge) begin
+                    edge_reset_sequence();
+                end else begin
+                    reset_sequence(do_core, do_ring, mid_frame);
+                end
                 if (full && subband_index >= 0) begin
                     $display("core reset %0d enabled edges after the first sample of subband %0d",
                              edge_count - subband_edge, subband_index);
@@ -1303,10 +1554,17 @@ module scamander_tb;
                                  input logic [23:0] ring_arguments, input bit do_core, input bit do_ring);
         wait (reset_threads == 0);
 
-        if (do_core && core_arguments[0]) begin
+        if (do_core && core_arguments[CORE_IN_SYMBOL]) begin
             armed_core      = 1;
             armed_ring      = do_ring;
             armed_mid_frame = do_ring && ring_arguments[0];
+            armed_edge      = core_arguments[CORE_AT_EDGE];
+            return;
+        end
+
+        if (do_core && core_arguments[CORE_READ_CUT]) begin
+            wait (!sequence_active);
+            read_cut_reset(int'($signed(core_arguments[15:8])));
             return;
         end
 
@@ -1336,6 +1594,10 @@ module scamander_tb;
     // -------------------------------------------------------------------------
     // Register ring
     // -------------------------------------------------------------------------
+
+    always @(posedge ring_clk) begin
+        ring_rise_time = $realtime;
+    end
 
     always @(negedge ring_clk) begin
         ring_cycle++;
@@ -1374,6 +1636,8 @@ module scamander_tb;
         frame_forced[slot]  = forced;
         frame_sent[slot]    = -1;
         frame_closed[slot]  = 0;
+        frame_cut[slot]     = NO_CUT;
+        frame_stall[slot]   = -1;
         frames_open++;
         send_queue.push_back(id);
         return id;
@@ -1537,6 +1801,11 @@ module scamander_tb;
             frames_refused++;
         end
 
+        if (frame_cut[slot] != NO_CUT) begin
+            judge_cut_read(slot, data, status);
+            return;
+        end
+
         // A design of another lane count shows first in the ID register
         if (done && header[15:0] == 16'h0000 && data !== ID_VALUE) begin
             fail($sformatf("ID mismatch: ID reads %04h, the bench is built for %0d lanes (%04h)",
@@ -1549,9 +1818,17 @@ module scamander_tb;
                 else fail($sformatf("frame %04h to another node changed: data %04h status %04h", header, data, status));
             end
             EXPECT_DONE: begin
-                assert (done && data_ok)
-                else fail($sformatf("frame %04h: status %04h, data %04h (mask %04h, expected %04h)",
-                                    header, status, data, frame_mask[slot], frame_value[slot]));
+                if (frame_stall[slot] >= 0) begin
+                    assert (done && data_ok)
+                    else fail({$sformatf("%s reads %04h (status %04h) in the stall after strobe %0d, expected %04h",
+                                         register_name(header[7:0]), data, status, frame_stall[slot],
+                                         frame_value[slot]),
+                               ": it must change at the edge that takes the strobe"});
+                end else begin
+                    assert (done && data_ok)
+                    else fail($sformatf("frame %04h: status %04h, data %04h (mask %04h, expected %04h)",
+                                        header, status, data, frame_mask[slot], frame_value[slot]));
+                end
             end
             EXPECT_REFUSED: begin
                 assert (refused)
@@ -1564,8 +1841,45 @@ module scamander_tb;
         endcase
     endfunction
 
+    // The outcome of a read is fixed when its data beat leaves the node
+    function automatic void judge_cut_read(input int slot, input logic [15:0] data, input logic [15:0] status);
+        string when;
+        bit    done;
+        bit    refused;
+
+        when    = $sformatf("read of ID with rst_n asserted after ring edge h %s %0d",
+                            frame_cut[slot] < 0 ? "-" : "+", frame_cut[slot] < 0 ? -frame_cut[slot] : frame_cut[slot]);
+        done    = status[1:0] == 2'b01;
+        refused = status[1:0] == 2'b10;
+        $display("%s: status %04h, data beat %04h", when, status, data);
+
+        if (!done && !refused) begin
+            fail($sformatf("%s: status %04h is neither done nor refused", when, status));
+        end else if (refused && data !== frame_data[slot]) begin
+            fail({$sformatf("%s: refused with data beat %04h, sent as %04h", when, data, frame_data[slot]),
+                  ": a refused read passes its data beat unchanged"});
+        end else if (done && data !== frame_value[slot]) begin
+            fail($sformatf("%s: done with data beat %04h, expected the ID value %04h", when, data, frame_value[slot]));
+        end else if (frame_expect[slot] == EXPECT_REFUSED && !refused) begin
+            fail($sformatf("%s: done, but rst_n was asserted before the handshake could end", when));
+        end else if (frame_expect[slot] == EXPECT_DONE && !done) begin
+            fail($sformatf("%s: refused, but its data beat had left before the assertion, so the read is done",
+                           when));
+        end
+    endfunction
+
+    function automatic string register_name(input logic [7:0] address);
+        case (address)
+            8'h07:   return "SYMBOL";
+            8'h08:   return "EPOCH";
+            8'h09:   return "EXTRAP";
+            default: return (address >= 8'h10 && address < 8'h10 + 8'(LANES))
+                            ? $sformatf("ROT_%0d", address - 8'h10) : $sformatf("register %02h", address);
+        endcase
+    endfunction
+
     task automatic ring_command(input bit write, input logic [7:0] address, input logic [15:0] data,
-                                input logic [15:0] mask, input logic [15:0] value);
+                                input logic [15:0] mask, input logic [15:0] value, input bit in_stall);
         int id;
         int others;
         int gap;
@@ -1586,6 +1900,13 @@ module scamander_tb;
         end
 
         id = queue_frame({write, 1'b0, 6'd0, address}, data, EXPECT_DONE, mask, value, gap, 0);
+        if (in_stall) begin
+            if (strobe_hold == 0) begin
+                fail($sformatf("%s is to be read in a stall, but the enable is not held after strobe %0d",
+                               register_name(address), symbol_number));
+            end
+            frame_stall[id % FRAME_SLOTS] = int'(symbol_number);
+        end
 
         // then one under the minimum spacing, which must be refused
         if (ring_extras) begin
@@ -1597,6 +1918,12 @@ module scamander_tb;
         end
 
         wait_frame(id);
+        if (in_stall) begin
+            stall_reads++;
+            assert (strobe_hold > 0 && int'(symbol_number) == frame_stall[id % FRAME_SLOTS])
+            else fail($sformatf("%s read after strobe %0d ended after the stall", register_name(address),
+                                frame_stall[id % FRAME_SLOTS]));
+        end
         wait_ring_idle();
 
         if (write && address == 8'h01) begin
@@ -1624,10 +1951,11 @@ module scamander_tb;
 
             case (opcode)
                 OP_RING_WRITE: begin
-                    ring_command(1, argument_a[7:0], argument_b[15:0], 16'hFFFF, argument_b[15:0]);
+                    ring_command(1, argument_a[7:0], argument_b[15:0], 16'hFFFF, argument_b[15:0], 0);
                 end
                 OP_RING_READ: begin
-                    ring_command(0, argument_a[7:0], 16'($urandom), argument_b[31:16], argument_b[15:0]);
+                    ring_command(0, argument_a[7:0], 16'($urandom), argument_b[31:16], argument_b[15:0],
+                                 argument_a[READ_IN_STALL]);
                 end
                 OP_LOAD: begin
                     load_command(argument_b, 1);
@@ -1673,6 +2001,11 @@ module scamander_tb;
                     if (report_throughput && throughput_intervals > 0) begin
                         assert (throughput_edges <= 8 * throughput_intervals)
                         else fail("more than 8 enabled cycles per subcarrier");
+                    end
+                    if (strobe_checks) begin
+                        assert (ready_checks > 0 && stall_reads > 0)
+                        else fail($sformatf("wld_ready checked after %0d strobes, %0d reads in a stall: both must run",
+                                            ready_checks, stall_reads));
                     end
                     if (every_layer) begin
                         foreach (layer_nonzero[layer]) begin

@@ -332,7 +332,7 @@ def test_case_files_match_the_model(three_lane_replay, name):
 
 
 def test_four_lane_set_has_the_cases_of_the_block():
-    assert len(CASE_NAMES) == 9
+    assert len(CASE_NAMES) == 11
     assert FOUR_LANE_CASE_NAMES == CASE_NAMES
 
 
@@ -422,3 +422,56 @@ def test_four_lane_layer_three_output_comes_from_its_own_fields(name):
     # The first symbol (workload middle, roles head) keeps the local sum whole.
     # A tail at shift 0 saturates on the upstream sums and hides it.
     assert result["changed"][0][3] == model.SUBCARRIERS
+
+
+# -----------------------------------------------------------------------------
+# Cases of the repaired port, strobe and read rules
+# -----------------------------------------------------------------------------
+
+# Each register read inside a stall must differ, at some stall, from its
+# value before the strobe, or the read would pass on a design that changes
+# it only at the first enabled edge after the stall.
+STALL_READS_CODE = """
+from pathlib import Path
+block = model.Block()
+before = None
+reads = {}
+for command in model.read_hex(Path(sys.argv[1]) / "script.hex"):
+    opcode, argument_a = command >> 88 & 0xFF, command >> 64 & 0xFFFFFF
+    if opcode == model.OP_SYMBOL and argument_a >> 8:
+        before = {address: block.read(address) for address in range(0x20)}
+    if opcode == model.OP_RING_READ and argument_a >> 8 & 1:
+        address = argument_a & 0xFF
+        reads.setdefault(address, []).append(block.read(address) != before[address])
+    if opcode == model.OP_END:
+        break
+    block.execute(opcode, argument_a, command & (1 << 64) - 1)
+print(json.dumps({f"{address:02x}": changed for address, changed in reads.items()}))
+"""
+
+
+@pytest.mark.parametrize("lanes, folder", [(3, CASES_DIRECTORY), (4, FOUR_LANE_DIRECTORY)])
+def test_stall_reads_see_the_strobe(lanes, folder):
+    reads = run_model(lanes, STALL_READS_CODE, str(folder / "strobe_stall"))
+    rotations = [f"{model.REG_ROT + layer:02x}" for layer in range(lanes)]
+    assert sorted(reads) == sorted(["07", "08", "09"] + rotations)
+    for address in ["07", "08", "09"] + rotations:
+        assert any(reads[address]), address
+
+
+@pytest.mark.parametrize("folder", [CASES_DIRECTORY, FOUR_LANE_DIRECTORY])
+def test_reads_are_cut_at_every_ring_cycle(folder):
+    commands = model.read_hex(folder / "reset_assert" / "script.hex")
+    cuts = [model.signed(command >> 72, 8) for command in commands
+            if command >> 88 == model.OP_RESET_CORE and command >> 66 & 1]
+    assert cuts == list(range(-1, 11))
+
+    # The reset at a clk edge cuts a symbol, with a ring reset beside it and
+    # load beats behind it
+    edge = [line for line, command in enumerate(commands)
+            if command >> 88 == model.OP_RESET_CORE and command >> 64 & 0x3 == 0x3]
+    assert len(edge) == 1
+    line = edge[0]
+    assert commands[line - 1] >> 88 == model.OP_RESET_RING
+    assert commands[line + 1] >> 88 == model.OP_SYMBOL
+    assert commands[line + 2] >> 88 == model.OP_LOAD
