@@ -191,16 +191,35 @@ that ``csc_out_valid`` and ``wld_ready`` are never unknown after reset.
      - ``port_rule``
      - The first strobe in the first cycle that the sequencer's port rule
        allows.
+   * - ``reset_assert``
+     - ``reset_assert``
+     - Head role in a running symbol with frames passing. ``rst_n`` is
+       asserted 50 ps after a ``clk`` edge after which ``wld_ready``,
+       ``csc_out_valid`` and ``ring_out_valid`` are 1, and ``ring_rst_n``
+       20 ps later, with a load beat offered. Each output must be 0 from
+       the assertion of its reset, and no beat may be taken at the next
+       edge. Then a read of ``ID`` is cut by a core reset after each ring
+       edge from ``h`` - 1 to ``h`` + 10 (``h`` takes the header). A
+       refused read must carry its data beat unchanged and a done read the
+       ``ID`` value, cuts before ``h`` + 3 must be refused and cuts after
+       ``h`` + 8 done.
+   * - ``strobe_stall``
+     - ``strobe_stall``
+     - Epochs made current at strobes that are followed by stalls of 30 and
+       3,000 cycles. ``wld_ready`` must be 1 in the cycle after each such
+       strobe, and ``SYMBOL``, ``EPOCH``, ``EXTRAP`` and every ``ROT_l``
+       are read inside the stalls. The full symbol of the first strobe is
+       checked for output timing only.
 
 The random gaps, enables and traffic come from ``+seed=N`` (1 when not
 given). The sign-off run uses seed 1, and CI runs every run again on seeds 2
-to 4 with the bench that sign-off built. Seeds 2 to 6 of all ten runs were
+to 4 with the bench that sign-off built. Seeds 2 to 6 of the first ten runs were
 also run once by hand on the RTL of commit 68d81c6, and all 50 passed.
 
 3 Coverage and mutants
 ==============================================================================
 
-The ten runs reach the sign-off tool's bars for line and branch coverage
+The twelve runs reach the sign-off tool's bars for line and branch coverage
 (90%) and for mutants (26 of 30 over all modules, 14 of 20 in control
 logic). The mutants that survived a draw are given in the
 table below with the reason that no port-level test reaches them. The tests
@@ -228,6 +247,12 @@ write after a reset, and large predictor innovations).
      - A reset of the minimum length lasts longer than the 16-stage
        pipeline, which then empties by itself, and a flush happens only on
        a late bank swap, which legal traffic never causes.
+   * - ``epoch_ctrl``: the stage-0 strobe inverted in the strobe that
+       clears the mark of a commit taken in a stall right after a strobe
+     - The mark is read only at the enabled edge that follows such a
+       strobe, where both forms still hold it. The mutant clears it at the
+       next enabled edge without a strobe instead of at that one, and the
+       next strobe must come at least 2,100 enabled edges later.
 
 4 Gated SRAM clocks
 ==============================================================================
@@ -324,7 +349,8 @@ under test, and each check named must fail on it.
 ------------------------------------------------------------------------------
 
 The mutants in the table below are applied by hand to the new lines of
-``rtl/sram_256x64.sv``, and each is run with the ten runs of section 2.
+``rtl/sram_256x64.sv``, and each was run with the ten runs that section 2
+had at the time, before ``reset_assert`` and ``strobe_stall``.
 Sign-off's mutant draw sets aside a mutant that changes only a RAM's pins
 while it is idle, or that shows only when a clock gate's test pin rises,
 so the mutants that keep the function are left to ``sram_clock``. The
@@ -411,7 +437,7 @@ folder and applies the generator's 4 MiB limit to each set. The three-lane
 set must stay byte for byte as it is, and a set written again into a scratch
 folder must equal the committed one at both levels.
 
-The ten runs of section 2 run at both levels with the same checks. The
+The twelve runs of section 2 run at both levels with the same checks. The
 four-lane cases load the layer-3 fields of the WEIGHT and PHASE beats, and
 the ``roles`` and ``workload`` runs of ``scamander_l4`` check four beats per
 subcarrier, a nonzero layer-3 output and ``ROT_3`` read back over the ring.
