@@ -22,11 +22,9 @@ SRAM's registered chip enable alone, with no ``advance`` term
 (section 3.4). Registers have synchronous resets, because the kit's scan
 flops have no reset pin. The exceptions are the registers behind
 ``wld_ready``, ``csc_out_valid``, ``ring_out_valid`` and ``ring_out_sof``,
-which are also cleared asynchronously so that the ports follow the
-assertion of their reset, and therefore stay off the scan chains. They are
-cleared by a kept copy of their reset synchronizer's second stage
-(``port_stage`` in ``reset_sync``), which keeps the clear off the long
-reset tree. The SRAMs, clock gates and synchronizers are
+which are also cleared asynchronously by their synchronized reset, so
+that the ports follow the assertion of the reset, and therefore stay off
+the scan chains. The SRAMs, clock gates and synchronizers are
 instantiated only through ``sram_256x64``, ``clock_gate``, ``sync_2ff`` and
 ``reset_sync``.
 

@@ -8,7 +8,6 @@ module cascade #(
 ) (
     input  logic                 clk,
     input  logic                 reset,
-    input  logic                 port_reset,
     input  logic                 advance,
     input  logic                 test_enable,
     input  logic                 head,
@@ -118,10 +117,10 @@ module cascade #(
         .gated_clk   (control_clk)
     );
 
-    // The output valid is cleared asynchronously, so it is 0 from the
-    // assertion of rst_n, and released with the core reset.
-    always_ff @(posedge control_clk or posedge port_reset) begin
-        if (port_reset) begin
+    // The output valid is also cleared asynchronously by the synchronized
+    // reset, so it is 0 from the assertion of rst_n.
+    always_ff @(posedge control_clk or posedge reset) begin
+        if (reset) begin
             csc_out_valid <= 1'b0;
         end else begin
             csc_out_valid <= round_valid;

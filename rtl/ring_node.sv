@@ -6,7 +6,6 @@
 module ring_node (
     input  logic        ring_clk,
     input  logic        ring_reset,
-    input  logic        port_reset,
     input  logic [15:0] ring_in_data,
     input  logic        ring_in_valid,
     input  logic        ring_in_sof,
@@ -223,11 +222,11 @@ module ring_node (
         end
     end
 
-    // The output valid and first-beat flag are cleared asynchronously, so
-    // they are 0 from the assertion of ring_rst_n, and released with the
-    // ring reset.
-    always_ff @(posedge ring_clk or posedge port_reset) begin
-        if (port_reset) begin
+    // The output valid and first-beat flag are also cleared asynchronously
+    // by the synchronized ring reset, so they are 0 from the assertion of
+    // ring_rst_n.
+    always_ff @(posedge ring_clk or posedge ring_reset) begin
+        if (ring_reset) begin
             ring_out_valid <= 1'b0;
             ring_out_sof   <= 1'b0;
         end else begin

@@ -8,7 +8,6 @@ module wload #(
 ) (
     input  logic                 clk,
     input  logic                 reset,
-    input  logic                 port_reset,
     input  logic                 test_enable,
 
     // Load port (bit 59 is unused in every beat type)
@@ -267,10 +266,10 @@ module wload #(
     // Held low from the commit until the epoch is current. commit_valid covers
     // the cycle before epoch_pending rises, and epoch_activate is the edge
     // that takes the strobe at which the pending epoch becomes current. The
-    // register is cleared asynchronously, so the port is 0 from the
-    // assertion of rst_n, and released with the core reset.
-    always_ff @(posedge clk or posedge port_reset) begin
-        if (port_reset) begin
+    // register is also cleared asynchronously by the synchronized reset, so
+    // the port is 0 from the assertion of rst_n.
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
             wld_ready <= 1'b0;
         end else begin
             wld_ready <= ~(transfer & commit_beat) & ~commit_valid & (~epoch_pending | epoch_activate)

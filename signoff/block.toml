@@ -53,13 +53,13 @@ reason = "no beat type uses bit 59 of a weight load beat, and unused fields are 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_core_reset.reset", "u_core_reset.port_reset", "u_core_reset.stage1"]
+to     = ["u_core_reset.reset", "u_core_reset.stage1"]
 reason = "rst_n is asserted asynchronously and released through the core reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from   = ["ring_rst_n"]
-to     = ["u_ring_reset.reset", "u_ring_reset.port_reset", "u_ring_reset.stage1"]
+to     = ["u_ring_reset.reset", "u_ring_reset.stage1"]
 reason = "ring_rst_n is asserted asynchronously and released through the ring reset synchronizer"
 
 [[crossing]]

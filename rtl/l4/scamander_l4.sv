@@ -66,22 +66,18 @@ module scamander_l4 #(
     // =========================================================================
 
     logic reset;
-    logic port_reset;
     logic ring_reset;
-    logic ring_port_reset;
 
     reset_sync u_core_reset (
-        .clk        (clk),
-        .reset_n    (rst_n),
-        .reset      (reset),
-        .port_reset (port_reset)
+        .clk     (clk),
+        .reset_n (rst_n),
+        .reset   (reset)
     );
 
     reset_sync u_ring_reset (
-        .clk        (ring_clk),
-        .reset_n    (ring_rst_n),
-        .reset      (ring_reset),
-        .port_reset (ring_port_reset)
+        .clk     (ring_clk),
+        .reset_n (ring_rst_n),
+        .reset   (ring_reset)
     );
 
     // =========================================================================
@@ -151,7 +147,6 @@ module scamander_l4 #(
     ) u_wload (
         .clk             (clk),
         .reset           (reset),
-        .port_reset      (port_reset),
         .test_enable     (scan_en),
         .wld_data        (wld_data),
         .wld_valid       (wld_valid),
@@ -366,7 +361,6 @@ module scamander_l4 #(
     ) u_cascade (
         .clk           (clk),
         .reset         (reset),
-        .port_reset    (port_reset),
         .advance       (advance[ADVANCE_CASCADE]),
         .test_enable   (scan_en),
         .head          (head),
@@ -397,7 +391,6 @@ module scamander_l4 #(
     ring_node u_ring_node (
         .ring_clk           (ring_clk),
         .ring_reset         (ring_reset),
-        .port_reset         (ring_port_reset),
         .ring_in_data       (ring_in_data),
         .ring_in_valid      (ring_in_valid),
         .ring_in_sof        (ring_in_sof),
