@@ -71,7 +71,7 @@ foreach {copy_name stage_name} {
             lappend ties [$iterm getInst]
         }
     }
-    if {[llength $ties] != 1 || ![string match TIEHI* [[lindex $ties 0] getMaster] getName]]} {
+    if {[llength $ties] != 1 || ![string match TIEHI* [[[lindex $ties 0] getMaster] getName]]} {
         utl::error FLW 1003 "port_clear: the RESETN of $copy_name is not on one tie cell"
     }
     odb::dbInst_destroy $copy
