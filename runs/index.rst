@@ -220,3 +220,13 @@ is one. Area is the standard-cell area without taps and fill.
      - 0 (router and deck)
      - 10,379
      - Release 2.0
+   * - Release 2.1, ``scamander``
+     - 1eb3b6b, port clear ECO of 5f1055f
+     - GDS and sign-off (FAIL on ``rtl``, pending), flow of 1eb3b6b and scripts/eco/port_clear.sh
+     - +21.9
+     - 0
+     - +14.3
+     - 0
+     - 0 (router and deck)
+     - 8,709
+     - Release 2.1

@@ -12,126 +12,128 @@ at two levels built from one RTL: the block `scamander` with three layers
 (`LANES` = 3), and the derivative `scamander_l4` with four, for a radio
 unit of 32 instances in four chains of eight in place of 48 in six.
 
-![Layout of the derivative](runs/scamander_l4_route.png)
+![Layout of the block](runs/scamander_route.png)
 
-*Final layout of `scamander_l4` in the Release 2.0 run
-(`runs/release_2_0.rst`), made by one `make signoff LEVEL=scamander_l4` in
-a fresh clone of commit 8dfdff7, drawn by `scripts/layout_image.tcl`. The
-block's layout of the same release is `runs/scamander_route.png`.*
+*Final layout of `scamander` after the port clear ECO of Release 2.1
+(`runs/release_2_1.rst`), drawn by `scripts/layout_image.tcl`. The
+derivative's layout of Release 2.0 is `runs/scamander_l4_route.png`.*
 
-Release 2.0 releases both levels, and both are **signed off**. Each was
-built and signed off by one `make signoff` in a fresh clone of commit
-8dfdff7, the two side by side on one machine with 10 threads each, and
-each ended `SIGNOFF PASS` with its goals met and no row in
-`signoff/pending`, then passed its nine own checks and built and checked
-its hand-off views (`runs/release_2_0.rst`,
-`runs/signoff_release_2_0_scamander.txt`,
-`runs/signoff_release_2_0_scamander_l4.txt`):
+Release 2.1 repairs three faults at the ports of the shared RTL:
 
-- `SIGNOFF PASS scamander: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`
-- `SIGNOFF PASS scamander_l4: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`
+- `wld_ready`, `csc_out_valid`, `ring_out_valid` and `ring_out_sof` are 0
+  from the assertion of their reset, before any further clock edge.
+- A pending epoch becomes current at the edge that takes its strobe, with
+  `EPOCH`, the free slot, `wld_ready`, `EXTRAP` and `ROT_l`, whatever
+  `seq_adv_en` does after it.
+- A read's outcome on the ring is decided when its data beat leaves, so a
+  refused read always carries its data beat unchanged.
 
-The release commit keeps commit 8dfdff7's RTL, constraints and flow, so
-both levels' stage inputs are those of the runs. It adds the hand-off
-Liberty views with the SDC's derates, which were built again from the
-release databases, the chain-of-eight checks, the records and the
-documents. The shared RTL is unchanged since Release 1.1 and the block's netlist
-is Release 1.1's (equal SHA-256). Release 1.1 (commit 066afa2) and Release
-1.0 (commit 01f9f3f) are the block's earlier releases
-(`runs/release_1_1.rst`, `runs/release_1_0.rst`).
+The bench runs `reset_assert` and `strobe_stall` test the three rules at
+both levels and fail on the RTL of Release 2.0. The interface
+specification also settles eight cases that it had left open.
+
+Neither level is signed off at this commit. The block was laid out from
+commit 1eb3b6b and brought to the RTL of commit 5f1055f by the ECO
+`scripts/eco/port_clear.sh`, which runs from commit 5f1055f or later on the
+block's flow results of commit 6fd32a1 and is not part of make or CI
+(`runs/release_2_1.rst`, sections 1 and 4). Its sign-off run on the ECO
+database ended:
+
+- `SIGNOFF FAIL scamander (not signed off): 27 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record`
+
+The `rtl` check left 94 registers unproved, behind the multiplier
+registers of one predictor (a different one than on the database before the
+ECO, whose predictor logic is the same). The final netlist equals the
+synthesized one (`equiv`) and passes every bench run (`gatesim`, 24 of 24).
+The item is now a row of `signoff/pending`, so the same run would end
+`SIGNOFF OPEN`; it was not run again. The derivative was not laid out with
+the repaired RTL: its detailed route would not have ended within the
+session on this machine (`runs/release_2_1.rst`, section 3). A fresh `make
+signoff` at this commit builds each level from the repaired RTL without the
+ECO; neither was run.
+
+Release 2.0 (commit 78d9ac7), Release 1.1 (commit 066afa2) and Release 1.0
+(commit 01f9f3f) are the earlier releases (`runs/release_2_0.rst`,
+`runs/release_1_1.rst`, `runs/release_1_0.rst`). The Release 2.0 figures
+of both levels are of the RTL before the repairs.
 
 ## Targets and results
 
-The table below gives each target of the specification with the figure of
-each level's Release 2.0 run and, for the block, of Release 1.1. Paths
-through the SRAMs rest on the macro's typical-only timing view, so they
-are estimates.
+The table below gives each target of the specification with the block's
+figures of Release 2.0 and of Release 2.1, and the derivative's of Release
+2.0. Paths through the SRAMs rest on the macro's typical-only timing view,
+so they are estimates.
 
-| Target | Limit | `scamander`, Release 1.1 | `scamander`, Release 2.0 | `scamander_l4`, Release 2.0 | Status |
+| Target | Limit | `scamander`, Release 2.0 | `scamander`, Release 2.1 (ECO) | `scamander_l4`, Release 2.0 | Status at this commit |
 |---|---|---|---|---|---|
-| Power on the workload at TT | 30.0 mW (block), 33.0 mW (derivative) | 28.2 mW | 28.2 mW | 32.5 mW | met |
-| Die area | 29,200 to 29,300 um2 (block), 32,430 to 32,530 um2 (derivative) | 29,262.6 um2 | 29,262.6 um2 (241.92 x 120.96 um) | 32,481.9 um2 (254.88 x 127.44 um) | met |
-| Core clock, setup at SS | 904.22 ps, slack >= 0 | +34.1 ps | +31.2 ps | +16.1 ps | met |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +8.3 ps at FF | +10.5 ps at FF | +7.7 ps at FF | met |
-| Scan shift | 10 ns | +4,594 ps at SS | +4,587.9 ps at SS | +4,585.1 ps at SS | met |
-| Port registers' clock skew | 45.2 ps of the mean (`clk`) | 23.6 ps | 33.5 ps | 23.9 ps | met |
-| Clock pin slew | 60 ps at TT | 40.3 ps | 34.3 ps | 53.2 ps | met |
-| Advance enable, from the port to every endpoint | positive setup at SS and hold at FF | +135.2 and +27.1 ps | +140.5 and +37.4 ps | +131.1 and +29.7 ps | met |
-| Random enable and SRAM clock edges on the routed netlist | bit-identical beats, an edge in exactly the accessed cycles | pass | pass (9,828 beats, 2,864 accesses) | pass (13,104 beats, 2,864 accesses) | met (`make own-checks`) |
-| Netlist structure and equivalence | no driver conflict, equal to synthesis and RTL | pass | pass | pass | met |
+| Power on the workload at TT | 30.0 mW (block), 33.0 mW (derivative) | 28.2 mW | 28.2 mW (28.175) | 32.5 mW | block met; derivative not laid out |
+| Die area | 29,200 to 29,300 um2 (block), 32,430 to 32,530 um2 (derivative) | 29,262.6 um2 | 29,262.6 um2 (241.92 x 120.96 um) | 32,481.9 um2 | block met |
+| Core clock, setup at SS | 904.22 ps, slack >= 0 | +31.2 ps | +21.9 ps | +16.1 ps | block met |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +10.5 ps at FF | +14.3 ps at FF (+28.1 SS, +18.0 TT) | +7.7 ps at FF | block met |
+| Scan shift | 10 ns | +4,587.9 ps at SS | +4,596.4 ps at SS | +4,585.1 ps at SS | block met |
+| Port registers' clock skew | 45.2 ps of the mean (`clk`) | 33.5 ps | 24.2 ps | 23.9 ps | block met |
+| Netlist structure, crossings and equivalence | no driver conflict, listed schemes, equal to synthesis and RTL | pass | structure, crossings and equivalence to synthesis pass; `rtl` not proved (pending) | pass | block open |
+| Advance enable, from the port to every endpoint | positive setup at SS and hold at FF | +140.5 and +37.4 ps | +82.0 and +37.4 ps | +131.1 and +29.7 ps | block met (`make own-advance_enable`) |
+| Random enable on the routed netlist | bit-identical beats | pass (9,828 beats) | pass (9,828 beats) | pass (13,104 beats) | block met (`make own-random_enable`) |
 | Cascade latency | at most 4 enabled cycles | 4 | 4 | 4 | met |
-| Cells | about 50,000 (block), at most 124,000 (derivative) | 53,787 at synthesis, 65,755 placed | 53,787 and 65,921 | 62,122 and 77,812 | met |
-| Utilization | 52% within one point | 52.3% | 52.3% | 52.3% | met (`make own-checks`) |
-| SLVT share | at most 35% of cells | 8.1% | 7.9% | 8.2% | met (`make own-checks`) |
-| Static IR drop | 2% per rail | 0.83% VDD, 0.66% VSS | 0.97% VDD, 0.69% VSS | 1.24% VDD, 0.58% VSS | met |
-| Routing | M1-M7 signals, M8-M9 supply | 0 router markers, DRC and LVS pass | the same | the same | met |
+| Cells | about 50,000 (block), at most 124,000 (derivative) | 53,787 and 65,921 | 52,512 at synthesis, 65,461 placed | 62,122 and 77,812 | block met |
+| Utilization | 52% within one point | 52.3% | 52.1% | 52.3% | block met (`make own-utilization`) |
+| SLVT share | at most 35% of cells | 7.9% | 8.1% | 8.2% | block met (`make own-slvt_share`) |
+| Static IR drop | 2% per rail | 0.97% VDD, 0.69% VSS | 0.79% (sign-off's `ir_drop_pct`) | 1.24% VDD, 0.58% VSS | block met |
+| Routing | M1-M7 signals, M8-M9 supply | 0 router markers, DRC and LVS pass | the same | the same | block met |
 
 The power targets are not bars of the sign-off tool, whose limits give
-power as a figure only, and are held by reading `power_mw` of each release
-run. Each figure includes the limits' estimate of 1.5 mW for each SRAM
+power as a figure only, and are held by reading `power_mw` of each run.
+Each figure includes the limits' estimate of 1.5 mW for each SRAM
 (12.0 mW). For the radio unit's 16 layers, 48 instances of the block take
-1.352 W and 1.405 mm2 of die, and 32 of the derivative
-1.040 W and 1.039 mm2 (integration notes, section 3).
+1.352 W and 1.405 mm2 of die (Release 2.1), and 32 of the derivative
+1.040 W and 1.039 mm2 (Release 2.0, integration notes, section 3).
 
 ## Status
 
-Closed in Release 2.0 (run records "Four-lane closure" and "Release 2.0"):
+Open:
 
-- The derivative's setup miss. The tree builder's delay chains, which
-  balance the gated and ungated branches by their means, launched the head
-  role register 77 ps after the cascade adder that it feeds, and each
-  lane's `stage4_first` 51 ps after its accumulators. The clock stage now
-  takes buffers off each chain until the latest register behind it is
-  clocked no later than the gated registers' mean at SS
-  (23 of 35 in the derivative,
-  18 of 26 in the block). The derivative
-  reached global route at -5.1 ps on one endpoint, against -24.6 ps on 25 in
-  its first pass, and was routed to +16.1 ps. No multicycle or false
-  path was added and the RTL is unchanged.
-- The clock pin slew of one `ring_clk` leaf: a leaf whose clock pins see
-  more than 50 ps at SS on the placement estimate keeps its BUFx12
-  (10 leaves in the derivative, 6 in the block).
-- The repair stage: its rerouting round keeps the clock wires and takes
-  only their rule off for the round, and keeps the database before the
-  round if the round ends with less setup. The derivative's release run
-  repaired 33 slew misses in it and took 1,354 s for the stage, against
-  3,058 s and 8 ps of setup lost in the first pass.
-- Lanes under their banks: a fence that this OpenROAD's placer honours was
-  tried and measured at global route (run record "Lanes under their
-  banks"). The placer's own arrangement is kept, for the reasons in the
-  microarchitecture's floorplan section.
-- Hand-off Liberty views with the SDC's derates, compared arc by arc with
-  flat timing of the same database by `make handoff-check` (worst
-  0.80 ps and 0.40 ps), and chain-of-eight
-  checks: `make chain-eight` times eight instances from the views at the
-  chain pitch, and `make chain-sim` simulates eight derivative instances on
-  RTL against the model's chain output (run record "Chain of eight").
+- `scamander:rtl:registers` in `signoff/pending`: the cause of the 94
+  unproved registers was not analysed.
+- The derivative is not laid out with the repaired RTL, so it has no
+  sign-off of it. Its Release 2.1 run reached global route with +35.0 ps of
+  setup at SS, no overflow and 2,151 hold cells added there, from the RTL of
+  commit 1eb3b6b (with the port clear copy), and was stopped while waiting
+  for its detailed route. It needs a run from the RTL of this commit, or the
+  same ECO after a run from commit 6fd32a1.
+- The block's own check `sram_clock` and its hand-off views were still
+  running on the ECO database when this commit was made;
+  `runs/release_2_1.rst` section 5 gives what had ended.
 
-Open and weaknesses:
+Weaknesses:
 
 - The repair stage judges its round by setup and hold only, so a round
   that repaired slew and lost setup would be dropped with its slew misses.
-  The derivative's round kept setup at +16.1 ps and was kept.
 - The delay chains are trimmed on the placement estimate at SS only, and
   the trials that chose the rule ran once each outside `make`.
 - Why the derivative finds about 1,750 hold endpoints under the margin at
-  global route, against tens in the block, was not analysed. The hold
-  margin costs about 11,000 delay cells in the block and 13,000 in the
-  derivative, nine in ten of the block's on scan-in hops.
+  global route in Release 2.0 (1,686 in the stopped Release 2.1 run),
+  against tens in the block, was not analysed. The hold margin costs about
+  11,000 delay cells in the block and 13,000 in the derivative, nine in ten
+  of the block's on scan-in hops.
 - The Liberty views hold late clock-to-output only, up to 76 ps above the
   early arrival at SS, so hold at the block's outputs timed from them is
   optimistic; the chain-of-eight timing check applies the SDC's derates on
   top of them (integration notes, sections 10 and 11). No chip-level flow
   has read either level's views.
+- The drop of the four port registers after a reset's assertion is not a
+  timed path, because timing analysis does not propagate through an
+  asynchronous clear. It is shown in simulation only, on the RTL and, in
+  sign-off `gatesim`, on the netlists without cell delays.
 - SRAM paths rest on a typical-only timing view; the bump lattice of the
   static drop check is an assumption (Scamander-ULC uplink beamforming
-  combiner, section 5); two surviving mutants are argued unreachable
+  combiner, section 5); three surviving mutants are argued unreachable
   (Scamander-ULC verification plan, section 3); the random-enable and SRAM
   clock checks run one seed, the first in a two-state simulator, and every
   SRAM sees the same access pattern at both lane counts.
-- The broken inputs of `sram_clock` (`make own-sram-clock-bad`, about 45
-  minutes) and of `random_enable` were run on Release 1.1 and on the
-  derivative's first pass, not on the Release 2.0 databases.
+- The broken inputs of the own checks were not run on the Release 2.1
+  database; those of `sram_clock` and `random_enable` last ran on Release
+  1.1 and on the derivative's first pass, the others on Release 2.0.
 - Keeping the placer's arrangement departs from the architecture plan's
   floorplan, and no review of that change was held.
 
@@ -158,20 +160,20 @@ side, it runs the sign-off tool on the lock, design rules, testbench,
 coverage and mutants, the testbench again on seeds 2 to 4, the chain of
 eight on RTL with its broken inputs, the flow through placement with its
 checks, and the sign-off tool's early check on the placed database and the
-floorplan rules. CI passed all 19 steps from a fresh clone with an
-empty HOME on the Release 2.0 commit 78d9ac7 in 1,328 s, with two
-sign-off runs on the same machine, before it on commit 391d04f in
-1,171 s (`runs/release_2_0.rst`, section 7), and on commit a9c59c7, which
-adds only the release records, in 1,098 s on an otherwise idle machine.
+floorplan rules. CI passed all 19 steps from a fresh clone with an empty HOME on commit
+e40843f, which holds this commit's RTL, flow and tests, in 2,624 s with
+`CI_THREADS=3` and the block's ECO and sign-off on the same machine, and
+before it on commit 6fd32a1 in 2,853 s (`runs/release_2_1.rst`, section 6).
 
 `make signoff` rebuilds the level from a clean checkout to GDS and runs the
 whole sign-off, then the project's own checks (`runs/own_checks.rst`) and
 the hand-off views, whatever the sign-off verdict, and fails if any of them
-fails. In the Release 2.0 runs, with 10 threads and both levels on one
-machine, the block's flow took 8,337 s, 3,730 s of it waiting for the derivative's
-detailed route, and the derivative's 9,647 s, 1,137 s of it waiting for
-the block's
-(`runs/release_2_0.rst`, section 1). Two levels built side by side should
+fails. In Release 2.0, with 10 threads and both levels on one machine,
+the block's flow took 8,337 s and the derivative's 9,647 s, of which they
+waited 3,730 s and 1,137 s for each other's detailed route
+(`runs/release_2_0.rst`, section 1). On the machine of Release 2.1 the
+block's detailed route alone took 10,024 s at 8 threads
+(`runs/release_2_1.rst`, section 3). Two levels built side by side should
 be given one lock file, `FLOW_ROUTE_LOCK=<file>`, so that their detailed
 routes and repair stages, about 25 GB each, take turns.
 `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to
