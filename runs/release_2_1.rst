@@ -259,11 +259,14 @@ The own checks on the ECO database, each by its make target:
        registers classed (7,697 gated, 28 data enable, 9 advance, 973
        running)
    * - ``sram_clock``
-     - still running when the record was written
-   * - Hand-off views and their check
-     - still running when the record was written
+     - pass, 2,864 of 2,864 accesses clocked (1,184 reads, 1,680 writes), 0
+       idle edges at the 8 macros, 444,608 idle cycles gated, Icarus 2,727 s
+   * - ``make handoff`` and ``make handoff-check``
+     - pass, 19 views; every Liberty value within 2% or 3 ps of flat
+       timing, worst -0.38 ps (``scan_out[7]`` at SS), in 3,651 s
 
-No broken input of an own check was run on this database.
+All nine own checks and the hand-off check passed; the last ended at
+15:56 UTC. No broken input of an own check was run on this database.
 
 6 CI
 ==============================================================================
@@ -271,7 +274,8 @@ No broken input of an own check was run on this database.
 CI passed all 19 steps from a fresh clone with an empty HOME on commit
 6fd32a1 in 2,853 s and on commit e40843f, which holds the repaired RTL,
 the ECO scripts and the tests, in 2,624 s, each with ``CI_THREADS=3`` and
-a layout run on the same machine. Mutants at commit e40843f: 28 of 30 and
+a layout run on the same machine, and on commit b612955, which adds the
+records and the pending row, in 2,153 s at the default 6 threads. Mutants at commit e40843f: 28 of 30 and
 19 of 20 at three lanes, 30 of 30 and 19 of 20 at four, with the survivors
 of section 2.
 

@@ -46,7 +46,9 @@ registers of one predictor (a different one than on the database before the
 ECO, whose predictor logic is the same). The final netlist equals the
 synthesized one (`equiv`) and passes every bench run (`gatesim`, 24 of 24).
 The item is now a row of `signoff/pending`, so the same run would end
-`SIGNOFF OPEN`; it was not run again. The derivative was not laid out with
+`SIGNOFF OPEN`; it was not run again. All nine own checks and
+`make handoff-check` passed on the ECO database, each run by its make
+target (`runs/release_2_1.rst`, section 5). The derivative was not laid out with
 the repaired RTL: its detailed route would not have ended within the
 session on this machine (`runs/release_2_1.rst`, section 3). A fresh `make
 signoff` at this commit builds each level from the repaired RTL without the
@@ -74,7 +76,7 @@ so they are estimates.
 | Port registers' clock skew | 45.2 ps of the mean (`clk`) | 33.5 ps | 24.2 ps | 23.9 ps | block met |
 | Netlist structure, crossings and equivalence | no driver conflict, listed schemes, equal to synthesis and RTL | pass | structure, crossings and equivalence to synthesis pass; `rtl` not proved (pending) | pass | block open |
 | Advance enable, from the port to every endpoint | positive setup at SS and hold at FF | +140.5 and +37.4 ps | +82.0 and +37.4 ps | +131.1 and +29.7 ps | block met (`make own-advance_enable`) |
-| Random enable on the routed netlist | bit-identical beats | pass (9,828 beats) | pass (9,828 beats) | pass (13,104 beats) | block met (`make own-random_enable`) |
+| Random enable and SRAM clock edges on the routed netlist | bit-identical beats, an edge in exactly the accessed cycles | pass (9,828 beats, 2,864 accesses) | pass (9,828 beats, 2,864 accesses) | pass (13,104 beats, 2,864 accesses) | block met (`make own-random_enable`, `make own-sram_clock`) |
 | Cascade latency | at most 4 enabled cycles | 4 | 4 | 4 | met |
 | Cells | about 50,000 (block), at most 124,000 (derivative) | 53,787 and 65,921 | 52,512 at synthesis, 65,461 placed | 62,122 and 77,812 | block met |
 | Utilization | 52% within one point | 52.3% | 52.1% | 52.3% | block met (`make own-utilization`) |
@@ -101,9 +103,6 @@ Open:
   commit 1eb3b6b (with the port clear copy), and was stopped while waiting
   for its detailed route. It needs a run from the RTL of this commit, or the
   same ECO after a run from commit 6fd32a1.
-- The block's own check `sram_clock` and its hand-off views were still
-  running on the ECO database when this commit was made;
-  `runs/release_2_1.rst` section 5 gives what had ended.
 
 Weaknesses:
 
@@ -127,7 +126,7 @@ Weaknesses:
   sign-off `gatesim`, on the netlists without cell delays.
 - SRAM paths rest on a typical-only timing view; the bump lattice of the
   static drop check is an assumption (Scamander-ULC uplink beamforming
-  combiner, section 5); three surviving mutants are argued unreachable
+  combiner, section 5); the surviving mutants are argued unreachable
   (Scamander-ULC verification plan, section 3); the random-enable and SRAM
   clock checks run one seed, the first in a two-state simulator, and every
   SRAM sees the same access pattern at both lane counts.
@@ -161,7 +160,10 @@ coverage and mutants, the testbench again on seeds 2 to 4, the chain of
 eight on RTL with its broken inputs, the flow through placement with its
 checks, and the sign-off tool's early check on the placed database and the
 floorplan rules. CI passed all 19 steps from a fresh clone with an empty HOME on commit
-e40843f, which holds this commit's RTL, flow and tests, in 2,624 s with
+b612955 in 2,153 s, with the block's hand-off check on the same machine.
+That commit holds this commit's RTL, flow, tests and pending row; the
+commit after it changes only the README and the run record. It passed
+on commit e40843f in 2,624 s with
 `CI_THREADS=3` and the block's ECO and sign-off on the same machine, and
 before it on commit 6fd32a1 in 2,853 s (`runs/release_2_1.rst`, section 6).
 
