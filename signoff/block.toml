@@ -41,6 +41,15 @@ reason = "scan flops are swapped in and stitched by location after floorplan and
 registers = ["u_wprep.u_cordic.g_rotate*.g_angle.z_rotated[0]"]
 reason    = "constant bit 0 of the CORDIC residual angle, removed by synthesis"
 
+# Micro-program entry 34 is the only one that writes the error register, and
+# it also loads the multiplier from r01, so bits 8 (error) and 2
+# (multiplier_r01) of every entry are equal and synthesis keeps one register
+# for both. The rtl check does not pair the merged bit in every predictor;
+# listed, the multiplier that it loads rests on the check's random runs.
+[[retimed]]
+registers = ["u_epoch_ctrl.u_dpred*.u_dpred.op[2]"]
+reason    = "bit 2 of each predictor's micro-op register equals bit 8 in every micro-program entry, and synthesis merges the two"
+
 [[allow]]
 what   = "unread_input"
 names  = ["wld_data[59]"]

@@ -1,25 +1,47 @@
 #!/usr/bin/env bash
 # ==============================================================================
 # port_clear.sh
-# ECO run on the block's routed database of commit 6fd32a1
+# ECO run on a level's routed database of commit 6fd32a1
 # ==============================================================================
 #
-# Usage: scripts/eco/port_clear.sh THREADS
+# Usage: scripts/eco/port_clear.sh THREADS [LEVEL]
 #
-# Runs from a checkout of the commit that adds it, whose build/flow holds the
-# block's flow results of commit 6fd32a1. Keeps the routed database as
-# 5_route_before_port_clear.odb, installs the ECO's result as 5_route.odb and
-# runs the final stage (metal fill, report, netlist and GDS) again. It is
-# not part of make or CI.
+# LEVEL is scamander (default) or scamander_l4. Runs from a checkout of the
+# commit that adds it, whose build folder holds the level's flow results of
+# commit 6fd32a1 (whose RTL and flow are those of 1eb3b6b): build/flow for
+# the block, build/scamander_l4/flow for the derivative, as flow/flow.mk
+# places them. Keeps the routed database as 5_route_before_port_clear.odb,
+# installs the ECO's result as 5_route.odb and runs the final stage (metal
+# fill, report, netlist and GDS) again. It is not part of make or CI.
 
 set -euo pipefail
 cd "$(dirname "$0")/../.."
-threads=${1:?usage: $0 THREADS}
-results=build/flow/results/asap7/scamander/base
+threads=${1:?usage: $0 THREADS [LEVEL]}
+level=${2:-scamander}
+
+# The same configuration, work folder and RTL as flow/flow.mk gives the level
+case $level in
+    scamander)
+        config=flow/config.mk
+        work=build/flow
+        rtl=$(ls "$PWD"/rtl/*.sv | tr '\n' ' ')
+        ;;
+    scamander_l4)
+        config=flow/config_l4.mk
+        work=build/scamander_l4/flow
+        rtl="$(ls "$PWD"/rtl/*.sv | grep -v '/rtl/scamander\.sv$' | tr '\n' ' ')$PWD/rtl/l4/scamander_l4.sv"
+        ;;
+    *)
+        echo "port_clear: LEVEL must be scamander or scamander_l4, not '$level'" >&2
+        exit 2
+        ;;
+esac
+results=$work/results/asap7/$level/base
+[ -e "$results/5_route.odb" ] || { echo "port_clear: no routed database in $results" >&2; exit 1; }
 
 orfs() {
-    make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$PWD/flow/config.mk" \
-        WORK_HOME="$PWD/build/flow" NUM_CORES="$threads" SCAMANDER_RTL="$(ls "$PWD"/rtl/*.sv | tr '\n' ' ')" \
+    make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$PWD/$config" \
+        WORK_HOME="$PWD/$work" NUM_CORES="$threads" SCAMANDER_RTL="$rtl" \
         DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" "$@"
 }
 

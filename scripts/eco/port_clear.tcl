@@ -3,7 +3,7 @@
 # ECO: port registers cleared from the synchronized reset
 # ==============================================================================
 #
-# Applied once, to the block's routed database of commit 6fd32a1, by
+# Applied once to each level's routed database of commit 6fd32a1, by
 # scripts/eco/port_clear.sh. That layout cleared wld_ready, csc_out_valid,
 # ring_out_valid and ring_out_sof from a copy of each reset synchronizer's
 # second stage, which the sign-off's crossings check refuses, because the
