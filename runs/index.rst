@@ -222,7 +222,7 @@ is one. Area is the standard-cell area without taps and fill.
      - Release 2.0
    * - Release 2.1, ``scamander``
      - 1eb3b6b, port clear ECO of 5f1055f
-     - GDS and sign-off (FAIL on ``rtl``, pending), flow of 1eb3b6b and scripts/eco/port_clear.sh
+     - GDS and sign-off (PASS), flow of 1eb3b6b and scripts/eco/port_clear.sh
      - +21.9
      - 0
      - +14.3

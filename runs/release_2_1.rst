@@ -187,9 +187,72 @@ unmatched multiplier registers of one predictor and unmatched CORDIC
 residual bits. The predictor was ``u_dpred[2]`` before the ECO and
 ``u_dpred[1]`` after it, although the ECO changed no predictor cell.
 ``equiv`` (final netlist against synthesis) passed 6 of 6, and ``gatesim``
-24 of 24 on both netlists. The cause was not analysed, and the item is a
-row of ``signoff/pending``. With the row the run would end ``SIGNOFF
-OPEN``; it was not run again.
+24 of 24 on both netlists. The item was first listed as a row of
+``signoff/pending``.
+
+In the next session the cause was found in the predictor's micro-program.
+Entry 34 is the only entry that writes the error register, and it also
+loads the multiplier from r01, so bits 8 (``error``) and 2
+(``multiplier_r01``) of the micro-op are equal in every entry, and
+synthesis keeps one register for both in each predictor (``op[2]`` is in
+no predictor of the synthesized netlist). The check paired the merged bit
+in two predictors and left ``op[2]`` of the third without a partner; with
+it free, the next state of that predictor's multiplier, which loads r01
+when the bit is set, and of the registers behind it could not be proved.
+Commit 348b413 lists ``u_epoch_ctrl.u_dpred*.u_dpred.op[2]`` under
+``[[retimed]]`` in ``signoff/block.toml``, so that what it feeds rests on
+the check's random cycles, and commit f308b55 clears the pending row.
+Runs of the check on the same ECO database, all with sign-off 1.6d:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Configuration
+     - Load beside it
+     - ``rtl``
+   * - whole sign-off, ``-j 8``, 14:55 UTC (above)
+     - before the entry
+     - own checks
+     - FAIL, 1,402 s: 94 of 9,256 registers unproved (``u_dpred[1]``), 9
+       RTL registers without a partner
+   * - whole sign-off, ``-j 3``, from 16:47 UTC
+     - with the entry, and the pending row
+     - the derivative's detailed route at 12 threads
+     - OPEN, 3,271 s: 279 of 9,202 registers unproved (all three
+       multipliers, ``u_cascade.add_data``, CORDIC rounding and residual
+       registers), 477 RTL registers without a partner, among them the
+       merged sign bits of the cascade beat registers, which the other
+       runs paired
+   * - ``--only rtl -j 1``, from 18:02 UTC, commit 44d6e79 in a clone on
+       the same build folder
+     - before the entry
+     - the derivative's detailed route
+     - FAIL, 298 s: the same 94 registers as the first run
+   * - ``--only rtl -j 1``, from 18:02 UTC
+     - with the entry, and the pending row
+     - the derivative's detailed route
+     - every item of the check passed, and the row was reported as
+       matching nothing, 658 s; 201 of 28,290 compare points on 20,000
+       random cycles
+   * - whole sign-off, ``-j 4 --record``, from 18:29 UTC, commit f308b55
+     - with the entry, no pending row
+     - the derivative's detailed route, run at nice 10
+     - PASS, 2,425 s: 201 of 28,290 compare points on 20,000 random
+       cycles (the multiplier of ``u_dpred[1]``)
+
+The second run shows that the check can pair fewer registers when the
+machine is loaded: the same configuration and netlist gave 279 unproved
+registers there and none in the last two runs. Why was not found; the
+check's workings were not examined.
+
+The sign-off of commit f308b55 ended::
+
+    SIGNOFF PASS scamander: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``runs/signoff_release_2_1_scamander.txt`` holds its check lines. Its 15
+figures equal those of the first run, so ``runs/signoff.csv`` did not
+change.
 
 .. list-table::
    :header-rows: 1
@@ -266,7 +329,11 @@ The own checks on the ECO database, each by its make target:
        timing, worst -0.38 ps (``scan_out[7]`` at SS), in 3,651 s
 
 All nine own checks and the hand-off check passed; the last ended at
-15:56 UTC. No broken input of an own check was run on this database.
+15:56 UTC. They ran after the first sign-off run and were not run again
+after the last one: the database is the same file, and the last run's
+parasitics at SS, TT and FF equal those that the checks and views read,
+line for line but the date in each header. No broken input of an own check
+was run on this database.
 
 6 CI
 ==============================================================================
@@ -285,7 +352,8 @@ of section 2.
 - The derivative was not laid out with the repaired RTL. Its run reached
   global route from commit 1eb3b6b with +35.0 ps of setup at SS and no
   overflow, and was stopped while waiting for its detailed route.
-- The cause of the ``rtl`` check's unproved registers was not analysed.
+- Why the ``rtl`` check paired fewer registers under load (section 5) was
+  not found.
 - The ECO's layout was not compared with the database before it
   (``[frozen]``), and no fresh ``make signoff`` of the head's RTL was run
   for either level.

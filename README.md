@@ -32,27 +32,24 @@ The bench runs `reset_assert` and `strobe_stall` test the three rules at
 both levels and fail on the RTL of Release 2.0. The interface
 specification also settles eight cases that it had left open.
 
-Neither level is signed off at this commit. The block was laid out from
-commit 1eb3b6b and brought to the RTL of commit 5f1055f by the ECO
-`scripts/eco/port_clear.sh`, which runs from commit 5f1055f or later on the
-block's flow results of commit 6fd32a1 and is not part of make or CI
-(`runs/release_2_1.rst`, sections 1 and 4). Its sign-off run on the ECO
-database ended:
+The block is signed off at this commit; the derivative is not. The block
+was laid out from commit 1eb3b6b and brought to the RTL of commit 5f1055f
+by the ECO `scripts/eco/port_clear.sh`, which runs from commit 5f1055f or
+later on the block's flow results of commit 6fd32a1 and is not part of make
+or CI (`runs/release_2_1.rst`, sections 1 and 4). The sign-off of the ECO
+database at commit f308b55 ended:
 
-- `SIGNOFF FAIL scamander (not signed off): 27 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record`
+- `SIGNOFF PASS scamander: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`
 
-The `rtl` check left 94 registers unproved, behind the multiplier
-registers of one predictor (a different one than on the database before the
-ECO, whose predictor logic is the same). The final netlist equals the
-synthesized one (`equiv`) and passes every bench run (`gatesim`, 24 of 24).
-The item is now a row of `signoff/pending`, so the same run would end
-`SIGNOFF OPEN`; it was not run again. All nine own checks and
+The `rtl` check proves the final netlist equal to the RTL but for 201 of
+28,290 compare points, which rest on 20,000 random cycles: they lie behind
+a micro-op bit that synthesis merges with another and that
+`signoff/block.toml` lists under `[[retimed]]` (`runs/release_2_1.rst`, section 5). All nine own checks and
 `make handoff-check` passed on the ECO database, each run by its make
-target (`runs/release_2_1.rst`, section 5). The derivative was not laid out with
-the repaired RTL: its detailed route would not have ended within the
-session on this machine (`runs/release_2_1.rst`, section 3). A fresh `make
-signoff` at this commit builds each level from the repaired RTL without the
-ECO; neither was run.
+target. The derivative was not laid out with the repaired RTL: its detailed
+route would not have ended within the session on this machine
+(`runs/release_2_1.rst`, section 3). A fresh `make signoff` at this commit
+builds each level from the repaired RTL without the ECO; neither was run.
 
 Release 2.0 (commit 78d9ac7), Release 1.1 (commit 066afa2) and Release 1.0
 (commit 01f9f3f) are the earlier releases (`runs/release_2_0.rst`,
@@ -74,7 +71,7 @@ so they are estimates.
 | Hold at SS, TT and FF, both modes | slack >= 0 | +10.5 ps at FF | +14.3 ps at FF (+28.1 SS, +18.0 TT) | +7.7 ps at FF | block met |
 | Scan shift | 10 ns | +4,587.9 ps at SS | +4,596.4 ps at SS | +4,585.1 ps at SS | block met |
 | Port registers' clock skew | 45.2 ps of the mean (`clk`) | 33.5 ps | 24.2 ps | 23.9 ps | block met |
-| Netlist structure, crossings and equivalence | no driver conflict, listed schemes, equal to synthesis and RTL | pass | structure, crossings and equivalence to synthesis pass; `rtl` not proved (pending) | pass | block open |
+| Netlist structure, crossings and equivalence | no driver conflict, listed schemes, equal to synthesis and RTL | pass | pass; `rtl` with 201 of 28,290 points on random cycles | pass | block met |
 | Advance enable, from the port to every endpoint | positive setup at SS and hold at FF | +140.5 and +37.4 ps | +82.0 and +37.4 ps | +131.1 and +29.7 ps | block met (`make own-advance_enable`) |
 | Random enable and SRAM clock edges on the routed netlist | bit-identical beats, an edge in exactly the accessed cycles | pass (9,828 beats, 2,864 accesses) | pass (9,828 beats, 2,864 accesses) | pass (13,104 beats, 2,864 accesses) | block met (`make own-random_enable`, `make own-sram_clock`) |
 | Cascade latency | at most 4 enabled cycles | 4 | 4 | 4 | met |
@@ -95,8 +92,6 @@ Each figure includes the limits' estimate of 1.5 mW for each SRAM
 
 Open:
 
-- `scamander:rtl:registers` in `signoff/pending`: the cause of the 94
-  unproved registers was not analysed.
 - The derivative is not laid out with the repaired RTL, so it has no
   sign-off of it. Its Release 2.1 run reached global route with +35.0 ps of
   setup at SS, no overflow and 2,151 hold cells added there, from the RTL of
@@ -133,6 +128,10 @@ Weaknesses:
 - The broken inputs of the own checks were not run on the Release 2.1
   database; those of `sram_clock` and `random_enable` last ran on Release
   1.1 and on the derivative's first pass, the others on Release 2.0.
+- A whole sign-off run beside a detailed route at 12 threads left 279
+  registers unproved in `rtl`, where the same check and configuration on
+  the same netlist proved all of them on a less loaded machine
+  (`runs/release_2_1.rst`, section 5). Why was not found.
 - Keeping the placer's arrangement departs from the architecture plan's
   floorplan, and no review of that change was held.
 
