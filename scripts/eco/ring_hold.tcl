@@ -49,7 +49,11 @@ foreach inst [$block getInsts] {
 set touched {}
 set added 0
 foreach name $registers {
+    # The database keeps bus brackets escaped
     set register [$block findInst $name]
+    if {$register eq "NULL"} {
+        set register [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
     if {$register eq "NULL"} {
         utl::error FLW 1102 "ring_hold: $name is not in the database"
     }
