@@ -135,8 +135,8 @@ so make resumed at detailed routing). At 13:01, with the block still in its
 third pass, it was clear that the derivative's detailed route (about 2.5
 hours here), repair stage, sign-off and own checks could not end within the
 session, and the derivative, still waiting, was stopped so that the block's
-repair stage would not wait for its route. The derivative is not laid out
-again in this release.
+repair stage would not wait for its route. Section 6 gives its run in the
+next session.
 
 At 13:25 a dry run of ``make signoff`` in the block's clone, made to read
 the sign-off command, executed that recipe's shell line, which starts
@@ -335,7 +335,120 @@ parasitics at SS, TT and FF equal those that the checks and views read,
 line for line but the date in each header. No broken input of an own check
 was run on this database.
 
-6 CI
+6 The derivative
+==============================================================================
+
+In the next session the derivative's run of the clone of section 3
+(commit 6fd32a1, whose RTL and flow are those of commit 1eb3b6b) went on
+from its global route as ``make final LEVEL=scamander_l4 FLOW_THREADS=12``
+from 16:55 UTC, with the block's sign-off runs beside it. Global route had
+given +35.0 ps of setup at SS with no overflow. The detailed route took
+9,050 s and ended clean after seven passes (12,193, 1,661, 982, 15, 1, 1
+and 0 violations), with 360,836 um of wire and a peak of 28.5 GB. The
+repair stage found no miss on its own extraction (setup +25.4 ps, hold
++7.4 ps before repair) and kept the routed database, and the final stage
+took 523 s.
+
+The clone was then brought to commit ba60030, and
+``scripts/eco/port_clear.sh 12 scamander_l4`` removed the two port clear
+copies and their tie cells as on the block (section 4). Its log::
+
+    [INFO FLW-1004] port_clear: u_core_reset.port_reset$_DFF_PN1_ and its tie cell removed, its loads moved to _010523_
+    [INFO FLW-1004] port_clear: u_ring_reset.port_reset$_DFF_PN1_ and its tie cell removed, its loads moved to _010688_
+    [INFO FLW-1005] port_clear: 2 loads moved, 6 nets to reroute
+    [INFO FLW-0989] eco: 554 clock nets routed as they are, without their rule; wires of 35 nets split in a pin dropped
+
+The reroute ended clean in four passes (77, 1, 0 and 0 violations), and
+the final stage ran again, by 20:12 UTC.
+
+The sign-off of that database, from 20:13 UTC with ``-j 8 --record`` and
+the own checks beside it, failed ``slack`` on hold at FF in both modes::
+
+    FAIL  slack        46 of 48 items passed, 338 s
+        fail hold/func/FF: -0.008219 ns (at least 0), ring_in_data[6] to u_ring_node.line_data[0][6]$_DFF_P_/D; 4 of 21646 endpoints miss, by 0.01883 ns in all
+        fail hold/shift/FF: -0.008219 ns (at least 0), ring_in_data[6] to u_ring_node.line_data[0][6]$_DFF_P_/D; 4 of 21646 endpoints miss, by 0.01883 ns in all
+
+The four endpoints are the ring node's first line register for
+``ring_in_data[6]`` (-8.2 ps), ``ring_in_data[0]`` (-6.6 ps),
+``ring_in_sof`` (-2.7 ps) and ``ring_in_data[4]`` (-1.3 ps). The SDC
+times the ring inputs against the clock pin of
+``u_ring_node.line_data[6][4]``, which sign-off's worst path gives at
+86.0 ps; the capturing register's clock pin is at 122.8 ps, behind
+``clkbuf_4_6_0_ring_clk_split`` (53.8 ps), and the data path, with two hold
+buffers and the input buffer, takes 43.5 ps. The 15 checks reported before
+``slack`` had passed. The run, and the own checks beside it, were stopped
+at 20:27 to free the machine for a repair. Whether the four paths were
+short before the port clear ECO was not checked: the repair stage's own
+timing gave +7.4 ps of hold on the database before it.
+
+``scripts/eco/ring_hold.sh 12`` (with ``scripts/eco/ring_hold.tcl``,
+commits f90f804 and a496a11) puts two ``HB1xp67_ASAP7_75t_R`` in front of
+each of the four D pins, legalizes the eight new cells with every other
+cell held in place, and reroutes the twelve nets that changed. The ring
+clock's period is 5 ns, of which the SDC gives the ring inputs 2 ns
+outside, so the delay costs no setup that matters. Its log::
+
+    [INFO FLW-1105] ring_hold: 8 buffers added, 0 cells moved, 12 nets to reroute
+    [INFO FLW-0989] eco: 554 clock nets routed as they are, without their rule; wires of 6 nets split in a pin dropped
+
+The reroute ended clean in two passes (8 and 0 violations) at 21:03 UTC,
+and the final stage ran again.
+
+The sign-off of the repaired database ran from 21:15 UTC in the clone at
+commit a496a11, with ``-j 8 --record`` and the own checks that need no
+parasitics beside it at nice 10::
+
+    SIGNOFF PASS scamander_l4: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``runs/signoff_release_2_1_scamander_l4.txt`` holds its check lines, and
+``runs/signoff.csv`` its figures. Hold at FF is now +0.8 ps, on
+``ring_in_data[3]`` to ``u_ring_node.line_data[0][3]``, another input of
+the same register, which the ECO left as it passed. ``rtl`` passed with
+162 of 33,823 compare points on 20,000 random cycles, in 2,533 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - ``scamander_l4`` 2.0
+     - ``scamander_l4`` 2.1, after both ECOs
+   * - Setup at SS
+     - >= 0
+     - +16.1 ps
+     - +25.4 ps
+   * - Hold at FF (SS, TT)
+     - >= 0
+     - +7.7 ps
+     - +0.8 ps (+17.3, +10.3)
+   * - Scan shift setup at SS
+     - 10 ns
+     - +4,585.1 ps
+     - +4,600.7 ps
+   * - Port skew at SS, ``clk`` and ``ring_clk``
+     - 45.2 ps and 250 ps
+     - 23.9 ps (``clk``)
+     - 26.1 ps and 36.4 ps
+   * - Clock pin slew at TT
+     - 60 ps
+     - 53.2 ps
+     - 43.4 ps
+   * - Static drop (``ir_drop_pct``)
+     - 2%
+     - 1.24%, 0.58%
+     - 0.86% VDD, 0.73% VSS
+   * - Cells at synthesis and placed
+     - 
+     - 62,122 and 77,812
+     - 62,600 and 76,447
+   * - Power on the workload at TT
+     - 33.0 mW
+     - 32.513 mW
+     - 32.422 mW
+
+@@OWN@@
+
+7 CI
 ==============================================================================
 
 CI passed all 19 steps from a fresh clone with an empty HOME on commit
@@ -346,15 +459,21 @@ records and the pending row, in 2,153 s at the default 6 threads. Mutants at com
 19 of 20 at three lanes, 30 of 30 and 19 of 20 at four, with the survivors
 of section 2.
 
-7 Not done
+In the next session it passed all 19 steps on commit f308b55, which
+lists the merged micro-op bit and clears the pending row, in 2,717 s, and
+on commit a496a11, which adds the hold ECO, in 2,984 s, each with
+``CI_THREADS=3`` beside the derivative's runs. Later commits change only
+the run records and the README.
+
+8 Not done
 ==============================================================================
 
-- The derivative was not laid out with the repaired RTL. Its run reached
-  global route from commit 1eb3b6b with +35.0 ps of setup at SS and no
-  overflow, and was stopped while waiting for its detailed route.
+- Whether the derivative's four short ring input paths (section 6) were
+  short before the port clear ECO was not checked.
 - Why the ``rtl`` check paired fewer registers under load (section 5) was
   not found.
-- The ECO's layout was not compared with the database before it
+- No ECO's layout was compared with the database before it
   (``[frozen]``), and no fresh ``make signoff`` of the head's RTL was run
   for either level.
-- The broken inputs of the own checks were not run on the ECO database.
+- The broken inputs of the own checks were not run on either level's ECO
+  database.

@@ -16,7 +16,7 @@ unit of 32 instances in four chains of eight in place of 48 in six.
 
 *Final layout of `scamander` after the port clear ECO of Release 2.1
 (`runs/release_2_1.rst`), drawn by `scripts/layout_image.tcl`. The
-derivative's layout of Release 2.0 is `runs/scamander_l4_route.png`.*
+derivative's, after its two ECOs, is `runs/scamander_l4_route.png`.*
 
 Release 2.1 repairs three faults at the ports of the shared RTL:
 
@@ -32,24 +32,26 @@ The bench runs `reset_assert` and `strobe_stall` test the three rules at
 both levels and fail on the RTL of Release 2.0. The interface
 specification also settles eight cases that it had left open.
 
-The block is signed off at this commit; the derivative is not. The block
-was laid out from commit 1eb3b6b and brought to the RTL of commit 5f1055f
-by the ECO `scripts/eco/port_clear.sh`, which runs from commit 5f1055f or
-later on the block's flow results of commit 6fd32a1 and is not part of make
-or CI (`runs/release_2_1.rst`, sections 1 and 4). The sign-off of the ECO
-database at commit f308b55 ended:
+Both levels are signed off at this commit. Each was laid out from the RTL
+of commit 1eb3b6b and brought to the RTL of commit 5f1055f by the ECO
+`scripts/eco/port_clear.sh`, which runs from commit 5f1055f or later on a
+level's flow results of commit 6fd32a1 (`runs/release_2_1.rst`, sections 1,
+4 and 6). On the derivative, `scripts/eco/ring_hold.sh` then adds hold
+delay on four ring inputs, from commit a496a11 on the port clear ECO's
+result (section 6). Both ECOs run through `scripts/eco/run_eco.sh` and are
+not part of make or CI. Their sign-off runs ended:
 
-- `SIGNOFF PASS scamander: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`
+- `SIGNOFF PASS scamander: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` (commit f308b55)
+- `SIGNOFF PASS scamander_l4: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` (commit a496a11)
 
-The `rtl` check proves the final netlist equal to the RTL but for 201 of
-28,290 compare points, which rest on 20,000 random cycles: they lie behind
-a micro-op bit that synthesis merges with another and that
-`signoff/block.toml` lists under `[[retimed]]` (`runs/release_2_1.rst`, section 5). All nine own checks and
-`make handoff-check` passed on the ECO database, each run by its make
-target. The derivative was not laid out with the repaired RTL: its detailed
-route would not have ended within the session on this machine
-(`runs/release_2_1.rst`, section 3). A fresh `make signoff` at this commit
-builds each level from the repaired RTL without the ECO; neither was run.
+The `rtl` check proves each final netlist equal to the RTL but for 201 of
+28,290 compare points (block) and 162 of 33,823 (derivative), which rest
+on 20,000 random cycles; the block's lie behind a micro-op bit that
+synthesis merges with another and that `signoff/block.toml` lists under
+`[[retimed]]` (`runs/release_2_1.rst`, section 5). The own checks and
+hand-off views of each level are given with the table below. A fresh
+`make signoff` at this commit builds each level from the repaired RTL
+without the ECOs; neither was run.
 
 Release 2.0 (commit 78d9ac7), Release 1.1 (commit 066afa2) and Release 1.0
 (commit 01f9f3f) are the earlier releases (`runs/release_2_0.rst`,
@@ -58,46 +60,41 @@ of both levels are of the RTL before the repairs.
 
 ## Targets and results
 
-The table below gives each target of the specification with the block's
-figures of Release 2.0 and of Release 2.1, and the derivative's of Release
-2.0. Paths through the SRAMs rest on the macro's typical-only timing view,
-so they are estimates.
+The table below gives each target of the specification with each level's
+figures of Release 2.1, from the sign-off runs above and the own checks on
+the same databases; `runs/release_2_0.rst` has those of Release 2.0. Paths
+through the SRAMs rest on the macro's typical-only timing view, so they are
+estimates.
 
-| Target | Limit | `scamander`, Release 2.0 | `scamander`, Release 2.1 (ECO) | `scamander_l4`, Release 2.0 | Status at this commit |
-|---|---|---|---|---|---|
-| Power on the workload at TT | 30.0 mW (block), 33.0 mW (derivative) | 28.2 mW | 28.2 mW (28.175) | 32.5 mW | block met; derivative not laid out |
-| Die area | 29,200 to 29,300 um2 (block), 32,430 to 32,530 um2 (derivative) | 29,262.6 um2 | 29,262.6 um2 (241.92 x 120.96 um) | 32,481.9 um2 | block met |
-| Core clock, setup at SS | 904.22 ps, slack >= 0 | +31.2 ps | +21.9 ps | +16.1 ps | block met |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +10.5 ps at FF | +14.3 ps at FF (+28.1 SS, +18.0 TT) | +7.7 ps at FF | block met |
-| Scan shift | 10 ns | +4,587.9 ps at SS | +4,596.4 ps at SS | +4,585.1 ps at SS | block met |
-| Port registers' clock skew | 45.2 ps of the mean (`clk`) | 33.5 ps | 24.2 ps | 23.9 ps | block met |
-| Netlist structure, crossings and equivalence | no driver conflict, listed schemes, equal to synthesis and RTL | pass | pass; `rtl` with 201 of 28,290 points on random cycles | pass | block met |
-| Advance enable, from the port to every endpoint | positive setup at SS and hold at FF | +140.5 and +37.4 ps | +82.0 and +37.4 ps | +131.1 and +29.7 ps | block met (`make own-advance_enable`) |
-| Random enable and SRAM clock edges on the routed netlist | bit-identical beats, an edge in exactly the accessed cycles | pass (9,828 beats, 2,864 accesses) | pass (9,828 beats, 2,864 accesses) | pass (13,104 beats, 2,864 accesses) | block met (`make own-random_enable`, `make own-sram_clock`) |
-| Cascade latency | at most 4 enabled cycles | 4 | 4 | 4 | met |
-| Cells | about 50,000 (block), at most 124,000 (derivative) | 53,787 and 65,921 | 52,512 at synthesis, 65,461 placed | 62,122 and 77,812 | block met |
-| Utilization | 52% within one point | 52.3% | 52.1% | 52.3% | block met (`make own-utilization`) |
-| SLVT share | at most 35% of cells | 7.9% | 8.1% | 8.2% | block met (`make own-slvt_share`) |
-| Static IR drop | 2% per rail | 0.97% VDD, 0.69% VSS | 0.79% (sign-off's `ir_drop_pct`) | 1.24% VDD, 0.58% VSS | block met |
-| Routing | M1-M7 signals, M8-M9 supply | 0 router markers, DRC and LVS pass | the same | the same | block met |
+| Target | Limit | `scamander` | `scamander_l4` | Status |
+|---|---|---|---|---|
+| Power on the workload at TT | 30.0 mW (block), 33.0 mW (derivative) | 28.175 mW | 32.422 mW | met |
+| Die area | 29,200 to 29,300 um2 (block), 32,430 to 32,530 um2 (derivative) | 29,262.6 um2 (241.92 x 120.96 um) | 32,481.9 um2 (254.88 x 127.44 um) | met |
+| Core clock, setup at SS | 904.22 ps, slack >= 0 | +21.9 ps | +25.4 ps | met |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +14.3 ps at FF (+28.1 SS, +18.0 TT) | +0.8 ps at FF (+17.3 SS, +10.3 TT) | met |
+| Scan shift | 10 ns | +4,596.4 ps at SS | +4,600.7 ps at SS | met |
+| Port registers' clock skew at SS | 45.2 ps of the mean (`clk`), 250 ps (`ring_clk`) | 23.5 ps, 24.2 ps | 26.1 ps, 36.4 ps | met |
+| Clock pin slew at TT | 60 ps | 51.5 ps | 43.4 ps | met |
+| Netlist structure, crossings and equivalence | no driver conflict, listed schemes, equal to synthesis and RTL | pass; `rtl` with 201 of 28,290 points on random cycles | pass; `rtl` with 162 of 33,823 points on random cycles | met |
+| Advance enable, from the port to every endpoint | positive setup at SS and hold at FF | +82.0 and +37.4 ps | @@ADV@@ | @@ADVS@@ |
+| Random enable and SRAM clock edges on the routed netlist | bit-identical beats, an edge in exactly the accessed cycles | pass (9,828 beats, 2,864 accesses) | @@RND@@ | @@RNDS@@ |
+| Cascade latency | at most 4 enabled cycles | 4 | 4 | met |
+| Cells, synthesis and placed | about 50,000 (block), at most 124,000 (derivative) | 52,512 and 65,461 | 62,600 and 76,447 | met |
+| Utilization | 52% within one point | 52.1% | 52.0% | met (`make own-utilization`) |
+| SLVT share | at most 35% of cells | 8.1% | 7.6% | met (`make own-slvt_share`) |
+| Static IR drop | 2% per rail | 0.79% VDD, 0.54% VSS | 0.86% VDD, 0.73% VSS | met |
+| Routing | M1-M7 signals, M8-M9 supply | 0 router markers, DRC and LVS pass | the same | met |
 
 The power targets are not bars of the sign-off tool, whose limits give
 power as a figure only, and are held by reading `power_mw` of each run.
 Each figure includes the limits' estimate of 1.5 mW for each SRAM
 (12.0 mW). For the radio unit's 16 layers, 48 instances of the block take
-1.352 W and 1.405 mm2 of die (Release 2.1), and 32 of the derivative
-1.040 W and 1.039 mm2 (Release 2.0, integration notes, section 3).
+1.352 W and 1.405 mm2 of die, and 32 of the derivative 1.038 W and
+1.039 mm2.
 
 ## Status
 
-Open:
-
-- The derivative is not laid out with the repaired RTL, so it has no
-  sign-off of it. Its Release 2.1 run reached global route with +35.0 ps of
-  setup at SS, no overflow and 2,151 hold cells added there, from the RTL of
-  commit 1eb3b6b (with the port clear copy), and was stopped while waiting
-  for its detailed route. It needs a run from the RTL of this commit, or the
-  same ECO after a run from commit 6fd32a1.
+Open: nothing in `signoff/pending`, which is empty.
 
 Weaknesses:
 
@@ -106,7 +103,7 @@ Weaknesses:
 - The delay chains are trimmed on the placement estimate at SS only, and
   the trials that chose the rule ran once each outside `make`.
 - Why the derivative finds about 1,750 hold endpoints under the margin at
-  global route in Release 2.0 (1,686 in the stopped Release 2.1 run),
+  global route in Release 2.0 (1,686 in the Release 2.1 run),
   against tens in the block, was not analysed. The hold margin costs about
   11,000 delay cells in the block and 13,000 in the derivative, nine in ten
   of the block's on scan-in hops.
@@ -126,8 +123,16 @@ Weaknesses:
   clock checks run one seed, the first in a two-state simulator, and every
   SRAM sees the same access pattern at both lane counts.
 - The broken inputs of the own checks were not run on the Release 2.1
-  database; those of `sram_clock` and `random_enable` last ran on Release
+  databases; those of `sram_clock` and `random_enable` last ran on Release
   1.1 and on the derivative's first pass, the others on Release 2.0.
+- The derivative's hold at FF is +0.8 ps, on `ring_in_data[3]` into the
+  ring node's first line register, whose clock pins arrive about 37 ps
+  after the register that the SDC times the ring inputs against. The hold
+  ECO delayed only the four inputs that missed; whether they missed before
+  the port clear ECO was not checked (`runs/release_2_1.rst`, section 6).
+- Neither ECO's layout is compared with the database before it by the
+  sign-off's `frozen` check, and the results rebuild only by the flow of
+  commit 6fd32a1 and the ECO scripts, not by `make signoff` at this commit.
 - A whole sign-off run beside a detailed route at 12 threads left 279
   registers unproved in `rtl`, where the same check and configuration on
   the same netlist proved all of them on a less loaded machine
@@ -159,12 +164,11 @@ coverage and mutants, the testbench again on seeds 2 to 4, the chain of
 eight on RTL with its broken inputs, the flow through placement with its
 checks, and the sign-off tool's early check on the placed database and the
 floorplan rules. CI passed all 19 steps from a fresh clone with an empty HOME on commit
-b612955 in 2,153 s, with the block's hand-off check on the same machine.
-That commit holds this commit's RTL, flow, tests and pending row; the
-commit after it changes only the README and the run record. It passed
-on commit e40843f in 2,624 s with
-`CI_THREADS=3` and the block's ECO and sign-off on the same machine, and
-before it on commit 6fd32a1 in 2,853 s (`runs/release_2_1.rst`, section 6).
+a496a11 in 2,984 s, with `CI_THREADS=3` beside the derivative's ECO and
+sign-off; that commit holds this commit's RTL, tests, flow, ECO scripts and
+sign-off configuration, and the commits after it change only the README
+and the run records. It passed on commit f308b55 in 2,717 s the same way
+(`runs/release_2_1.rst`, section 7).
 
 `make signoff` rebuilds the level from a clean checkout to GDS and runs the
 whole sign-off, then the project's own checks (`runs/own_checks.rst`) and
@@ -183,6 +187,25 @@ routes and repair stages, about 25 GB each, take turns.
 clock and SRAM access, `make clock-branches` gives the clock arrival by
 branch at SS, TT and FF, and `make unit-area` synthesizes the level again
 with its module boundaries kept and prints cells and area by unit.
+
+The Release 2.1 databases rebuild in two steps, each level in a clone of
+its own with `build/` empty and the thread counts of its runs, since the
+router repeats exactly only at one count: the flow of commit 6fd32a1, then
+the ECOs from this commit in the same build folder.
+
+    git checkout 6fd32a1 && make final FLOW_THREADS=8             # block
+    git checkout <this commit> && scripts/eco/port_clear.sh 10
+    git checkout 6fd32a1 && make grt LEVEL=scamander_l4 FLOW_THREADS=8 && make final LEVEL=scamander_l4 FLOW_THREADS=12
+    git checkout <this commit> && scripts/eco/port_clear.sh 12 scamander_l4 && scripts/eco/ring_hold.sh 12
+
+The block's ECO ran with the scripts of commit e40843f, which this
+commit's `port_clear.sh` runs the same way through the shared
+`run_eco.sh` and `reroute.tcl`; only the names of its route report and
+maze log differ. `make` must not run a flow stage after the second checkout, whose RTL is
+not the database's: sign-off, own checks and hand-off are then run by
+their commands, `signoff run signoff/LEVEL.toml -D flow=FLOW_BUILD` and
+the `own-*` and `handoff` targets (`runs/release_2_1.rst`, sections 5
+and 6).
 
 Release 1.0 and Release 1.1 stay buildable from their commits, for example
 `git clone <repository> scamander-1.1 && cd scamander-1.1 && git checkout 066afa2 && make signoff FLOW_THREADS=8`,
