@@ -405,7 +405,7 @@ Ports                       Outside                 Inside
 ==========================  ======================  ========
 
 All hold budgets are 0 from the mean clock edge. The worst slacks of the
-release runs, over all paths, are given in the table below.
+Release 2.1 sign-off runs, over all paths, are given in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -414,11 +414,11 @@ release runs, over all paths, are given in the table below.
      - ``scamander``
      - ``scamander_l4``
    * - Setup at SS
-     - +31.2 ps
-     - +16.1 ps
+     - +21.9 ps
+     - +25.4 ps
    * - Hold at FF
-     - +10.5 ps
-     - +7.7 ps
+     - +14.3 ps
+     - +0.8 ps
 
 5.2 Cascade joint
 ------------------------------------------------------------------------------
@@ -514,11 +514,11 @@ inputs may use after the block's mean clock edge.
      - ``scamander``
      - ``scamander_l4``
    * - Setup at SS
-     - +4,587.9 ps
-     - +4,585.1 ps
+     - +4,596.4 ps
+     - +4,600.7 ps
    * - Hold at FF
-     - +10.5 ps
-     - +7.7 ps
+     - +14.3 ps
+     - +0.8 ps
 
 7 Supply and power
 ==============================================================================
@@ -539,8 +539,8 @@ Rail     x (um)          y (um)
 This puts 10 VDD and 12 VSS bumps over ``scamander`` and 10 VDD and 15 VSS
 bumps over the wider die of ``scamander_l4``. ``scripts/bump_sources.py``
 writes their feed points into the sign-off configuration, 4 um apart under
-each pad on both M9 straps of its rail. The results of the release runs
-are given in the table below.
+each pad on both M9 straps of its rail. The results of the Release 2.1
+sign-off runs are given in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -550,16 +550,16 @@ are given in the table below.
      - ``scamander_l4``
      - Limit
    * - Static drop, ``VDD``
-     - 0.97%
-     - 1.24%
+     - 0.79%
+     - 0.86%
      - 2%
    * - Static drop, ``VSS``
-     - 0.69%
-     - 0.58%
+     - 0.54%
+     - 0.73%
      - 2%
    * - Power on the workload at TT
      - 28.2 mW
-     - 32.5 mW
+     - 32.4 mW
      - 30.0 mW target for ``scamander``
 
 The 2% limit is shared with the chip level above, because the drops add.
@@ -570,8 +570,8 @@ The power is that of one instance on the activity of its level's workload.
 It counts each SRAM at its Liberty view plus an estimate of 1.5 mW that the
 sign-off limits add on top, and these estimates make up 12.0 mW of each
 level's figure. At the same workload the 48 instances of ``scamander`` take
-1.352 W and the 32 of ``scamander_l4`` take 1.040 W
-(section 3.1). Release 1.0 took 52.7 mW for one instance and about 2.5 W for
+1.352 W and the 32 of ``scamander_l4`` take 1.038 W (Release 2.1; section
+3.1 gives Release 2.0). Release 1.0 took 52.7 mW for one instance and about 2.5 W for
 48, with the same 12.0 mW of estimate in each.
 
 The power of one instance was split by group on Release 1.0, Release 1.1

@@ -230,3 +230,13 @@ is one. Area is the standard-cell area without taps and fill.
      - 0 (router and deck)
      - 8,709
      - Release 2.1
+   * - Release 2.1, ``scamander_l4``
+     - 1eb3b6b, port clear ECO of 5f1055f, ring hold ECO of a496a11
+     - GDS and sign-off (PASS), flow of 6fd32a1 and scripts/eco/port_clear.sh and ring_hold.sh
+     - +25.4
+     - 0
+     - +0.8
+     - 0
+     - 0 (router and deck)
+     - 10,296
+     - Release 2.1

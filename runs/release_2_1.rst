@@ -446,7 +446,43 @@ the same register, which the ECO left as it passed. ``rtl`` passed with
      - 32.513 mW
      - 32.422 mW
 
-@@OWN@@
+The own checks on the same database, each by its make target in the clone
+at commit a496a11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``utilization``
+     - pass, 52.0% of the core
+   * - ``slvt_share``
+     - pass, 7.6% SLVT (5,839 of 76,447 cells)
+   * - ``floorplan``
+     - pass
+   * - ``scan_shift``
+     - pass, 17 chains of 191 to 638 flops
+   * - ``reset_x``
+     - pass, the four port registers known in all 408 core and 74 ring
+       cycles after reset, in the RTL and the netlist
+   * - ``cascade_latency``
+     - pass, 4 enabled edges
+   * - ``random_enable``
+     - pass, 13,104 beats bit-identical, enable low in 39.7% of 55,917
+       cycles
+   * - ``advance_enable``
+     - pass, worst setup +97.5 ps at SS and hold +34.2 ps at FF, 10,401
+       registers classed (9,374 gated, 28 data enable, 10 advance, 989
+       running)
+   * - ``sram_clock``
+     - pass, 2,864 of 2,864 accesses clocked (1,184 reads, 1,680 writes), 0
+       idle edges at the 8 macros, 444,608 idle cycles gated, Icarus 4,089 s
+   * - ``make handoff`` and ``make handoff-check``
+     - pass, 19 views; every Liberty value within 2% or 3 ps of flat
+       timing, worst +0.49 ps (``csc_out_data[45]`` at SS)
+
+All nine own checks and the hand-off check passed; the last ended at
+22:24 UTC. No broken input of an own check was run on this database.
 
 7 CI
 ==============================================================================
@@ -463,7 +499,7 @@ In the next session it passed all 19 steps on commit f308b55, which
 lists the merged micro-op bit and clears the pending row, in 2,717 s, and
 on commit a496a11, which adds the hold ECO, in 2,984 s, each with
 ``CI_THREADS=3`` beside the derivative's runs. Later commits change only
-the run records and the README.
+the run records, the README and figures in the integration notes.
 
 8 Not done
 ==============================================================================
@@ -477,3 +513,6 @@ the run records and the README.
   for either level.
 - The broken inputs of the own checks were not run on either level's ECO
   database.
+- ``scripts/eco/reroute.tcl`` repeats the reroute procedures of the flow's
+  repair stage (``flow/eco.tcl``), which was left as it is so that no stage
+  input changed after the layouts.

@@ -48,8 +48,9 @@ The `rtl` check proves each final netlist equal to the RTL but for 201 of
 28,290 compare points (block) and 162 of 33,823 (derivative), which rest
 on 20,000 random cycles; the block's lie behind a micro-op bit that
 synthesis merges with another and that `signoff/block.toml` lists under
-`[[retimed]]` (`runs/release_2_1.rst`, section 5). The own checks and
-hand-off views of each level are given with the table below. A fresh
+`[[retimed]]` (`runs/release_2_1.rst`, section 5). All nine own checks
+and `make handoff-check` passed on each level's signed-off database, each
+run by its make target (sections 5 and 6). A fresh
 `make signoff` at this commit builds each level from the repaired RTL
 without the ECOs; neither was run.
 
@@ -76,8 +77,8 @@ estimates.
 | Port registers' clock skew at SS | 45.2 ps of the mean (`clk`), 250 ps (`ring_clk`) | 23.5 ps, 24.2 ps | 26.1 ps, 36.4 ps | met |
 | Clock pin slew at TT | 60 ps | 51.5 ps | 43.4 ps | met |
 | Netlist structure, crossings and equivalence | no driver conflict, listed schemes, equal to synthesis and RTL | pass; `rtl` with 201 of 28,290 points on random cycles | pass; `rtl` with 162 of 33,823 points on random cycles | met |
-| Advance enable, from the port to every endpoint | positive setup at SS and hold at FF | +82.0 and +37.4 ps | @@ADV@@ | @@ADVS@@ |
-| Random enable and SRAM clock edges on the routed netlist | bit-identical beats, an edge in exactly the accessed cycles | pass (9,828 beats, 2,864 accesses) | @@RND@@ | @@RNDS@@ |
+| Advance enable, from the port to every endpoint | positive setup at SS and hold at FF | +82.0 and +37.4 ps | +97.5 and +34.2 ps | met (`make own-advance_enable`) |
+| Random enable and SRAM clock edges on the routed netlist | bit-identical beats, an edge in exactly the accessed cycles | pass (9,828 beats, 2,864 accesses) | pass (13,104 beats, 2,864 accesses) | met (`make own-random_enable`, `make own-sram_clock`) |
 | Cascade latency | at most 4 enabled cycles | 4 | 4 | met |
 | Cells, synthesis and placed | about 50,000 (block), at most 124,000 (derivative) | 52,512 and 65,461 | 62,600 and 76,447 | met |
 | Utilization | 52% within one point | 52.1% | 52.0% | met (`make own-utilization`) |
@@ -166,8 +167,8 @@ checks, and the sign-off tool's early check on the placed database and the
 floorplan rules. CI passed all 19 steps from a fresh clone with an empty HOME on commit
 a496a11 in 2,984 s, with `CI_THREADS=3` beside the derivative's ECO and
 sign-off; that commit holds this commit's RTL, tests, flow, ECO scripts and
-sign-off configuration, and the commits after it change only the README
-and the run records. It passed on commit f308b55 in 2,717 s the same way
+sign-off configuration, and the commits after it change only the README,
+the run records and figures in the integration notes. It passed on commit f308b55 in 2,717 s the same way
 (`runs/release_2_1.rst`, section 7).
 
 `make signoff` rebuilds the level from a clean checkout to GDS and runs the
