@@ -375,7 +375,8 @@ times the ring inputs against the clock pin of
 ``u_ring_node.line_data[6][4]``, which sign-off's worst path gives at
 86.0 ps; the capturing register's clock pin is at 122.8 ps, behind
 ``clkbuf_4_6_0_ring_clk_split`` (53.8 ps), and the data path, with two hold
-buffers and the input buffer, takes 43.5 ps. The 15 checks reported before
+buffers and the input buffer, takes 43.5 ps
+(``runs/l4_ring_hold_before_2_1.txt``). The 15 checks reported before
 ``slack`` had passed. The run, and the own checks beside it, were stopped
 at 20:27 to free the machine for a repair. Whether the four paths were
 short before the port clear ECO was not checked: the repair stage's own
