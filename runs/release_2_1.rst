@@ -500,7 +500,10 @@ In the next session it passed all 19 steps on commit f308b55, which
 lists the merged micro-op bit and clears the pending row, in 2,717 s, and
 on commit a496a11, which adds the hold ECO, in 2,984 s, each with
 ``CI_THREADS=3`` beside the derivative's runs. Later commits change only
-the run records, the README and figures in the integration notes.
+the run records, the README and figures in the integration notes. CI
+passed all 19 steps again on commit cdf87b3, which holds all of them but
+this sentence and the README's CI sentence, in 1,916 s at the default
+thread count with nothing else running.
 
 8 Not done
 ==============================================================================

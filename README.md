@@ -165,7 +165,9 @@ coverage and mutants, the testbench again on seeds 2 to 4, the chain of
 eight on RTL with its broken inputs, the flow through placement with its
 checks, and the sign-off tool's early check on the placed database and the
 floorplan rules. CI passed all 19 steps from a fresh clone with an empty HOME on commit
-a496a11 in 2,984 s, with `CI_THREADS=3` beside the derivative's ECO and
+cdf87b3 in 1,916 s at the default thread count with nothing else running;
+the commit after it changes only the README and the run record. It passed
+on commit a496a11 in 2,984 s, with `CI_THREADS=3` beside the derivative's ECO and
 sign-off; that commit holds this commit's RTL, tests, flow, ECO scripts and
 sign-off configuration, and the commits after it change only the README,
 the run records and figures in the integration notes. It passed on commit f308b55 in 2,717 s the same way
