@@ -51,19 +51,27 @@ foreach inst [$block getInsts] {
 # Report
 # ------------------------------------------------------------------------------
 
-# Only the reset synchronizers and the output registers that their reset
-# clears should stay off the chains, because they keep an asynchronous set
-# or clear that no scan flop has.
+# Scan is full: only the flops of the two reset synchronizers stay off the
+# chains, because they keep the asynchronous set that no scan flop has. Any
+# other register left unscanned stops the flow.
+set synchronizer_pattern {^u_(core|ring)_reset\.}
 set unscanned {}
+set stray {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isSequential] && ![$master isBlock] && ![string match SDFH* [$master getName]]
         && ![string match ICG* [$master getName]]} {
         lappend unscanned "[$inst getName] ([$master getName])"
+        if {![regexp $synchronizer_pattern [$inst getName]]} {
+            lappend stray "[$inst getName] ([$master getName])"
+        }
     }
 }
 
 utl::info FLW 923 "scan_swap: $swapped flops swapped to SDFH, [llength $unscanned] left unscanned"
 foreach entry $unscanned {
     puts "  unscanned $entry"
+}
+if {[llength $stray] > 0} {
+    utl::error FLW 924 "scan_swap: [llength $stray] registers outside the reset synchronizers are not scan flops: [join $stray {, }]"
 }

@@ -117,15 +117,20 @@ module cascade #(
         .gated_clk   (control_clk)
     );
 
-    // The output valid is also cleared asynchronously by the synchronized
-    // reset, so it is 0 from the assertion of rst_n.
-    always_ff @(posedge control_clk or posedge reset) begin
+    // The output valid register has a synchronous reset, so it is a scan
+    // flop; the synchronized reset, which rises at the assertion of rst_n,
+    // also forces the port to 0 until the register has taken its reset.
+    logic out_valid_q;
+
+    always_ff @(posedge control_clk) begin
         if (reset) begin
-            csc_out_valid <= 1'b0;
+            out_valid_q <= 1'b0;
         end else begin
-            csc_out_valid <= round_valid;
+            out_valid_q <= round_valid;
         end
     end
+
+    assign csc_out_valid = out_valid_q & ~reset;
 
     always_ff @(posedge control_clk) begin
         if (reset) begin

@@ -222,18 +222,25 @@ module ring_node (
         end
     end
 
-    // The output valid and first-beat flag are also cleared asynchronously
-    // by the synchronized ring reset, so they are 0 from the assertion of
-    // ring_rst_n.
-    always_ff @(posedge ring_clk or posedge ring_reset) begin
+    // The output valid and first-beat flag registers have a synchronous
+    // reset, so they are scan flops; the synchronized ring reset, which rises
+    // at the assertion of ring_rst_n, also forces the ports to 0 until the
+    // registers have taken their reset.
+    logic out_valid_q;
+    logic out_sof_q;
+
+    always_ff @(posedge ring_clk) begin
         if (ring_reset) begin
-            ring_out_valid <= 1'b0;
-            ring_out_sof   <= 1'b0;
+            out_valid_q <= 1'b0;
+            out_sof_q   <= 1'b0;
         end else begin
-            ring_out_valid <= line_valid[6];
-            ring_out_sof   <= line_valid[6] & line_sof[6];
+            out_valid_q <= line_valid[6];
+            out_sof_q   <= line_valid[6] & line_sof[6];
         end
     end
+
+    assign ring_out_valid = out_valid_q & ~ring_reset;
+    assign ring_out_sof   = out_sof_q & ~ring_reset;
 
     always_ff @(posedge ring_clk) begin
         ring_out_data <= output_next;

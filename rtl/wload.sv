@@ -266,15 +266,20 @@ module wload #(
     // Held low from the commit until the epoch is current. commit_valid covers
     // the cycle before epoch_pending rises, and epoch_activate is the edge
     // that takes the strobe at which the pending epoch becomes current. The
-    // register is also cleared asynchronously by the synchronized reset, so
-    // the port is 0 from the assertion of rst_n.
-    always_ff @(posedge clk or posedge reset) begin
+    // register has a synchronous reset, so it is a scan flop; the synchronized
+    // reset, which rises at the assertion of rst_n, also forces the port to 0
+    // until the register has taken its reset.
+    logic ready_q;
+
+    always_ff @(posedge clk) begin
         if (reset) begin
-            wld_ready <= 1'b0;
+            ready_q <= 1'b0;
         end else begin
-            wld_ready <= ~(transfer & commit_beat) & ~commit_valid & (~epoch_pending | epoch_activate)
-                         & (buffer_count_next != 2'd2);
+            ready_q <= ~(transfer & commit_beat) & ~commit_valid & (~epoch_pending | epoch_activate)
+                       & (buffer_count_next != 2'd2);
         end
     end
+
+    assign wld_ready = ready_q & ~reset;
 
 endmodule
