@@ -93,6 +93,16 @@ set_input_delay  {*}$ring_outside -max [expr {0.40 * $ring_period}] $ring_inputs
 set_output_delay {*}$ring_outside -min 0                            $ring_outputs
 set_output_delay {*}$ring_outside -max [expr {0.40 * $ring_period}] $ring_outputs
 
+# In the flow only, the ring inputs' hold is repaired against an input that
+# comes 30 ps early. On the derivative's Release 2.1 layout the flow's
+# repair stage saw no hold slack under +7.4 ps, while sign-off at FF found
+# -8.2 ps from ring_in_data[6] to the first line register, whose clock leaf
+# arrives 37 ps after the register that these inputs are timed from. Sign-off
+# and every check that sets SIGNOFF_MODE keep the budget above.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    set_input_delay {*}$ring_outside -min -30.0 $ring_inputs
+}
+
 # Scan chains, 16 on clk and bit 16 on ring_clk
 # The shift budgets also apply here, so that the flow, which leaves scan_en
 # free, times and repairs the chain ends at the functional clocks.
