@@ -199,8 +199,9 @@ valid. ``wld_ready`` and ``csc_out_valid`` are 0 from the assertion of
 ``rst_n``, before any further ``clk`` edge, until the core leaves reset.
 While the core is in reset, samples, strobes and cascade beats are ignored,
 and the ring node refuses every frame addressed to this instance. A ring
-access that is in the handshake when ``rst_n`` is asserted ends refused,
-unless it is a read whose data beat has already left. ``wld_ready`` rises
+access that is in the handshake when the ring node sees the core in reset
+ends refused, unless it is a read whose data beat has already left (section
+9.2 gives when the node sees a core reset). ``wld_ready`` rises
 at the latest at the fourth ``clk`` edge after the release of ``rst_n``.
 
 A ring reset (``ring_rst_n`` alone) clears the ring node: frames inside the
@@ -692,11 +693,12 @@ after it arrived. A node decrements the hop count of each header, modulo 64,
 and the node that receives a hop count of 0 is addressed. It performs the
 access and sets ``done`` in the status beat, and for a read replaces the data
 beat with the register's value. An addressed node that is busy with an
-earlier access, or whose core is in reset, sets ``refused`` instead and
-starts no access. Other nodes pass the data and status beats unchanged. A
-frame addressed to one instance must follow the previous frame to that
-instance by at least 12 ``ring_clk`` cycles (header to header), or it is
-refused. Frames to other instances may follow back to back.
+earlier access, or that sees its core in reset (section 9.2), sets
+``refused`` instead and starts no access. Other nodes pass the data and
+status beats unchanged. A frame addressed to one instance must follow the
+previous frame to that instance by at least 12 ``ring_clk`` cycles (header
+to header), or it is refused. Frames to other instances may follow back to
+back.
 
 9.2 Handshake into the core
 ------------------------------------------------------------------------------
@@ -710,7 +712,11 @@ the node sees the core in reset it drops the request. A write that the core
 performed just before its reset can still be reported refused, so software
 repeats a refused write after a core reset. The outcome of a read is decided
 when its data beat leaves: refused with the beat unchanged if the node has
-seen the core in reset by then, done with the value otherwise. At the
+seen the core in reset by then, done with the value otherwise. The core
+reset reaches the node through a two-flop synchronizer, so the node sees it
+from the third ``ring_clk`` edge after the assertion of ``rst_n``, or the
+fourth when the assertion falls close to an edge. A read whose data beat
+leaves before then ends done, with the value read before the reset. At the
 specified clocks the acknowledge arrives within 4 ring cycles, well before
 the data beat leaves.
 

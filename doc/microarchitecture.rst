@@ -20,13 +20,15 @@ while the enable is low still reaches them. The clock gate of each SRAM
 (``u_macro_gate`` in ``sram_256x64``) is the exception. Its enable is the
 SRAM's registered chip enable alone, with no ``advance`` term
 (section 3.4). Registers have synchronous resets, because the kit's scan
-flops have no reset pin. The exceptions are the registers behind
-``wld_ready``, ``csc_out_valid``, ``ring_out_valid`` and ``ring_out_sof``,
-which are also cleared asynchronously by their synchronized reset, so
-that the ports follow the assertion of the reset, and therefore stay off
-the scan chains. The SRAMs, clock gates and synchronizers are
-instantiated only through ``sram_256x64``, ``clock_gate``, ``sync_2ff`` and
-``reset_sync``.
+flops have no reset pin. Only the two flops of each ``reset_sync`` keep
+an asynchronous set, and they are the only flops off the scan chains. The
+ports ``wld_ready``, ``csc_out_valid``, ``ring_out_valid`` and
+``ring_out_sof`` are each their register ANDed with the inverted
+synchronized reset of their clock, which the synchronizer sets at the
+assertion of the reset, so the ports are 0 from the assertion although
+their registers take the reset only at the next edge. The SRAMs, clock
+gates and synchronizers are instantiated only through ``sram_256x64``,
+``clock_gate``, ``sync_2ff`` and ``reset_sync``.
 
 Stage numbers count enabled edges. Stage 0 is the enabled edge ``e`` at which
 the port registers take a sample. "Loaded at stage ``k``" means loaded at
