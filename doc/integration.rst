@@ -19,19 +19,20 @@ The four-lane derivative, level ``scamander_l4``, is the same block at
 ``scamander``, and its cell is named ``scamander_l4`` in every view, so both
 blocks can stand in one chip library.
 
-Release 2.0 releases both levels together, each built from commit 8dfdff7
-and signed off from its own release run (run record "Release 2.0"). The block
-keeps the RTL, function, ports, outline and timing targets of Release 1.1,
-whose gated SRAM clocks and smaller leaf clock buffers lowered its power.
-Both levels are built with a clock stage and a repair stage that were
-changed to close the derivative (specification, section 6), and their
-Liberty views now carry the SDC's derates (section 10).
+This document describes Release 2.2, commit 55fefb2 (run record "Release
+2.2"). Its RTL is that of Release 2.1 but for the four registers behind
+``wld_ready``, ``csc_out_valid``, ``ring_out_valid`` and ``ring_out_sof``,
+which are now scan flops (section 6), and its flow repairs the ring inputs'
+hold against an input 30 ps early. The block was built from that commit and
+signed off by one release run. The derivative's release run was taken
+through global route only, so the derivative of Release 2.2 has no routed
+layout, and its figures of a routed layout in this document are those of
+Release 2.1, whose RTL kept the four registers off the scan chains.
 
-Measured figures in this document come from the release runs of
-Release 2.0 at the fixed outlines of section 2. A few figures were
-measured only on Release 1.1 or on the derivative's first full pass (run
-record "Four-lane first full pass"), and the section that gives one names
-its run. A figure that names no level is a figure of ``scamander``.
+Measured figures of the block in this document come from the release run of
+Release 2.2 at the fixed outline of section 2. Where a figure comes from
+another run, the section that gives it names the run. A figure that names no
+level is a figure of ``scamander``.
 
 1.1 Lane-dependent items
 ------------------------------------------------------------------------------
@@ -74,17 +75,17 @@ Every other item of these notes holds for both.
      - 241.92 um
      - 254.88 um
    * - Mean ``clk`` arrival at the port registers, SS / FF
-     - 274.8 ps / 158.0 ps
-     - 296.1 ps / 169.9 ps
+     - 278.5 ps / 159.1 ps (Release 2.2)
+     - 296.4 ps / 170.4 ps (Release 2.1; not measured on Release 2.2)
    * - Mean ``ring_clk`` arrival at the port registers, SS / FF
-     - 153.8 ps / 90.4 ps
-     - 154.0 ps / 91.7 ps
-   * - Scan chain lengths, chains 0 to 15 and chain 16
-     - 531 or 532, and 193 flops
-     - 637 or 638, and 193 flops
+     - 124.2 ps / 74.1 ps (Release 2.2)
+     - 154.6 ps / 94.3 ps (Release 2.1; not measured on Release 2.2)
+   * - Scan chains
+     - Section 6
+     - Section 6
    * - Power at TT on the workload
-     - 28.2 mW
-     - 32.5 mW
+     - 28.1 mW (Release 2.2)
+     - 32.4 mW (Release 2.1; not measured on Release 2.2)
 
 A chain end that counts three beats per subcarrier behind a four-lane tail
 takes beat 3 of subcarrier ``s`` as beat 0 of ``s + 1``. The chip must
@@ -306,23 +307,23 @@ Both clocks carry 27 ps of setup and 8 ps of hold uncertainty. Port budgets
 are counted from the mean arrival at the port registers. The chip must
 therefore give the ``clk`` pins of a chain equal arrival, and any skew between
 two neighbours comes out of the margins in section 5.2. How far the port
-registers lie from their mean at SS in the release runs is given in the
+registers lie from their mean at SS in the sign-off runs is given in the
 table below.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - ``scamander``
-     - ``scamander_l4``
+     - ``scamander``, Release 2.2
+     - ``scamander_l4``, Release 2.1
      - Limit (5% of the period)
    * - ``clk``
-     - 33.5 ps
      - 23.9 ps
+     - 26.1 ps
      - 45.2 ps
    * - ``ring_clk``
-     - 15.1 ps
-     - 15.9 ps
+     - 17.3 ps
+     - 36.4 ps
      - 250 ps
 
 Each SRAM is clocked from ``clk`` through a clock gate of its own, which is
@@ -368,21 +369,20 @@ Inside the block the pin feeds nine parallel registers, which reach 303
 endpoints. In ``scamander_l4`` it feeds ten, one more for the fourth lane,
 which reach 353 endpoints. The worst slacks of the paths from the pin to
 these registers and from them to every endpoint, against the pin's 50%
-budget, are given in the table below (own check ``advance_enable`` in the
-release runs).
+budget, are given in the table below (own check ``advance_enable``).
 
 .. list-table::
    :header-rows: 1
 
    * - Slack
-     - ``scamander``
-     - ``scamander_l4``
+     - ``scamander``, Release 2.2
+     - ``scamander_l4``, Release 2.1
    * - Setup at SS
-     - +140.5 ps
-     - +131.1 ps
+     - +90.9 ps
+     - +97.5 ps
    * - Hold at FF
-     - +37.4 ps
-     - +29.7 ps
+     - +41.6 ps
+     - +34.2 ps
 
 5 Port timing
 ==============================================================================
@@ -405,19 +405,19 @@ Ports                       Outside                 Inside
 ==========================  ======================  ========
 
 All hold budgets are 0 from the mean clock edge. The worst slacks of the
-Release 2.1 sign-off runs, over all paths, are given in the table below.
+sign-off runs, over all paths, are given in the table below.
 
 .. list-table::
    :header-rows: 1
 
    * - Slack
-     - ``scamander``
-     - ``scamander_l4``
+     - ``scamander``, Release 2.2
+     - ``scamander_l4``, Release 2.1
    * - Setup at SS
-     - +21.9 ps
+     - +14.3 ps
      - +25.4 ps
    * - Hold at FF
-     - +14.3 ps
+     - +13.1 ps
      - +0.8 ps
 
 5.2 Cascade joint
@@ -477,23 +477,23 @@ remain the reference for hold.
 ==============================================================================
 
 Scan is full. All flops are scan flops except the four of the two reset
-synchronizers. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, and
-the chains of ``scamander`` are given in the table below.
+synchronizers (``u_core_reset`` and ``u_ring_reset``, two each), and the
+flow stops at floorplan if any other register is left unscanned. Chain
+``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The chains of Release
+2.2 (commit 55fefb2), as its release runs stitched them at placement, are
+given in the table below (run record "Release 2.2").
 
-=========  ============  =====================
-Chains     Clock         Flops in each
-=========  ============  =====================
-0 to 15    ``clk``       531 or 532
-16         ``ring_clk``  193
-=========  ============  =====================
-
-The derivative has the same 17 chains and ports. Its chains 0 to 15 hold
-637 or 638 flops and chain 16 holds 193.
+=========  ============  ======================  ======================
+Chains     Clock         ``scamander``           ``scamander_l4``
+=========  ============  ======================  ======================
+0 to 15    ``clk``       531 or 532 flops        637 or 638 flops
+16         ``ring_clk``  193 flops               193 flops
+=========  ============  ======================  ======================
 
 In shift mode ``scan_en`` is 1, which also opens all clock gates, and both
 clocks run at 10 ns from separate tester pins. The kit's scan flop has only
 an inverted output, so a chain inverts at each flop. A chain of odd length
-(531 or 193 flops) returns its pattern inverted, and one of even length
+(531, 637 or 193 flops) returns its pattern inverted, and one of even length
 returns it true. The chains are stitched by location after placement
 (``flow/scan_stitch.tcl``), and their order is given only by the final
 netlist.
@@ -503,7 +503,7 @@ by case analysis in both modes. The flow bounds its paths at 5 ns, and the
 test program must let it settle for half a shift period before the next edge.
 
 The own check ``scan_shift`` shifts a pattern through all 17 chains and
-back. The worst slacks in shift mode in the release runs are given in the
+back. The worst slacks in shift mode in the sign-off runs are given in the
 table below. The hold slack at FF is what the tester's drivers of the scan
 inputs may use after the block's mean clock edge.
 
@@ -511,13 +511,13 @@ inputs may use after the block's mean clock edge.
    :header-rows: 1
 
    * - Slack in shift mode
-     - ``scamander``
-     - ``scamander_l4``
+     - ``scamander``, Release 2.2
+     - ``scamander_l4``, Release 2.1
    * - Setup at SS
-     - +4,596.4 ps
+     - +4,562.2 ps
      - +4,600.7 ps
    * - Hold at FF
-     - +14.3 ps
+     - +13.1 ps
      - +0.8 ps
 
 7 Supply and power
@@ -539,26 +539,26 @@ Rail     x (um)          y (um)
 This puts 10 VDD and 12 VSS bumps over ``scamander`` and 10 VDD and 15 VSS
 bumps over the wider die of ``scamander_l4``. ``scripts/bump_sources.py``
 writes their feed points into the sign-off configuration, 4 um apart under
-each pad on both M9 straps of its rail. The results of the Release 2.1
-sign-off runs are given in the table below.
+each pad on both M9 straps of its rail. The results of the sign-off runs
+are given in the table below.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ``scamander``
-     - ``scamander_l4``
+     - ``scamander``, Release 2.2
+     - ``scamander_l4``, Release 2.1
      - Limit
    * - Static drop, ``VDD``
      - 0.79%
      - 0.86%
      - 2%
    * - Static drop, ``VSS``
-     - 0.54%
+     - 0.61%
      - 0.73%
      - 2%
    * - Power on the workload at TT
-     - 28.2 mW
+     - 28.1 mW
      - 32.4 mW
      - 30.0 mW target for ``scamander``
 
@@ -570,8 +570,8 @@ The power is that of one instance on the activity of its level's workload.
 It counts each SRAM at its Liberty view plus an estimate of 1.5 mW that the
 sign-off limits add on top, and these estimates make up 12.0 mW of each
 level's figure. At the same workload the 48 instances of ``scamander`` take
-1.352 W and the 32 of ``scamander_l4`` take 1.038 W (Release 2.1; section
-3.1 gives Release 2.0). Release 1.0 took 52.7 mW for one instance and about 2.5 W for
+1.347 W (Release 2.2) and the 32 of ``scamander_l4`` take 1.038 W (Release
+2.1); section 3.1 gives Release 2.0. Release 1.0 took 52.7 mW for one instance and about 2.5 W for
 48, with the same 12.0 mW of estimate in each.
 
 The power of one instance was split by group on Release 1.0, Release 1.1
@@ -803,8 +803,9 @@ every value of each Liberty view to that timing within 2% or 3 ps,
 whichever is larger. Clock-to-output and the output transition are
 compared at the SDC's 4 fF and at the smallest and largest load of each
 table, and the comparison is written to ``check/flat_arcs.txt`` in the
-views folder. On the views built again from the Release 2.0 databases the
-worst deviation was 0.80 ps on ``scamander`` and 0.40 ps on
+views folder. On the block's views of Release 2.2, built in its release
+run, the worst deviation was 0.42 ps; on the views built again from the
+Release 2.0 databases it was 0.80 ps on ``scamander`` and 0.40 ps on
 ``scamander_l4``. A missing view or section, or a value out or missing,
 fails it.
 

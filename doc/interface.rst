@@ -7,10 +7,9 @@ Scamander-ULC combines the frequency-domain samples of eight antennas into
 upstream neighbour in a cascade of eight instances. This document specifies
 everything that can be seen at the ports and in the registers. It is the
 reference for the testbench and for the Python model
-(``model/scamander.py``). It serves two levels of one RTL, which are released
-together as Release 2.0. ``LANES`` is 3 in the block ``scamander`` and 4 in
-the four-lane derivative ``scamander_l4``, whose ports and formats are the
-same. Where a formula depends on the lane count, ``P`` is ``ceil(LANES / 2)``,
+(``model/scamander.py``). It serves two levels of one RTL. ``LANES`` is 3
+in the block ``scamander`` and 4 in the four-lane derivative
+``scamander_l4``, whose ports and formats are the same. Where a formula depends on the lane count, ``P`` is ``ceil(LANES / 2)``,
 the number of SRAM words per subband, antenna and epoch, which is 2 at both
 levels. The items that differ between the levels are collected in section 11.
 
@@ -22,7 +21,10 @@ number, and ``usat(x, n)`` to ``[0, 2**n - 1]``.
 ==============================================================================
 
 The ports are grouped by interface below. Every output is driven from a
-register, except ``scan_out``.
+register, except ``scan_out`` and the four outputs that a reset forces to
+0: ``wld_ready``, ``csc_out_valid``, ``ring_out_valid`` and
+``ring_out_sof`` are each a register ANDed with the inverted output of
+their clock's reset synchronizer, a register as well (section 2.1).
 
 .. list-table::
    :header-rows: 1
@@ -807,7 +809,9 @@ address is unlisted and reads 0.
 ==============================================================================
 
 The two levels differ only in the items of the table below. The figures
-that a layout gives come from each level's release run of Release 2.0.
+that a layout gives, the clock arrival at the port registers, the scan
+chains and the power, are given with the release that they were measured on
+in the Scamander-ULC integration notes (sections 1.1 and 6).
 
 .. list-table::
    :header-rows: 1
@@ -843,15 +847,3 @@ that a layout gives come from each level's release run of Release 2.0.
    * - Pitch of abutted instances in a chain
      - 241.92 um
      - 254.88 um
-   * - Mean ``clk`` arrival at the port registers, SS / FF
-     - 274.8 ps / 158.0 ps
-     - 296.1 ps / 169.9 ps
-   * - Mean ``ring_clk`` arrival at the port registers, SS / FF
-     - 153.8 ps / 90.4 ps
-     - 154.0 ps / 91.7 ps
-   * - Scan chain lengths, chains 0 to 15 and chain 16
-     - 531 or 532, and 193 flops
-     - 637 or 638, and 193 flops
-   * - Power at TT on the workload
-     - 28.2 mW
-     - 32.5 mW

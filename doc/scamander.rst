@@ -45,6 +45,13 @@ The clock stage and the repair stage of the flow were changed to close the
 derivative (section 6), and both levels are built with them, so the block
 is built and signed off again (section 8.5).
 
+Release 2.2 keeps the function of Release 2.1 and puts the registers
+behind ``wld_ready``, ``csc_out_valid``, ``ring_out_valid`` and
+``ring_out_sof`` back on the scan chains (section 2). Its flow repairs the
+ring inputs' hold against an input 30 ps early (section 6). The block is
+built and signed off again by one ``make signoff``; the derivative's
+layout at that commit is not finished (section 8.6).
+
 1.1 Throughput
 ------------------------------------------------------------------------------
 
@@ -87,8 +94,13 @@ are never gated by the advance enable. Each SRAM clock has a gate of its
 own, whose enable is the SRAM's chip enable and nothing else (section 2.1).
 
 Scan is full, with 16 chains in the ``clk`` domain and one in the
-``ring_clk`` domain. The kit's scan flop (SDFH) has only an inverted output,
-so a chain inverts at every flop, and the scan shift check accounts for it.
+``ring_clk`` domain. Only the four flops of the two reset synchronizers,
+which keep an asynchronous set, are not scan flops, and the flow stops if
+any other register is left unscanned. The four outputs that are 0 from the
+assertion of a reset are a scan flop with a synchronous reset ANDed with
+the inverted synchronized reset. The kit's scan flop (SDFH) has only an
+inverted output, so a chain inverts at every flop, and the scan shift check
+accounts for it.
 
 2.1 SRAM clocks
 ------------------------------------------------------------------------------
@@ -326,6 +338,14 @@ global-route estimate and extraction, the worst 1,000 setup endpoints at SS
 lost up to 34.0 ps and the worst 1,000 hold endpoints at FF up to 14.2 ps
 in runs 4 and 5, and the hold margin leaves 5 ps on the routed block above
 that loss (run record "Closure at the fixed outline").
+
+The ring inputs are timed at sign-off from the register nearest the mean
+``ring_clk`` arrival, and the first line register of the ring node can be
+clocked up to about 37 ps after it. On the derivative's Release 2.1 layout
+the flow saw no hold slack under +7.4 ps, and sign-off at FF found -8.2 ps
+on four ring inputs (run record "Release 2.1", section 6). The flow
+therefore repairs the ring inputs' hold against a minimum input delay of
+-30 ps, in every stage; sign-off keeps the budget of 0 ps.
 
 The repair on the routed block works to 5 ps of setup margin. Its first
 step gives every RVT or LVT cell on a data path under that margin its SLVT
@@ -758,3 +778,39 @@ freeze. The figures of both release runs are given in the table below.
    * - Power at TT on the workload
      - 28.2 mW
      - 32.5 mW
+
+8.6 Release 2.2
+------------------------------------------------------------------------------
+
+The block was built with the flow of section 6 by one ``make signoff`` from
+a fresh clone of commit 55fefb2, with 12 threads and no ECO, and signed off
+(run record "Release 2.2"). The derivative's run at the same commit was
+taken through global route only, so the derivative is not laid out in this
+release; its last layout is that of Release 2.1. The figures of the block's
+release run are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``scamander``, Release 2.2
+   * - Sign-off
+     - SIGNOFF PASS scamander: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   * - Cells at synthesis and placed
+     - 52,313 and 65,232
+   * - Standard-cell area
+     - 8,666.6 um2
+   * - Utilization (own check)
+     - 52.0%
+   * - Setup at SS, hold at FF
+     - +14.3 ps, +13.1 ps
+   * - Clock pin slew at TT
+     - 40.0 ps
+   * - Mean ``clk`` arrival at the port registers, SS
+     - 278.5 ps
+   * - Scan chains
+     - 16 of 531 or 532 flops on ``clk`` and one of 193 on ``ring_clk``
+   * - Static drop, VDD and VSS
+     - 0.79%, 0.61%
+   * - Power at TT on the workload
+     - 28.1 mW

@@ -464,10 +464,14 @@ other level, a model that ignores ``SCAMANDER_LANES``, and the database
 checked against the other level's flow configuration. CI runs both levels,
 with their flow steps side by side in their own build folders.
 
-Release 2.0 signs off both levels, each with one ``make signoff`` from a
-fresh clone. The run builds the level from its RTL, runs the whole
-sign-off with its function group, then the own checks and the hand-off
-views with ``make handoff-check``.
+A level is signed off by one ``make signoff`` from a fresh clone of one
+commit with ``build/`` empty. The run builds the level from its RTL, runs
+the whole sign-off with its function group, then the own checks and the
+hand-off views with ``make handoff-check``, and the level is signed off
+only if the sign-off gives ``SIGNOFF PASS`` and the rest pass. In Release
+2.2 the block was signed off by such a run at commit 55fefb2; the
+derivative's run at that commit was taken through global route only
+(run record "Release 2.2").
 
 6 Chain of eight
 ==============================================================================

@@ -240,3 +240,23 @@ is one. Area is the standard-cell area without taps and fill.
      - 0 (router and deck)
      - 10,296
      - Release 2.1
+   * - Release 2.2, ``scamander``
+     - 55fefb2
+     - GDS and sign-off (PASS), one ``make signoff``
+     - +14.3
+     - 0
+     - +13.1
+     - 0
+     - 0 (router and deck)
+     - 8,667
+     - Release 2.2
+   * - Release 2.2, ``scamander_l4``
+     - 55fefb2
+     - global route (run stopped there)
+     - +15.9 (global-route estimate)
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - Release 2.2

@@ -1,19 +1,19 @@
 name,figure,value
 scamander,bench_cascade_latency,4
 scamander,bench_cycles_per_subcarrier,8
-scamander,cell_area_um2,8709
+scamander,cell_area_um2,8666.56
 scamander,core_area_um2,27713.7
 scamander,die_area_um2,29262.6
 scamander,excepted_endpoints,452
 scamander,exceptions,16
-scamander,hold_slack_ns,0.014344
+scamander,hold_slack_ns,0.013053
 scamander,max_delays_ns,15.9042
 scamander,period_ns,0.90422
-scamander,power_mw,28.1755
-scamander,setup_slack_ns,0.021852
-scamander,synth_cells,52512
+scamander,power_mw,28.054
+scamander,setup_slack_ns,0.014302
+scamander,synth_cells,52313
 scamander,timed_endpoints,36632
-scamander,wire_length_um,306341
+scamander,wire_length_um,303258
 scamander_l4,bench_cascade_latency,4
 scamander_l4,bench_cycles_per_subcarrier,8
 scamander_l4,cell_area_um2,10295.8
