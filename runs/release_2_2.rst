@@ -211,6 +211,14 @@ the worst by 0.42 ps (``scan_out[7]``, fall transition at 4 fF, SS). The
 ``make signoff`` ended with exit status 0 at 05:41, 293 minutes after it
 started.
 
+The broken inputs of the own checks ran on the block's Release 2.2
+database, outside ``make signoff``: ``own-bad-inputs`` caught 19 of 19
+(after the patch of commit ed933bb), ``own-advance-bad`` 7 of 7,
+``own-sram-clock-bad`` 3 of 3 (4,777 s) and ``own-random-enable-bad``
+its one input (828 s). The first start of ``own-random-enable-bad`` was
+given two simulation jobs more than the check takes and stopped at its
+argument check; it was run again with two. None ran on the derivative.
+
 5 The derivative
 ==============================================================================
 
@@ -239,7 +247,10 @@ CI passed 19 of 19 steps from a fresh clone of commit be13bc6 with an
 empty HOME in 2,825 s, with ``CI_THREADS=4`` beside both release runs.
 Commit be13bc6 holds the RTL, flow, constraints and tests of commit
 55fefb2; the commits after it change only documents, run records and the
-broken-input patch of commit ed933bb, which CI does not apply.
+broken-input patch of commit ed933bb, which CI does not apply. CI passed
+19 of 19 again on commit 56aeb66, which records this release, in 2,000 s
+at the default thread count, with only ``own-random-enable-bad`` running
+beside it.
 
 7 Not done
 ==============================================================================
@@ -253,8 +264,4 @@ broken-input patch of commit ed933bb, which CI does not apply.
   inputs).
 - The ECO scripts of Release 2.1 stay in the tree outside make and CI; no
   layout of this release uses them, and they were not run again.
-- The broken inputs of the own checks on the block's Release 2.2 database:
-  ``own-bad-inputs`` caught 19 of 19 (after the patch of commit ed933bb)
-  and ``own-advance-bad`` 7 of 7. ``own-sram-clock-bad`` and
-  ``own-random-enable-bad`` were started on the same database and had not
-  ended when this record was written; they are not reported.
+- No broken input of an own check ran on the derivative at this commit.

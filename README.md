@@ -130,10 +130,9 @@ Weaknesses:
   (Scamander-ULC verification plan, section 3); the random-enable and SRAM
   clock checks run one seed, the first in a two-state simulator, and every
   SRAM sees the same access pattern at both lane counts.
-- On the block's Release 2.2 database `own-bad-inputs` caught 19 of 19
-  and `own-advance-bad` 7 of 7; the broken inputs of `sram_clock` and
-  `random_enable` last ended on Release 1.1 and on the derivative's first
-  pass (`runs/release_2_2.rst`, section 7).
+- The broken inputs of the own checks ran on the block's Release 2.2
+  database (all caught) but on no derivative database of this commit
+  (`runs/release_2_2.rst`, section 7).
 - In Release 2.1 a whole sign-off run beside a detailed route at 12
   threads left 279 registers unproved in `rtl`, where the same check and
   configuration on the same netlist proved all of them on a less loaded
@@ -165,10 +164,11 @@ coverage and mutants, the testbench again on seeds 2 to 4, the chain of
 eight on RTL with its broken inputs, the flow through placement with its
 checks, and the sign-off tool's early check on the placed database and the
 floorplan rules. CI passed all 19 steps from a fresh clone with an empty
-HOME on commit be13bc6 in 2,825 s, with `CI_THREADS=4` beside the two
-release runs; that commit holds the RTL, flow, constraints and tests of
-commit 55fefb2, and the commits after it change only documents, run
-records and one broken-input patch that CI does not run
+HOME on commit 56aeb66 in 2,000 s at the default thread count, with only
+a broken-input check of the own checks running beside it; the commit after
+it changes only the README and the run record. It passed on commit
+be13bc6, which holds the RTL, flow, constraints and tests of commit
+55fefb2, in 2,825 s with `CI_THREADS=4` beside the two release runs
 (`runs/release_2_2.rst`, section 6).
 
 `make signoff` rebuilds the level from a clean checkout to GDS and runs the
