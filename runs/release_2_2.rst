@@ -231,7 +231,9 @@ placement, clock tree and global route, and stopped there as planned
 Scan stitching at placement (FLW-0934) made chains 0 to 15 of 637 or 638
 flops on ``clk`` and chain 16 of 193 flops on ``ring_clk``.
 
-The global-route estimate gave +15.9 ps of setup after repair. No detailed
+The global route had no overflow, and its estimate gave +15.9 ps of setup
+after repair (``runs/l4_grt_2_2.txt``; the placement at global route is
+drawn in ``runs/scamander_l4_grt_2_2.png``). No detailed
 route, repair stage, sign-off, own check or hand-off view was run on it,
 so the derivative is not signed off at this commit. Its stage databases
 are kept in the run's build folder, from which ``make signoff
@@ -256,7 +258,8 @@ beside it.
 ==============================================================================
 
 - The derivative was not laid out or signed off at this commit (section
-  5). Its figures in the documents are of Release 2.1 and say so.
+  5). Its figures in the documents are of Release 2.1 and say so. The miss
+  is the row ``scamander_l4:routing`` of ``signoff/pending``.
 - The flow's hold guard on the ring inputs was chosen from the one miss of
   the derivative's Release 2.1 layout. Why the flow's repair stage saw
   +7.4 ps there where sign-off found -8.2 ps was not found, and the guard

@@ -96,8 +96,12 @@ Open:
 
 - `scamander_l4` is not signed off at this commit (above). Its
   `make signoff` at commit 55fefb2 is to be run to the end from global
-  route, or from an empty `build/`.
-- `signoff/pending` is empty.
+  route, or from an empty `build/`. `signoff/pending` lists it as its one
+  row, `scamander_l4:routing`: not laid out, run through global route
+  only (+15.9 ps setup on the global-route estimate, no overflow;
+  `runs/l4_grt_2_2.txt`, `runs/scamander_l4_grt_2_2.png`).
+- Closed at this commit: the block's sign-off, own checks and hand-off
+  views, and full scan in the RTL of both levels.
 
 Weaknesses:
 
