@@ -252,7 +252,9 @@ Commit be13bc6 holds the RTL, flow, constraints and tests of commit
 broken-input patch of commit ed933bb, which CI does not apply. CI passed
 19 of 19 again on commit 56aeb66, which records this release, in 2,000 s
 at the default thread count, with only ``own-random-enable-bad`` running
-beside it.
+beside it, and on commit c3f3e5b, which adds the row of
+``signoff/pending`` that the sign-off tool reads in CI's partial runs, in
+2,005 s with nothing else running.
 
 7 Not done
 ==============================================================================
