@@ -23,14 +23,11 @@ This document describes Release 2.2, commit 55fefb2 (run record "Release
 2.2"). Its RTL is that of Release 2.1 but for the four registers behind
 ``wld_ready``, ``csc_out_valid``, ``ring_out_valid`` and ``ring_out_sof``,
 which are now scan flops (section 6), and its flow repairs the ring inputs'
-hold against an input 30 ps early. The block was built from that commit and
-signed off by one release run. The derivative's release run was taken
-through global route only, so the derivative of Release 2.2 has no routed
-layout, and its figures of a routed layout in this document are those of
-Release 2.1, whose RTL kept the four registers off the scan chains.
+hold against an input 30 ps early. Both levels were built from that commit
+and signed off by their release runs.
 
-Measured figures of the block in this document come from the release run of
-Release 2.2 at the fixed outline of section 2. Where a figure comes from
+Measured figures in this document come from the release runs of Release
+2.2 at the fixed outlines of section 2. Where a figure comes from
 another run, the section that gives it names the run. A figure that names no
 level is a figure of ``scamander``.
 
@@ -75,17 +72,17 @@ Every other item of these notes holds for both.
      - 241.92 um
      - 254.88 um
    * - Mean ``clk`` arrival at the port registers, SS / FF
-     - 278.5 ps / 159.1 ps (Release 2.2)
-     - 296.4 ps / 170.4 ps (Release 2.1; not measured on Release 2.2)
+     - 278.5 ps / 159.1 ps
+     - 296.6 ps / 170.6 ps
    * - Mean ``ring_clk`` arrival at the port registers, SS / FF
-     - 124.2 ps / 74.1 ps (Release 2.2)
-     - 154.6 ps / 94.3 ps (Release 2.1; not measured on Release 2.2)
+     - 124.2 ps / 74.1 ps
+     - 153.9 ps / 92.5 ps
    * - Scan chains
      - Section 6
      - Section 6
    * - Power at TT on the workload
-     - 28.1 mW (Release 2.2)
-     - 32.4 mW (Release 2.1; not measured on Release 2.2)
+     - 28.1 mW
+     - 32.7 mW
 
 A chain end that counts three beats per subcarrier behind a four-lane tail
 takes beat 3 of subcarrier ``s`` as beat 0 of ``s + 1``. The chip must
@@ -315,15 +312,15 @@ table below.
 
    * - Clock
      - ``scamander``, Release 2.2
-     - ``scamander_l4``, Release 2.1
+     - ``scamander_l4``, Release 2.2
      - Limit (5% of the period)
    * - ``clk``
      - 23.9 ps
-     - 26.1 ps
+     - 44.8 ps
      - 45.2 ps
    * - ``ring_clk``
      - 17.3 ps
-     - 36.4 ps
+     - 31.5 ps
      - 250 ps
 
 Each SRAM is clocked from ``clk`` through a clock gate of its own, which is
@@ -376,13 +373,13 @@ budget, are given in the table below (own check ``advance_enable``).
 
    * - Slack
      - ``scamander``, Release 2.2
-     - ``scamander_l4``, Release 2.1
+     - ``scamander_l4``, Release 2.2
    * - Setup at SS
      - +90.9 ps
-     - +97.5 ps
+     - +110.5 ps
    * - Hold at FF
      - +41.6 ps
-     - +34.2 ps
+     - +42.0 ps
 
 5 Port timing
 ==============================================================================
@@ -412,13 +409,13 @@ sign-off runs, over all paths, are given in the table below.
 
    * - Slack
      - ``scamander``, Release 2.2
-     - ``scamander_l4``, Release 2.1
+     - ``scamander_l4``, Release 2.2
    * - Setup at SS
      - +14.3 ps
-     - +25.4 ps
+     - +19.1 ps
    * - Hold at FF
      - +13.1 ps
-     - +0.8 ps
+     - +11.3 ps
 
 5.2 Cascade joint
 ------------------------------------------------------------------------------
@@ -512,13 +509,13 @@ inputs may use after the block's mean clock edge.
 
    * - Slack in shift mode
      - ``scamander``, Release 2.2
-     - ``scamander_l4``, Release 2.1
+     - ``scamander_l4``, Release 2.2
    * - Setup at SS
      - +4,562.2 ps
-     - +4,600.7 ps
+     - +4,582.0 ps
    * - Hold at FF
      - +13.1 ps
-     - +0.8 ps
+     - +11.3 ps
 
 7 Supply and power
 ==============================================================================
@@ -547,19 +544,19 @@ are given in the table below.
 
    * - Figure
      - ``scamander``, Release 2.2
-     - ``scamander_l4``, Release 2.1
+     - ``scamander_l4``, Release 2.2
      - Limit
    * - Static drop, ``VDD``
      - 0.79%
-     - 0.86%
+     - 0.78%
      - 2%
    * - Static drop, ``VSS``
      - 0.61%
-     - 0.73%
+     - 0.57%
      - 2%
    * - Power on the workload at TT
      - 28.1 mW
-     - 32.4 mW
+     - 32.7 mW
      - 30.0 mW target for ``scamander``
 
 The 2% limit is shared with the chip level above, because the drops add.
@@ -570,8 +567,8 @@ The power is that of one instance on the activity of its level's workload.
 It counts each SRAM at its Liberty view plus an estimate of 1.5 mW that the
 sign-off limits add on top, and these estimates make up 12.0 mW of each
 level's figure. At the same workload the 48 instances of ``scamander`` take
-1.347 W (Release 2.2) and the 32 of ``scamander_l4`` take 1.038 W (Release
-2.1); section 3.1 gives Release 2.0. Release 1.0 took 52.7 mW for one instance and about 2.5 W for
+1.347 W and the 32 of ``scamander_l4`` take 1.047 W; section 3.1 gives
+Release 2.0. Release 1.0 took 52.7 mW for one instance and about 2.5 W for
 48, with the same 12.0 mW of estimate in each.
 
 The power of one instance was split by group on Release 1.0, Release 1.1
@@ -803,8 +800,9 @@ every value of each Liberty view to that timing within 2% or 3 ps,
 whichever is larger. Clock-to-output and the output transition are
 compared at the SDC's 4 fF and at the smallest and largest load of each
 table, and the comparison is written to ``check/flat_arcs.txt`` in the
-views folder. On the block's views of Release 2.2, built in its release
-run, the worst deviation was 0.42 ps; on the views built again from the
+views folder. On the views of Release 2.2, built in the release runs,
+the worst deviation was 0.42 ps on ``scamander`` and 0.46 ps on
+``scamander_l4``; on the views built again from the
 Release 2.0 databases it was 0.80 ps on ``scamander`` and 0.40 ps on
 ``scamander_l4``. A missing view or section, or a value out or missing,
 fails it.

@@ -48,9 +48,8 @@ is built and signed off again (section 8.5).
 Release 2.2 keeps the function of Release 2.1 and puts the registers
 behind ``wld_ready``, ``csc_out_valid``, ``ring_out_valid`` and
 ``ring_out_sof`` back on the scan chains (section 2). Its flow repairs the
-ring inputs' hold against an input 30 ps early (section 6). The block is
-built and signed off again by one ``make signoff``; the derivative's
-layout at that commit is not finished (section 8.6).
+ring inputs' hold against an input 30 ps early (section 6). Both levels
+are built again from one commit and signed off (section 8.6).
 
 1.1 Throughput
 ------------------------------------------------------------------------------
@@ -782,35 +781,47 @@ freeze. The figures of both release runs are given in the table below.
 8.6 Release 2.2
 ------------------------------------------------------------------------------
 
-The block was built with the flow of section 6 by one ``make signoff`` from
-a fresh clone of commit 55fefb2, with 12 threads and no ECO, and signed off
-(run record "Release 2.2"). The derivative's run at the same commit was
-taken through global route only, so the derivative is not laid out in this
-release; its last layout is that of Release 2.1. The figures of the block's
-release run are given in the table below.
+Both levels were built with the flow of section 6 from a fresh clone of
+commit 55fefb2, with 12 threads and no ECO, and signed off (run record
+"Release 2.2"). The block was built by one ``make signoff``. The
+derivative was built by ``make grt`` from an empty ``build/`` and then by
+``make signoff`` in the same clone and build folder, which reran no stage
+up to global route and continued from detailed route. The figures of the
+release runs are given in the table below.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - ``scamander``, Release 2.2
+     - ``scamander_l4``, Release 2.2
    * - Sign-off
      - SIGNOFF PASS scamander: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+     - SIGNOFF PASS scamander_l4: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    * - Cells at synthesis and placed
      - 52,313 and 65,232
+     - 62,876 and 77,798
    * - Standard-cell area
      - 8,666.6 um2
+     - 10,404.0 um2
    * - Utilization (own check)
      - 52.0%
+     - 52.3%
    * - Setup at SS, hold at FF
      - +14.3 ps, +13.1 ps
+     - +19.1 ps, +11.3 ps
    * - Clock pin slew at TT
      - 40.0 ps
+     - 48.6 ps
    * - Mean ``clk`` arrival at the port registers, SS
      - 278.5 ps
+     - 296.6 ps
    * - Scan chains
      - 16 of 531 or 532 flops on ``clk`` and one of 193 on ``ring_clk``
+     - 16 of 637 or 638 flops on ``clk`` and one of 193 on ``ring_clk``
    * - Static drop, VDD and VSS
      - 0.79%, 0.61%
+     - 0.78%, 0.57%
    * - Power at TT on the workload
      - 28.1 mW
+     - 32.7 mW

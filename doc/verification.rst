@@ -469,9 +469,11 @@ commit with ``build/`` empty. The run builds the level from its RTL, runs
 the whole sign-off with its function group, then the own checks and the
 hand-off views with ``make handoff-check``, and the level is signed off
 only if the sign-off gives ``SIGNOFF PASS`` and the rest pass. In Release
-2.2 the block was signed off by such a run at commit 55fefb2; the
-derivative's run at that commit was taken through global route only
-(run record "Release 2.2").
+2.2 the block was signed off by such a run at commit 55fefb2. The
+derivative was built at that commit by ``make grt`` from an empty
+``build/`` and then by ``make signoff`` in the same build folder, which
+reran no stage up to global route, and was signed off (run record
+"Release 2.2").
 
 6 Chain of eight
 ==============================================================================

@@ -252,11 +252,11 @@ is one. Area is the standard-cell area without taps and fill.
      - Release 2.2
    * - Release 2.2, ``scamander_l4``
      - 55fefb2
-     - global route (run stopped there)
-     - +15.9 (global-route estimate)
-     - -
-     - -
+     - GDS and sign-off (PASS), ``make grt`` then ``make signoff`` in one build folder
+     - +19.1
      - 0
-     - -
-     - -
+     - +11.3
+     - 0
+     - 0 (router and deck)
+     - 10,404
      - Release 2.2

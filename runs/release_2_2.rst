@@ -12,8 +12,10 @@ earlier RTL and brought to it by ECO scripts run by hand outside make.
 
 The block ``scamander`` was signed off by ``make signoff`` at commit
 55fefb2 (sections 3 and 4). The derivative ``scamander_l4`` was taken
-through global route at the same commit and is not signed off in this
-release (section 5).
+through global route at the same commit by ``make grt`` from an empty
+``build/``, and ``make signoff`` in the same clone and build folder, in
+the next session, continued it from detailed route and signed it off
+(section 5).
 
 1 Changes
 ==============================================================================
@@ -84,7 +86,8 @@ hold two detailed routes at once (24 GB for the block at 8 threads and
 routes one after the other (about 2 and 2.5 hours), with the stages after
 them, would not have ended within the session.
 
-The stage times of the block's run are given in the table below.
+The stage times of both levels are given in the table below; the
+derivative's from detailed route on ran in the next session (section 5).
 
 .. list-table::
    :header-rows: 1
@@ -109,13 +112,13 @@ The stage times of the block's run are given in the table below.
      - 2,869
    * - Detailed route
      - 6,810
-     - not run
+     - 8,586
    * - Repair
      - 126
-     - not run
+     - 138
    * - Final
      - 467
-     - not run
+     - 476
 
 The block's detailed route ran from 01:40 to 03:33 at 12 threads (1,052%
 CPU, 25.6 GB peak) and ended clean after seven passes (15,885, 1,719,
@@ -222,9 +225,13 @@ argument check; it was run again with two. None ran on the derivative.
 5 The derivative
 ==============================================================================
 
-The derivative's run at commit 55fefb2 went through synthesis, floorplan,
-placement, clock tree and global route, and stopped there as planned
-(section 3), at 02:36. Its scan report at floorplan::
+5.1 Through global route
+------------------------------------------------------------------------------
+
+The derivative's ``make grt`` at commit 55fefb2 went through synthesis,
+floorplan, placement, clock tree and global route from an empty
+``build/``, and stopped there as planned (section 3), at 02:36. Its scan
+report at floorplan::
 
     [INFO FLW-0923] scan_swap: 10389 flops swapped to SDFH, 4 left unscanned
 
@@ -233,14 +240,90 @@ flops on ``clk`` and chain 16 of 193 flops on ``ring_clk``.
 
 The global route had no overflow, and its estimate gave +15.9 ps of setup
 after repair (``runs/l4_grt_2_2.txt``; the placement at global route is
-drawn in ``runs/scamander_l4_grt_2_2.png``). No detailed
-route, repair stage, sign-off, own check or hand-off view was run on it,
-so the derivative is not signed off at this commit. Its stage databases
-are kept in the run's build folder, from which ``make signoff
-LEVEL=scamander_l4 FLOW_THREADS=12`` in a fresh clone of commit 55fefb2
-would continue at detailed routing, since make reruns a stage only when its
-inputs' content changes; a run from an empty ``build/`` takes about 1.2
-hours more.
+drawn in ``runs/scamander_l4_grt_2_2.png``).
+
+5.2 From detailed route to sign-off
+------------------------------------------------------------------------------
+
+In the next session, at 07:37 UTC on 2026-12-28, ``make signoff`` ran in
+the same clone, still at commit 55fefb2 with no change in its tree, and
+with the same build folder::
+
+    make signoff LEVEL=scamander_l4 FLOW_THREADS=12 FLOW_ROUTE_LOCK=<lock> SIGNOFF_FLAGS=--record
+
+Make reruns a stage only when its inputs' content changes, and it reran
+none of the stages up to global route, so it started at detailed route.
+The stages that the two commands ran are those of one ``make signoff``
+from an empty ``build/``, on the same inputs and at the same thread
+count; they ran 5 hours apart.
+
+At 09:34, during the detailed route, a ``make -pn signoff`` in the same
+clone, meant only to print make's variables, executed the ``signoff``
+recipe, whose line holds ``$(MAKE)``: ``signoff run`` ran on the flow
+folder without a final database beside the router at 12 jobs, ended at
+09:40 with ``SIGNOFF FAIL`` (errors from every check that reads the
+layout) and wrote no figure to ``runs/signoff.csv`` (``git status``
+clean). The release run's sign-off emptied that output folder when it
+started. The router's result does not depend on the load at a fixed
+thread count. Nothing else ran beside the release run.
+
+The derivative's stage times are given in the table of section 3. Its
+detailed route ran from 07:37 to 09:52 at 12 threads (28.4 GB peak) and
+ended clean after seven passes (19,439, 2,132, 1,324, 35, 2, 2 and 0
+violations). The repair stage found nothing to repair (setup +19.1 ps and
+hold +11.6 ps on the flow's own extraction) and kept the routed database.
+The final layout is drawn in ``runs/scamander_l4_route.png``.
+
+5.3 Sign-off and own checks
+------------------------------------------------------------------------------
+
+The sign-off ran from 10:09 to 10:42 within the same ``make signoff``
+(``runs/signoff_release_2_2_scamander_l4.txt``)::
+
+    SIGNOFF PASS scamander_l4: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures: setup +19.1 ps at SS (+130.7 TT, +164.6 FF); hold +11.3 ps
+at FF (+31.4 SS, +21.6 TT), on ``csc_in_data[37]`` into the cascade input
+register; shift-mode setup +4,582.0 ps at SS; port registers within
+44.8 ps of their mean at SS on ``clk`` (427 registers, limit 45.2 ps; the
+earliest is ``u_seq_ctrl.g_advance[2].advance_copy``) and 31.5 ps on
+``ring_clk`` (38 registers); mean arrival 296.6 ps / 153.9 ps at SS;
+clock pin slew 48.6 ps at TT; static drop 0.78% VDD and 0.57% VSS; power
+32.716 mW at TT; cells 62,876 at synthesis and 77,798 placed; in ``rtl``
+152 of 33,823 compare points rest on random cycles. The ring inputs have
++53.4 ps of hold at FF (``ring_in_data[13]`` into ``line_data[0][13]``),
+where the Release 2.1 layout had -8.2 ps before its ECO. The ports'
+worst setup at SS: ``csc_out_valid`` +79.3 ps (from its register),
+``wld_ready`` +168.5 ps (from the core reset synchronizer), ``ring_out_valid``
+and ``ring_out_sof`` +2,708.5 ps. The ``clk`` port skew leaves 0.4 ps to
+its limit, the thinnest margin of this release.
+
+The own checks and the hand-off views followed in the same run. Their
+lines::
+
+    utilization: pass, 52.3% of the core (cells 10404, taps 127, SRAMs 5618 over 30849 um2), expected 52.0% +/- 1.0
+    slvt_share: pass, 9.0% SLVT (7014 of 77798 cells, fill and taps excluded), limit 35%
+    scan_shift: pass, 17 chains of 193 to 638 flops shift 1693 cycles and return every pattern with the inversion of their flop count
+    reset_x: pass, csc_out_valid, wld_ready, ring_out_valid and ring_out_sof known in all 408 core and 74 ring cycles after reset, in the RTL and the netlist
+    advance_enable: pass, 10 registers, 10 input paths, 354 endpoints, worst setup 110.5 ps at SS, worst hold 42.0 ps at FF, 10401 registers = 9374 gated + 28 data enable + 10 advance + 989 running
+    cascade_latency: pass, 4 enabled edges from csc_in to csc_out in the middle and tail roles, 8 beats each under a random enable, limit 4, the head ignores csc_in and loads beat l at e + 9 + l as specified (l = 0 to 3), CTRL written and read back over the ring, in the netlist
+    floorplan: pass, check_floorplan: pass
+    random_enable: pass, 13104 csc_out beats of the netlist bit-identical to the uninterrupted run and the model, seed 1, enable low in 39.7% of 55917 cycles, longest low run 152 cycles, Verilator, build 752 s, runs 159 s and 227 s in parallel
+    sram_clock: pass, 2864 of 2864 accesses clocked (1184 reads, 1680 writes) and 0 idle edges at the 8 macros, 444608 idle cycles gated, 1184 decoder loads, 96 shift cycles, seed 1 with the enable low in 39.7% of 55917 cycles, Icarus 3063 s
+
+``make handoff`` then wrote the derivative's views, and ``make
+handoff-check`` passed: every value of the six Liberty views agreed with
+flat timing within 2% or 3 ps (2,826 values of 1,218 tables in each), the
+worst by 0.46 ps (``csc_out_data[48]``, fall transition at 4 fF, SS). The
+``make signoff`` ended with exit status 0 at 12:23, 287 minutes after it
+started.
+
+The broken inputs of the own checks then ran on the derivative's database
+from the checkout of the head (same RTL, scripts and tests as 55fefb2,
+with the patch of commit ed933bb), outside ``make signoff`` and beside its
+own checks: ``own-advance-bad`` caught 7 of 7 (346 s), ``own-bad-inputs``
+19 of 19 (3,131 s), ``own-random-enable-bad`` its one input (1,003 s)
+and ``own-sram-clock-bad`` 3 of 3 (6,206 s).
 
 6 CI
 ==============================================================================
@@ -256,17 +339,19 @@ beside it, and on commit c3f3e5b, which adds the row of
 ``signoff/pending`` that the sign-off tool reads in CI's partial runs, in
 2,005 s with nothing else running.
 
+CI was not run on the commit that records the derivative's sign-off and
+empties ``signoff/pending``: the session's time ran short after the
+derivative's runs.
+
 7 Not done
 ==============================================================================
 
-- The derivative was not laid out or signed off at this commit (section
-  5). Its figures in the documents are of Release 2.1 and say so. The miss
-  is the row ``scamander_l4:routing`` of ``signoff/pending``.
 - The flow's hold guard on the ring inputs was chosen from the one miss of
   the derivative's Release 2.1 layout. Why the flow's repair stage saw
-  +7.4 ps there where sign-off found -8.2 ps was not found, and the guard
-  has met only the block's routed layout (+50.8 ps at FF on the ring
-  inputs).
+  +7.4 ps there where sign-off found -8.2 ps was not found. With the guard
+  the ring inputs have +50.8 ps (block) and +53.4 ps (derivative) at FF.
+- The derivative's ``clk`` port skew, 44.8 ps at SS, leaves 0.4 ps to its
+  limit of 45.2 ps.
 - The ECO scripts of Release 2.1 stay in the tree outside make and CI; no
   layout of this release uses them, and they were not run again.
-- No broken input of an own check ran on the derivative at this commit.
+- CI was not run on the commit that records the derivative (section 6).

@@ -17,6 +17,12 @@ unit of 32 instances in four chains of eight in place of 48 in six.
 *Final layout of `scamander` in Release 2.2, from `make signoff` at commit
 55fefb2 (`runs/release_2_2.rst`), drawn by `scripts/layout_image.tcl`.*
 
+![Layout of the derivative](runs/scamander_l4_route.png)
+
+*Final layout of `scamander_l4` in Release 2.2, from its release run at
+commit 55fefb2 (`runs/release_2_2.rst`, section 5), drawn by
+`scripts/layout_image.tcl`.*
+
 Release 2.2 puts the registers behind `wld_ready`, `csc_out_valid`,
 `ring_out_valid` and `ring_out_sof` on the scan chains. Each has a
 synchronous reset, and its port is the register ANDed with the inverted
@@ -27,24 +33,28 @@ is left unscanned. The flow also repairs the ring inputs' hold against an
 input 30 ps early, which the derivative's Release 2.1 layout had needed
 an ECO for.
 
-Sign-off status at this commit:
+Sign-off status at this commit: **both levels are signed off.**
 
-- **`scamander` is signed off.** One `make signoff` from a fresh clone of
-  commit 55fefb2 with `build/` empty built it from the RTL to GDS with no
-  ECO, and gave
+- **`scamander`**: one `make signoff` from a fresh clone of commit 55fefb2
+  with `build/` empty built it from the RTL to GDS with no ECO, and gave
   `SIGNOFF PASS scamander: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`;
   the nine own checks and `make handoff-check` then passed in the same run
-  (`runs/release_2_2.rst`, sections 3 and 4). The commits after 55fefb2
-  change only documents, run records and one broken-input patch of the
-  own checks, which neither `make signoff` nor CI applies.
-- **`scamander_l4` is not signed off at this commit.** Its `make signoff`
-  at commit 55fefb2 was not run to the end: the derivative was taken
-  through global route only, because this machine cannot hold two detailed
-  routes at once and the two in turn would not have ended within the
-  session (`runs/release_2_2.rst`, section 5). Its Release 2.1 database
-  was laid out from an earlier RTL, brought to the RTL of Release 2.1 by
-  ECO scripts run by hand, and keeps the four registers off the scan
-  chains, so it does not stand for this commit.
+  (`runs/release_2_2.rst`, sections 3 and 4).
+- **`scamander_l4`**: a fresh clone of the same commit with `build/` empty
+  was built by `make grt LEVEL=scamander_l4` through global route, and
+  `make signoff LEVEL=scamander_l4` in that clone and build folder then
+  continued from detailed route to GDS with no ECO, and gave
+  `SIGNOFF PASS scamander_l4: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`;
+  the nine own checks and `make handoff-check` then passed in the same run
+  (`runs/release_2_2.rst`, section 5). Make reran no stage up to global
+  route, since their inputs' content had not changed, so the two commands
+  ran the stages that one `make signoff` from empty runs, on the same
+  inputs and at the same thread count; they ran in two sessions, 5 hours
+  apart.
+
+The commits after 55fefb2 change only documents, run records and one
+broken-input patch of the own checks, which neither `make signoff` nor CI
+applies.
 
 The ECO scripts of Release 2.1 (`scripts/eco/port_clear.sh`,
 `scripts/eco/ring_hold.sh`, with `run_eco.sh`, `reroute.tcl` and their Tcl)
@@ -57,51 +67,43 @@ releases (`runs/release_2_1.rst`, `runs/release_2_0.rst`,
 
 ## Targets and results
 
-The table below gives each target of the specification with the block's
-figures of Release 2.2, from the sign-off run above and the own checks of
-the same `make signoff`. The derivative has no layout at this commit, so
-none of its figures are measured; `runs/release_2_1.rst` gives those of
-its Release 2.1 database. Paths through the SRAMs rest on the macro's
+The table below gives each target of the specification with each level's
+figures of Release 2.2, from the sign-off runs above and the own checks of
+the same `make signoff`. Paths through the SRAMs rest on the macro's
 typical-only timing view, so they are estimates.
 
 | Target | Limit | `scamander` | `scamander_l4` | Status |
 |---|---|---|---|---|
-| Power on the workload at TT | 30.0 mW (block), 33.0 mW (derivative) | 28.054 mW | not measured | block met, derivative open |
-| Die area | 29,200 to 29,300 um2 (block), 32,430 to 32,530 um2 (derivative) | 29,262.6 um2 (241.92 x 120.96 um) | 32,481.9 um2 (254.88 x 127.44 um), the outline of its flow | block met, derivative open |
-| Core clock, setup at SS | 904.22 ps, slack >= 0 | +14.3 ps | not measured | block met, derivative open |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +13.1 ps at FF (+38.7 SS, +25.7 TT) | not measured | block met, derivative open |
-| Scan shift | 10 ns | +4,562.2 ps at SS | not measured | block met, derivative open |
-| Full scan | every flop but the reset synchronizers' on a chain | 8,695 scan flops in 17 chains of 531 or 532 and 193; 4 synchronizer flops off the chains | 10,389 scan flops in 17 chains of 637 or 638 and 193, at placement; 4 synchronizer flops off the chains | met at both levels (the derivative at placement) |
-| Port registers' clock skew at SS | 45.2 ps of the mean (`clk`), 250 ps (`ring_clk`) | 23.9 ps, 17.3 ps | not measured | block met, derivative open |
-| Clock pin slew at TT | 60 ps | 40.0 ps | not measured | block met, derivative open |
-| Netlist structure, crossings and equivalence | no driver conflict, listed schemes, equal to synthesis and RTL | pass; `rtl` with 151 of 28,293 compare points on random cycles | not measured | block met, derivative open |
-| Advance enable, from the port to every endpoint | positive setup at SS and hold at FF | +90.9 and +41.6 ps | not measured | block met (`make own-advance_enable`), derivative open |
-| Random enable and SRAM clock edges on the routed netlist | bit-identical beats, an edge in exactly the accessed cycles | pass (9,828 beats, 2,864 accesses) | not measured | block met (`make own-random_enable`, `make own-sram_clock`), derivative open |
-| Cascade latency | at most 4 enabled cycles | 4 | 4 on RTL (bench) | block met, derivative open on the netlist |
-| Cells, synthesis and placed | about 50,000 (block), at most 124,000 (derivative) | 52,313 and 65,232 | not measured | block met, derivative open |
-| Utilization | 52% within one point | 52.0% | not measured | block met (`make own-utilization`), derivative open |
-| SLVT share | at most 35% of cells | 8.0% | not measured | block met (`make own-slvt_share`), derivative open |
-| Static IR drop | 2% per rail | 0.79% VDD, 0.61% VSS | not measured | block met, derivative open |
-| Routing | M1-M7 signals, M8-M9 supply | 0 router markers, DRC and LVS pass | not routed | block met, derivative open |
+| Power on the workload at TT | 30.0 mW (block), 33.0 mW (derivative) | 28.054 mW | 32.716 mW | met at both levels |
+| Die area | 29,200 to 29,300 um2 (block), 32,430 to 32,530 um2 (derivative) | 29,262.6 um2 (241.92 x 120.96 um) | 32,481.9 um2 (254.88 x 127.44 um) | met at both levels |
+| Core clock, setup at SS | 904.22 ps, slack >= 0 | +14.3 ps | +19.1 ps | met at both levels |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +13.1 ps at FF (+38.7 SS, +25.7 TT) | +11.3 ps at FF (+31.4 SS, +21.6 TT) | met at both levels |
+| Scan shift | 10 ns | +4,562.2 ps at SS | +4,582.0 ps at SS | met at both levels |
+| Full scan | every flop but the reset synchronizers' on a chain | 8,695 scan flops in 17 chains of 531 or 532 and 193; 4 synchronizer flops off the chains | 10,389 scan flops in 17 chains of 637 or 638 and 193; 4 synchronizer flops off the chains | met at both levels |
+| Port registers' clock skew at SS | 45.2 ps of the mean (`clk`), 250 ps (`ring_clk`) | 23.9 ps, 17.3 ps | 44.8 ps, 31.5 ps | met at both levels |
+| Clock pin slew at TT | 60 ps | 40.0 ps | 48.6 ps | met at both levels |
+| Netlist structure, crossings and equivalence | no driver conflict, listed schemes, equal to synthesis and RTL | pass; `rtl` with 151 of 28,293 compare points on random cycles | pass; `rtl` with 152 of 33,823 compare points on random cycles | met at both levels |
+| Advance enable, from the port to every endpoint | positive setup at SS and hold at FF | +90.9 and +41.6 ps | +110.5 and +42.0 ps | met at both levels (`make own-advance_enable`) |
+| Random enable and SRAM clock edges on the routed netlist | bit-identical beats, an edge in exactly the accessed cycles | pass (9,828 beats, 2,864 accesses) | pass (13,104 beats, 2,864 accesses) | met at both levels (`make own-random_enable`, `make own-sram_clock`) |
+| Cascade latency | at most 4 enabled cycles | 4 | 4 | met at both levels |
+| Cells, synthesis and placed | about 50,000 (block), at most 124,000 (derivative) | 52,313 and 65,232 | 62,876 and 77,798 | met at both levels |
+| Utilization | 52% within one point | 52.0% | 52.3% | met at both levels (`make own-utilization`) |
+| SLVT share | at most 35% of cells | 8.0% | 9.0% | met at both levels (`make own-slvt_share`) |
+| Static IR drop | 2% per rail | 0.79% VDD, 0.61% VSS | 0.78% VDD, 0.57% VSS | met at both levels |
+| Routing | M1-M7 signals, M8-M9 supply | 0 router markers, DRC and LVS pass | 0 router markers, DRC and LVS pass | met at both levels |
 
 The power targets are not bars of the sign-off tool, whose limits give
 power as a figure only, and are held by reading `power_mw` of each run.
 Each figure includes the limits' estimate of 1.5 mW for each SRAM
 (12.0 mW). For the radio unit's 16 layers, 48 instances of the block take
-1.347 W and 1.405 mm2 of die.
+1.347 W and 1.405 mm2 of die, and 32 of the derivative 1.047 W and
+1.039 mm2.
 
 ## Status
 
-Open:
-
-- `scamander_l4` is not signed off at this commit (above). Its
-  `make signoff` at commit 55fefb2 is to be run to the end from global
-  route, or from an empty `build/`. `signoff/pending` lists it as its one
-  row, `scamander_l4:routing`: not laid out, run through global route
-  only (+15.9 ps setup on the global-route estimate, no overflow;
-  `runs/l4_grt_2_2.txt`, `runs/scamander_l4_grt_2_2.png`).
-- Closed at this commit: the block's sign-off, own checks and hand-off
-  views, and full scan in the RTL of both levels.
+Open: nothing at this commit. `signoff/pending` is empty for both levels.
+Closed at this commit: both levels' sign-off, own checks and hand-off
+views, and full scan at both levels.
 
 Weaknesses:
 
@@ -113,7 +115,8 @@ Weaknesses:
 - The flow's hold guard of 30 ps on the ring inputs was chosen from the
   one miss of the derivative's Release 2.1 layout, whose cause (why the
   flow's repair stage saw +7.4 ps where sign-off found -8.2 ps) was not
-  found. It has not yet met a routed derivative.
+  found. With it the ring inputs have +50.8 ps (block) and
+  +53.4 ps (derivative) of hold at FF in sign-off.
 - The repair stage judges its round by setup and hold only, so a round
   that repaired slew and lost setup would be dropped with its slew misses.
 - The delay chains are trimmed on the placement estimate at SS only, and
@@ -134,9 +137,14 @@ Weaknesses:
   (Scamander-ULC verification plan, section 3); the random-enable and SRAM
   clock checks run one seed, the first in a two-state simulator, and every
   SRAM sees the same access pattern at both lane counts.
-- The broken inputs of the own checks ran on the block's Release 2.2
-  database (all caught) but on no derivative database of this commit
-  (`runs/release_2_2.rst`, section 7).
+- The broken inputs of the own checks ran on both levels' Release 2.2
+  databases (all caught), outside `make signoff` (`runs/release_2_2.rst`,
+  sections 4 and 5.3).
+- The derivative's `clk` port skew, 44.8 ps at SS, leaves 0.4 ps to its
+  limit of 45.2 ps.
+- CI was not run here on the commit that records the derivative's
+  sign-off; it changes only documents, run records and `signoff/pending`
+  (emptied), and the last CI run here is on commit c3f3e5b.
 - In Release 2.1 a whole sign-off run beside a detailed route at 12
   threads left 279 registers unproved in `rtl`, where the same check and
   configuration on the same netlist proved all of them on a less loaded
@@ -183,8 +191,9 @@ the block's flow took 8,337 s and the derivative's 9,647 s, of which they
 waited 3,730 s and 1,137 s for each other's detailed route
 (`runs/release_2_0.rst`, section 1). In Release 2.2, at 12 threads on a
 machine of 15 cores and 47 GB, the block's flow took 10,604 s, of which
-6,810 s in detailed routing, and its sign-off 32 minutes
-(`runs/release_2_2.rst`, section 3). Two levels built side by side should
+6,810 s in detailed routing, and its sign-off 32 minutes; the derivative's
+flow took 15,781 s, of which 8,586 s in detailed routing, and its
+sign-off 33 minutes (`runs/release_2_2.rst`, sections 3 and 5). Two levels built side by side should
 be given one lock file, `FLOW_ROUTE_LOCK=<file>`, so that their detailed
 routes and repair stages, about 25 GB each, take turns.
 `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to
@@ -194,9 +203,10 @@ clock and SRAM access, `make clock-branches` gives the clock arrival by
 branch at SS, TT and FF, and `make unit-area` synthesizes the level again
 with its module boundaries kept and prints cells and area by unit.
 
-The block of Release 2.2 rebuilds by `make signoff FLOW_THREADS=12` in a
-clone of commit 55fefb2 or later with `build/` empty, as its release run
-did; the router repeats exactly only at one thread count.
+Each level of Release 2.2 rebuilds by `make signoff FLOW_THREADS=12`
+(with `LEVEL=scamander_l4` for the derivative) in a clone of commit
+55fefb2 or later with `build/` empty, as its release run did; the router
+repeats exactly only at one thread count.
 
 The Release 2.1 databases rebuild in two steps, each level in a clone of
 its own with `build/` empty and the thread counts of its runs: the flow of
