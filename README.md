@@ -142,9 +142,6 @@ Weaknesses:
   sections 4 and 5.3).
 - The derivative's `clk` port skew, 44.8 ps at SS, leaves 0.4 ps to its
   limit of 45.2 ps.
-- CI was not run here on the commit that records the derivative's
-  sign-off; it changes only documents, run records and `signoff/pending`
-  (emptied), and the last CI run here is on commit c3f3e5b.
 - In Release 2.1 a whole sign-off run beside a detailed route at 12
   threads left 279 registers unproved in `rtl`, where the same check and
   configuration on the same netlist proved all of them on a less loaded
