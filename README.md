@@ -173,9 +173,10 @@ coverage and mutants, the testbench again on seeds 2 to 4, the chain of
 eight on RTL with its broken inputs, the flow through placement with its
 checks, and the sign-off tool's early check on the placed database and the
 floorplan rules. CI passed all 19 steps from a fresh clone with an empty
-HOME on commit c3f3e5b in 2,005 s at the default thread count with
+HOME on commit 33dfba7 in 2,254 s at the default thread count with
 nothing else running; the commit after it changes only the README and the
-run record. It passed on commit 56aeb66 in 2,000 s, and on commit
+run record. It passed on commit c3f3e5b in 2,005 s, on commit 56aeb66 in
+2,000 s, and on commit
 be13bc6, which holds the RTL, flow, constraints and tests of commit
 55fefb2, in 2,825 s with `CI_THREADS=4` beside the two release runs
 (`runs/release_2_2.rst`, section 6).
