@@ -15,3 +15,13 @@ include flow/chain.mk
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# ------------------------------------------------------------------------------
+# Framing case on broken sequencers
+# ------------------------------------------------------------------------------
+
+# +test=framing must pass on the RTL and fail on each copy of the sequencer
+# with its short-symbol term broken
+.PHONY: short-symbol-bad
+short-symbol-bad:
+	bash tests/short_symbol_bad.sh $(LEVEL) $(LEVEL_BUILD)/short_symbol_bad

@@ -90,8 +90,22 @@ The opcodes are given below.
        middle of a ring frame.
    * - 0x09
      - EXPECT_COUNT
-     - After a DRAIN, the number of checked output beats so far must be
-       ``B[31:0]``.
+     - After a DRAIN, the number of checked output beats of the case so far
+       must be ``B[31:0]``.
+   * - 0x0A
+     - SHORT_SYMBOL
+     - Give a symbol strobe and the samples of the first ``A[11:0]``
+       subcarriers only (1 to 3,275), from the generator with seed
+       ``B[31:0]``, in a role with the head bit (no upstream beats), and
+       wait until the last sample has been sent. The next command must be a
+       SYMBOL, whose strobe cuts the symbol; without random enables it must
+       come at the enabled edge after the last sample. That strobe is a
+       framing error (interface specification, section 3), and the output
+       is undefined from the short symbol's strobe until the strobe of the
+       symbol that follows the next empty symbol after the error. Output
+       beats in that window that belong to no earlier symbol are counted as
+       undefined and not checked, no output group is opened for a symbol
+       inside it, and a checked symbol inside it is an error of the script.
    * - 0xFF
      - END
      - All checks done. The testbench prints ``BENCH PASS`` if nothing
@@ -128,6 +142,11 @@ The testbench has the runs below, each selected by ``+test=NAME`` and
 reading ``CASE`` from the case folder of its level. Every run checks every
 output beat of its checked symbols, every register read of its script, and
 that ``csc_out_valid`` and ``wld_ready`` are never unknown after reset.
+The sign-off tool allows a bench twelve runs, so the ``port_rule`` run
+goes on with the ``framing`` case after the ``END`` of its own: the
+checks of ``END`` are made, the next case is read, and its script starts
+from its first line, with the checked beats counted from 0 again.
+``+test=framing`` runs the ``framing`` case alone.
 
 .. list-table::
    :header-rows: 1
@@ -188,9 +207,17 @@ that ``csc_out_valid`` and ``wld_ready`` are never unknown after reset.
      - Head, tail with rounding and saturation, and single instance, and the
        cascade latency of 4 enabled edges.
    * - ``port_rule``
-     - ``port_rule``
+     - ``port_rule``, then ``framing``
      - The first strobe in the first cycle that the sequencer's port rule
-       allows.
+       allows. Then, after both resets, the ``framing`` case in the head
+       role with one epoch: ``STATUS.framing`` cleared after an empty and
+       a complete symbol; symbol 3 of 150 subcarriers cut at a subcarrier
+       boundary by the empty strobe of symbol 4, with no sample after it,
+       must set it; symbol 5 of 2,000 subcarriers cut by the strobe of the
+       complete symbol 6 must set it again; after each write of 1 to bit 5
+       it must read 0, and the ends of the complete symbol 6 and the empty
+       symbol 7 must leave it 0. Symbol 8, which follows the empty symbol
+       7, is checked beat for beat.
    * - ``reset_assert``
      - ``reset_assert``
      - Head role in a running symbol with frames passing. ``rst_n`` is
@@ -210,6 +237,23 @@ that ``csc_out_valid`` and ``wld_ready`` are never unknown after reset.
        strobe, and ``SYMBOL``, ``EPOCH``, ``EXTRAP`` and every ``ROT_l``
        are read inside the stalls. The full symbol of the first strobe is
        checked for output timing only.
+
+``make short-symbol-bad`` builds the bench on the level's RTL, where
+``+test=framing`` must pass, and on four copies of the RTL whose
+sequencer has its short-symbol term broken, where it must fail at a
+``STATUS`` read: the symbol-start and empty-strobe terms ANDed in place
+of ORed, each term alone, and both terms without the in-symbol
+condition. CI runs it at both levels.
+
+The other framing rules of the interface specification, section 3, have
+no run: ``smp_sym`` without ``seq_sym``, a strobe with a sample that lacks
+``smp_sym``, ``smp_sc`` at an antenna other than 0 or missing at antenna
+0, samples after a complete symbol or an empty strobe without a new
+``smp_sym``, and samples after an empty strobe before the first
+``smp_sym`` after reset. Apart from the cut symbols of the ``framing``
+case, the bench drives the sample ports only as the specification asks,
+or at random on edges with the enable low. The cut symbols run in the head
+role only and without random enables.
 
 The random gaps, enables and traffic come from ``+seed=N`` (1 when not
 given). The sign-off run uses seed 1, and CI runs every run again on seeds 2
@@ -418,8 +462,9 @@ table below.
      - 3
      - 4
    * - Case folder
-     - ``tests/cases``, locked as in Release 1.1
-     - ``tests/cases_l4``
+     - ``tests/cases``, locked as in Release 1.1 but for the ``framing``
+       folder
+     - ``tests/cases_l4``, locked but for the ``framing`` folder
    * - ``ID`` that the bench expects
      - 0x5C13
      - 0x5C14

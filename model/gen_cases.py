@@ -36,6 +36,7 @@ from scamander import (  # noqa: E402
     ANTENNAS, LANES, PAIRS, SUBBANDS, MASK16, MASK32,
     REG_CTRL, REG_STATUS, REG_ECC_CORR, REG_ECC_UNCORR, REG_ECC_LAST,
     REG_ECC_INJECT, REG_SYMBOL, REG_EPOCH, REG_EXTRAP, REG_ROT, REG_ID,
+    STATUS_FRAMING,
 )
 
 CASES_DIRECTORY = DEFAULT_FOLDERS.get(LANES)
@@ -206,6 +207,11 @@ class Case:
 
     def empty_symbol(self, stall=0):
         self.command(model.OP_SYMBOL, stall << 8, 0)
+
+    # A symbol with samples of its first subcarriers only, which the next
+    # SYMBOL command cuts
+    def short_symbol(self, seed, subcarriers):
+        self.command(model.OP_SHORT_SYMBOL, subcarriers, seed)
 
     # Control
     def wait(self, edges):
@@ -788,6 +794,53 @@ def case_strobe_stall():
     return case
 
 
+# Symbols cut short at a subcarrier boundary (interface specification,
+# section 3): one by an empty strobe that no sample follows, one by the
+# strobe of a complete symbol. Both resets come first, so that the case can
+# follow another in one run.
+def case_framing():
+    case = Case("framing")
+    stream = Stream(0x4652414D)
+    phases = PhaseTrack(stream, SLOPES)
+    weights = random_weights(stream)
+
+    case.reset_core()
+    case.reset_ring()
+    case.ring_write(REG_CTRL, ctrl_value(head=True, k=2))
+    case.load_all(epoch_beats(weights, phases.at(0), 0, 2))
+    case.empty_symbol()
+    case.symbol(0x46520002)
+    case.drain()
+    case.ring_write(REG_STATUS, STATUS_FRAMING)
+    case.ring_read(REG_STATUS, STATUS_BITS)
+
+    # Symbol 3 carries 150 subcarriers and the empty strobe of symbol 4 cuts it
+    case.short_symbol(0x46520003, 150)
+    case.empty_symbol()
+    case.ring_read(REG_STATUS, STATUS_BITS)
+    case.ring_read(REG_SYMBOL)
+    case.ring_write(REG_STATUS, STATUS_FRAMING)
+    case.ring_read(REG_STATUS, STATUS_BITS)
+
+    # Symbol 5 carries 2,000 subcarriers and the strobe of symbol 6 cuts it
+    case.short_symbol(0x46520005, 2000)
+    case.symbol(0x46520006)
+    case.drain()
+    case.ring_read(REG_STATUS, STATUS_BITS)
+    case.ring_write(REG_STATUS, STATUS_FRAMING)
+
+    # Symbol 8 follows the empty symbol 7 and is defined again. Neither the
+    # end of the complete symbol 6 nor that of the empty symbol 7 sets framing.
+    case.empty_symbol()
+    case.symbol(0x46520008, checked=True)
+    case.drain()
+    case.ring_read(REG_STATUS, STATUS_BITS)
+    case.ring_read(REG_SYMBOL)
+    case.ring_read(REG_EPOCH)
+    case.end()
+    return case
+
+
 BUILDERS = [
     case_workload,
     case_epochs,
@@ -800,6 +853,7 @@ BUILDERS = [
     case_port_rule,
     case_reset_assert,
     case_strobe_stall,
+    case_framing,
 ]
 
 

@@ -364,6 +364,7 @@ OP_DRAIN        = 0x06
 OP_RESET_CORE   = 0x07
 OP_RESET_RING   = 0x08
 OP_EXPECT_COUNT = 0x09
+OP_SHORT_SYMBOL = 0x0A
 OP_END          = 0xFF
 
 REG_ID         = 0x00
@@ -384,7 +385,15 @@ INJECT_MASK = 0x7F7F
 
 STATUS_LATE     = 1 << 0
 STATUS_SPACING  = 1 << 1
+STATUS_FRAMING  = 1 << 5
 STATUS_BAD_BEAT = 1 << 6
+
+# Output window after a short symbol: its strobe opens it, the strobe that
+# cuts it is the framing error, and the window closes at the strobe of the
+# symbol that follows the next empty symbol after that error
+WINDOW_SHORT = "short"
+WINDOW_ERROR = "error"
+WINDOW_EMPTY = "empty"
 
 
 class ScriptError(Exception):
@@ -424,8 +433,9 @@ class Block:
     def reset_core(self):
         self.ctrl = CTRL_RESET
 
-        # bank_late, overflow, underflow and framing stay 0 here, because the
-        # testbench keeps the timing rules that would set them.
+        # bank_late, overflow and underflow stay 0 here, because the
+        # testbench keeps the timing rules that would set them. Framing is
+        # set only by the strobe that cuts a short symbol.
         self.status = 0
         self.ecc_corrected = 0
         self.ecc_uncorrectable = 0
@@ -453,6 +463,7 @@ class Block:
         self.shadow_bank = self.zero_bank()
 
         self.reset_in_next_symbol = False
+        self.output_window = None
 
     def reset_ring(self):
         pass
@@ -643,9 +654,19 @@ class Block:
         rotations = [predictor.rotation(symbol) for predictor in self.predictors]
         return ParameterSet(valid, newest, older, factor, rotations)
 
-    def strobe(self):
+    def strobe(self, full=True):
         self.symbol_number += 1
         symbol = self.symbol_number
+
+        # A strobe before the 3,276th subcarrier of a short symbol is a
+        # framing error (interface specification, section 3)
+        if self.output_window == WINDOW_SHORT:
+            self.status |= STATUS_FRAMING
+            self.output_window = WINDOW_ERROR
+        elif self.output_window == WINDOW_ERROR and not full:
+            self.output_window = WINDOW_EMPTY
+        elif self.output_window == WINDOW_EMPTY:
+            self.output_window = None
 
         # Pending epoch becomes current
         if self.pending is not None and self.pending.current_at == symbol:
@@ -682,7 +703,7 @@ class Block:
 
     def symbol(self, full, seed=0, upstream_seed=None):
         """Run one symbol and return its output beats (empty for an empty symbol)."""
-        self.strobe()
+        self.strobe(full)
         symbol = self.symbol_number
 
         if not full:
@@ -715,6 +736,18 @@ class Block:
                                        cascade_output(role, shift, upstream[1], local[1])))
         return beats
 
+    def short_symbol(self, subcarriers):
+        """Start a symbol that carries only its first subcarriers. Its output,
+        and that of every symbol up to the one after the next empty symbol
+        after the strobe that cuts it, is undefined, so none is returned."""
+        if not 0 < subcarriers < SUBCARRIERS:
+            raise ScriptError(f"a short symbol of {subcarriers} subcarriers")
+        if not self.role & ROLE_HEAD:
+            raise ScriptError("a short symbol needs a role with the head bit, as it has no upstream beats")
+        self.strobe()
+        self.output_window = WINDOW_SHORT
+        self.prepare_next_first_bank()
+
     # -------------------------------------------------------------------------
     # Script commands
     # -------------------------------------------------------------------------
@@ -723,6 +756,8 @@ class Block:
         """Run one script command. Returns (checked beats, read value)."""
         if self.reset_in_next_symbol and opcode not in (OP_SYMBOL, OP_WAIT):
             raise ScriptError("a reset in the next symbol needs a SYMBOL command next")
+        if self.output_window == WINDOW_SHORT and opcode != OP_SYMBOL:
+            raise ScriptError("a short symbol needs a SYMBOL command next, to cut it")
 
         if opcode == OP_RING_WRITE:
             self.write(argument_a, argument_b)
@@ -732,6 +767,10 @@ class Block:
             self.load(argument_b, held=bool(argument_a & 1))
         elif opcode == OP_SYMBOL:
             return self.execute_symbol(argument_a, argument_b), None
+        elif opcode == OP_SHORT_SYMBOL:
+            if self.reset_in_next_symbol:
+                raise ScriptError("a reset in a short symbol is not supported")
+            self.short_symbol(argument_a & 0xFFF)
         elif opcode == OP_RESET_CORE:
             if argument_a & 1:
                 self.reset_in_next_symbol = True
@@ -755,6 +794,8 @@ class Block:
             return []
 
         beats = self.symbol(full, seed, upstream_seed)
+        if checked and self.output_window is not None:
+            raise ScriptError(f"symbol {self.symbol_number} is checked in the undefined output window of a short symbol")
         return beats if checked else []
 
     def execute_reset(self):

@@ -115,6 +115,7 @@ level_steps() {
     step "$level signoff-function" signoff_partial "$level" "build/ci/$level-function.log" \
         --only lock,design,bench,coverage,mutants --out "build/ci/$level-function"
     step "$level bench-seeds" bench_seeds "$level"
+    step "$level short-symbol-bad" make short-symbol-bad LEVEL="$level"
     step "$level chain-sim" make chain-sim chain-sim-bad LEVEL="$level"
 
     step "$level flow-place" make place LEVEL="$level" FLOW_THREADS="$threads"
@@ -150,4 +151,4 @@ grep '^failed ' build/ci/steps.txt
 passed=$(grep -c '^passed ' build/ci/steps.txt)
 failed=$(grep -c '^failed ' build/ci/steps.txt)
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$((passed + failed))" -eq $((5 + 7 * ${#levels[@]})) ]
+[ "$failed" -eq 0 ] && [ "$((passed + failed))" -eq $((5 + 8 * ${#levels[@]})) ]

@@ -71,6 +71,7 @@ module scamander_tb;
     localparam logic [7:0]  OP_RESET_CORE      = 8'h07;
     localparam logic [7:0]  OP_RESET_RING      = 8'h08;
     localparam logic [7:0]  OP_EXPECT_COUNT    = 8'h09;
+    localparam logic [7:0]  OP_SHORT_SYMBOL    = 8'h0A;
     localparam logic [7:0]  OP_END             = 8'hFF;
 
     // ring frame outcomes
@@ -79,6 +80,14 @@ module scamander_tb;
     localparam int          EXPECT_REFUSED     = 2;
     localparam int          EXPECT_EITHER      = 3;
     localparam int          EXPECT_SPACING     = 4;
+
+    // output window after a short symbol: its strobe opens it, the strobe
+    // that cuts it is the framing error, and it closes at the strobe of the
+    // symbol that follows the next empty symbol after that error
+    localparam int          WINDOW_NONE        = 0;
+    localparam int          WINDOW_SHORT       = 1;
+    localparam int          WINDOW_ERROR       = 2;
+    localparam int          WINDOW_EMPTY       = 3;
 
     // script argument bits
     localparam int          CORE_IN_SYMBOL     = 0;
@@ -152,6 +161,8 @@ module scamander_tb;
 
     string       test_name;
     string       case_name;
+    string       case_names [$];
+    int          case_index;
     int unsigned seed;
     real         period_ns;
     real         timeout_us;
@@ -217,6 +228,13 @@ module scamander_tb;
     int          symbol_ready_edge;
     int          stall_reads;
 
+    // short symbols
+    int          sequence_length;
+    bit          sequence_short;
+    int          output_window;
+    int          short_count;
+    int          undefined_count;
+
     // output groups, one for every symbol that produces beats
     int          group_total    [GROUP_SLOTS];
     int          group_seen     [GROUP_SLOTS];
@@ -255,7 +273,8 @@ module scamander_tb;
     bit          ready_due;
     int          ready_checks;
 
-    // output monitor
+    // output monitor; checked_count counts the beats of the running case
+    int          checked_before;
     int          checked_count;
     int          unchecked_count;
     int          timing_errors;
@@ -334,7 +353,10 @@ module scamander_tb;
                      real'(throughput_edges) / real'(throughput_intervals));
         end
         $display("checked beats %0d, unchecked beats %0d, ring frames %0d (%0d refused)",
-                 checked_count, unchecked_count, frames_checked, frames_refused);
+                 checked_before + checked_count, unchecked_count, frames_checked, frames_refused);
+        if (short_count > 0) begin
+            $display("short symbols %0d, beats in undefined output windows %0d", short_count, undefined_count);
+        end
         $display("load beats %0d, spare load beats %0d", loads_sent, spares_sent);
         $display("data mismatches %0d, timing mismatches %0d", data_errors, timing_errors);
         if (strobe_checks) begin
@@ -450,6 +472,13 @@ module scamander_tb;
         if (test_name == "stall") begin
             case_name = "workload";
         end
+        // The bench has twelve runs at most, so the framing case follows the
+        // port_rule case in its run, after both resets at its start.
+        case_names.delete();
+        case_names.push_back(case_name);
+        if (test_name == "port_rule") begin
+            case_names.push_back("framing");
+        end
         random_timing     = (test_name == "stall") || (test_name == "reset_both");
         extra_loads       = (test_name == "stall");
         ring_extras       = (test_name == "ring");
@@ -457,7 +486,14 @@ module scamander_tb;
         report_throughput = (test_name == "workload");
         every_layer       = (case_name == "workload") || (case_name == "roles");
         strobe_checks     = (test_name == "strobe_stall");
-        $display("test %s, case %s, seed %0d, clk period %0.5f ns", test_name, case_name, seed, period_ns);
+        begin
+            string listed;
+            listed = case_names[0];
+            for (int index = 1; index < case_names.size(); index++) begin
+                listed = {listed, " then ", case_names[index]};
+            end
+            $display("test %s, case %s, seed %0d, clk period %0.5f ns", test_name, listed, seed, period_ns);
+        end
         $display("bench for %s: %0d lanes, %0d beats per subcarrier, ID %04h, cases in %s",
                  TOP_NAME, LANES, LANES, ID_VALUE, CASES_FOLDER);
 
@@ -582,6 +618,12 @@ module scamander_tb;
         strobe_hold           = 0;
         symbol_ready_edge     = 0;
         stall_reads           = 0;
+        sequence_length       = SUBCARRIERS;
+        sequence_short        = 0;
+        output_window         = WINDOW_NONE;
+        short_count           = 0;
+        undefined_count       = 0;
+        case_index            = 0;
 
         group_head            = 0;
         group_tail            = 0;
@@ -604,6 +646,7 @@ module scamander_tb;
         ready_due             = 0;
         ready_checks          = 0;
 
+        checked_before        = 0;
         checked_count         = 0;
         unchecked_count       = 0;
         timing_errors         = 0;
@@ -767,6 +810,10 @@ module scamander_tb;
         int sample_edge;
         int delay;
 
+        if (group_open == 0 && output_window != WINDOW_NONE) begin
+            undefined_count++;
+            return;
+        end
         if (group_open == 0) begin
             fail($sformatf("output beat %016h with no symbol outstanding", beat));
             return;
@@ -1005,6 +1052,7 @@ module scamander_tb;
         if (!sequence_full) begin
             seq_sym         = 1;
             symbol_number   = symbol_number + 16'd1;
+            window_strobe(0);
             strobe_edge     = edge_count;
             strobe_hold     = sequence_stall;
             strobe_count++;
@@ -1021,6 +1069,10 @@ module scamander_tb;
             smp_sym         = 1;
             seq_sym         = 1;
             symbol_number   = symbol_number + 16'd1;
+            window_strobe(1);
+            if (sequence_short) begin
+                output_window = WINDOW_SHORT;
+            end
             sequence_symbol = symbol_number;
             strobe_edge     = edge_count;
             strobe_hold     = sequence_stall;
@@ -1051,11 +1103,38 @@ module scamander_tb;
         if (sequence_antenna == ANTENNAS) begin
             sequence_antenna = 0;
             sequence_subcarrier++;
-            if (sequence_subcarrier == SUBCARRIERS) begin
+            if (sequence_subcarrier == sequence_length) begin
                 sequence_active = 0;
             end
         end
     endtask
+
+    // Called at every strobe, after the symbol number has advanced. Without
+    // random enables, the strobe that cuts a short symbol must come at the
+    // enabled edge after its last sample, so that the cut falls at a
+    // subcarrier boundary with no edge between.
+    function automatic void window_strobe(input bit full);
+        case (output_window)
+            WINDOW_SHORT: begin
+                if (!random_timing) begin
+                    assert (edge_count == last_sample_edge + 1)
+                    else fail($sformatf("strobe %0d cuts the short symbol %0d enabled edges after its last sample, not 1",
+                                        symbol_number, edge_count - last_sample_edge));
+                end
+                output_window = WINDOW_ERROR;
+            end
+            WINDOW_ERROR: begin
+                if (!full) begin
+                    output_window = WINDOW_EMPTY;
+                end
+            end
+            WINDOW_EMPTY: begin
+                output_window = WINDOW_NONE;
+            end
+            default: begin
+            end
+        endcase
+    endfunction
 
     function automatic void update_pending_epoch();
         if (epoch_pending && symbol_number == pending_symbol) begin
@@ -1097,27 +1176,51 @@ module scamander_tb;
         end
     endtask
 
-    task automatic symbol_command(input logic [23:0] arguments, input logic [63:0] seeds);
+    // A short symbol (length below SUBCARRIERS) has no output group: its
+    // beats, and those of every symbol up to the one whose strobe closes the
+    // window, are counted as undefined.
+    task automatic symbol_command(input logic [23:0] arguments, input logic [63:0] seeds, input int length);
         bit full;
         bit checked;
         bit upstream;
         bit cut;
+        bit short_symbol;
         int position;
         int stall;
         int strobes_before;
 
-        full     = arguments[0];
-        checked  = arguments[1];
-        upstream = arguments[2];
-        position = int'(arguments[7:4]);
-        stall    = int'(arguments[23:8]);
+        full         = arguments[0];
+        checked      = arguments[1];
+        upstream     = arguments[2];
+        position     = int'(arguments[7:4]);
+        stall        = int'(arguments[23:8]);
+        short_symbol = length < SUBCARRIERS;
 
         wait (!sequence_active);
         wait (edge_count >= symbol_ready_edge);
 
-        if (full) begin
-            open_group(checked, upstream, position);
+        sequence_group = -1;
+        if (full && !short_symbol) begin
+            if (output_window == WINDOW_SHORT || output_window == WINDOW_ERROR) begin
+                if (checked) begin
+                    fail($sformatf("script line %0d: a checked symbol in the undefined output window of a short symbol",
+                                   script_pc + 1));
+                end
+            end else begin
+                open_group(checked, upstream, position);
+            end
         end
+        if (short_symbol) begin
+            short_count++;
+            if (!role_head) begin
+                fail($sformatf("script line %0d: a short symbol needs the head role", script_pc + 1));
+            end
+            if (armed_core || armed_ring) begin
+                fail($sformatf("script line %0d: a reset in a short symbol", script_pc + 1));
+            end
+        end
+        sequence_length     = length;
+        sequence_short      = short_symbol;
         sequence_full       = full;
         sequence_ignored    = 0;
         sequence_upstream   = upstream;
@@ -1141,7 +1244,7 @@ module scamander_tb;
         // symbol cut by a reset blocks, because the loads behind it are hoisted.
         // An empty symbol with a stall also runs on, so that the commands
         // behind it fall into the stall, and the next strobe keeps the spacing.
-        if ((full || stall > 0) && !cut) begin
+        if ((full || stall > 0) && !cut && !short_symbol) begin
             wait (strobe_count != strobes_before);
             if (!full) begin
                 symbol_ready_edge = strobe_edge + EMPTY_SYMBOL_EDGES;
@@ -1179,6 +1282,7 @@ module scamander_tb;
         sequence_group        = -1;
         sequence_ignored      = sequence_active;
         symbol_number         = '0;
+        output_window         = WINDOW_NONE;
         role_head             = 0;
         epoch_pending         = 0;
         ready_due             = 0;
@@ -1961,7 +2065,19 @@ module scamander_tb;
                     load_command(argument_b, 1);
                 end
                 OP_SYMBOL: begin
-                    symbol_command(argument_a, argument_b);
+                    symbol_command(argument_a, argument_b, SUBCARRIERS);
+                end
+                OP_SHORT_SYMBOL: begin
+                    if (argument_a[11:0] == 0 || int'(argument_a[11:0]) >= SUBCARRIERS) begin
+                        fail($sformatf("script line %0d: a short symbol of %0d subcarriers", script_pc + 1,
+                                       argument_a[11:0]));
+                        finish_run();
+                        return;
+                    end
+                    symbol_command(24'd1, argument_b, int'(argument_a[11:0]));
+                    if (script[script_pc + 1][95:88] != OP_SYMBOL) begin
+                        fail($sformatf("script line %0d: a short symbol needs a SYMBOL command next", script_pc + 1));
+                    end
                 end
                 OP_WAIT: begin
                     wait_edges(int'(argument_a));
@@ -2013,8 +2129,21 @@ module scamander_tb;
                             else fail($sformatf("layer %0d gave no nonzero checked beat", layer));
                         end
                     end
-                    finish_run();
-                    return;
+                    if (case_index + 1 == case_names.size()) begin
+                        finish_run();
+                        return;
+                    end
+                    // The next case of the run starts from its first line
+                    case_index++;
+                    case_name      = case_names[case_index];
+                    every_layer    = (case_name == "workload") || (case_name == "roles");
+                    checked_before += checked_count;
+                    checked_count  = 0;
+                    foreach (layer_nonzero[layer]) begin
+                        layer_nonzero[layer] = 0;
+                    end
+                    load_case();
+                    script_pc = -1;
                 end
                 default: begin
                     fail($sformatf("script line %0d: unknown command %024h", script_pc + 1, command));

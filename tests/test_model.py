@@ -332,7 +332,7 @@ def test_case_files_match_the_model(three_lane_replay, name):
 
 
 def test_four_lane_set_has_the_cases_of_the_block():
-    assert len(CASE_NAMES) == 11
+    assert len(CASE_NAMES) == 12
     assert FOUR_LANE_CASE_NAMES == CASE_NAMES
 
 
@@ -475,3 +475,72 @@ def test_reads_are_cut_at_every_ring_cycle(folder):
     assert commands[line - 1] >> 88 == model.OP_RESET_RING
     assert commands[line + 1] >> 88 == model.OP_SYMBOL
     assert commands[line + 2] >> 88 == model.OP_LOAD
+
+
+# -----------------------------------------------------------------------------
+# Short symbols
+# -----------------------------------------------------------------------------
+
+def head_block():
+    block = model.Block()
+    block.write(model.REG_CTRL, 0x0101)
+    return block
+
+
+def test_short_symbol_sets_framing_at_the_strobe_that_cuts_it():
+    for full_next in (False, True):
+        block = head_block()
+        block.execute(model.OP_SHORT_SYMBOL, 150, 1)
+        assert block.read(model.REG_STATUS) == 0
+        block.execute(model.OP_SYMBOL, int(full_next), 2)
+        assert block.read(model.REG_STATUS) == model.STATUS_FRAMING
+        assert block.read(model.REG_SYMBOL) == 2
+
+
+def test_complete_and_empty_symbols_leave_framing_clear():
+    block = head_block()
+    for argument_a in (0, 1, 0, 1, 1, 0):
+        block.execute(model.OP_SYMBOL, argument_a, 7)
+    assert block.read(model.REG_STATUS) == 0
+
+
+def test_output_is_undefined_until_the_symbol_after_the_next_empty_symbol():
+    # Checked symbols after the cut: refused up to the empty symbol that
+    # follows the cutting strobe, allowed after it
+    for commands, allowed in (([0], False), ([1], False), ([0, 0], True), ([1, 0], True), ([0, 1], False)):
+        block = head_block()
+        block.execute(model.OP_SHORT_SYMBOL, 10, 1)
+        for argument_a in commands:
+            block.execute(model.OP_SYMBOL, argument_a, 3)
+        if allowed:
+            assert len(block.execute(model.OP_SYMBOL, 3, 4)[0]) == model.LANES * model.SUBCARRIERS
+        else:
+            with pytest.raises(model.ScriptError):
+                block.execute(model.OP_SYMBOL, 3, 4)
+
+
+@pytest.mark.parametrize("subcarriers", [0, model.SUBCARRIERS])
+def test_short_symbol_length_out_of_range(subcarriers):
+    with pytest.raises(model.ScriptError):
+        head_block().execute(model.OP_SHORT_SYMBOL, subcarriers, 1)
+
+
+def test_short_symbol_needs_head_role_and_a_symbol_next():
+    with pytest.raises(model.ScriptError):
+        model.Block().execute(model.OP_SHORT_SYMBOL, 10, 1)
+    block = head_block()
+    block.execute(model.OP_SHORT_SYMBOL, 10, 1)
+    with pytest.raises(model.ScriptError):
+        block.execute(model.OP_RING_READ, model.REG_STATUS, 0)
+
+
+@pytest.mark.parametrize("folder", [CASES_DIRECTORY, FOUR_LANE_DIRECTORY])
+def test_framing_case_cuts_by_empty_and_by_complete_strobe(folder):
+    commands = model.read_hex(folder / "framing" / "script.hex")
+    assert commands[0] >> 88 == model.OP_RESET_CORE and commands[1] >> 88 == model.OP_RESET_RING
+    shorts = [line for line, command in enumerate(commands) if command >> 88 == model.OP_SHORT_SYMBOL]
+    assert len(shorts) == 2
+    cuts = [commands[line + 1] for line in shorts]
+    assert [cut >> 88 for cut in cuts] == [model.OP_SYMBOL, model.OP_SYMBOL]
+    assert [cut >> 64 & 1 for cut in cuts] == [0, 1]
+    assert 1 <= commands[shorts[0]] >> 64 & 0xFFF <= 200

@@ -52,7 +52,12 @@ Sign-off status at this commit: **both levels are signed off.**
   inputs and at the same thread count; they ran in two sessions, 5 hours
   apart.
 
-The commits after 55fefb2 change only documents, run records and one
+The commits after 55fefb2 change no RTL, constraint or flow file. One
+adds the `framing` case to the testbench and the model (Scamander-ULC
+verification plan, section 2), which sign-off's function group (lock,
+design, bench, coverage and mutants) passed at both levels; the release
+runs above ran the bench without it, so their `gatesim` did not run it on
+the netlists. The others change only documents, run records and one
 broken-input patch of the own checks, which neither `make signoff` nor CI
 applies.
 
@@ -148,6 +153,12 @@ Weaknesses:
   machine (`runs/release_2_1.rst`, section 5). Why was not found.
 - Keeping the placer's arrangement departs from the architecture plan's
   floorplan, and no review of that change was held.
+- Of the framing rules of the interface specification (section 3), only a
+  symbol cut short at a subcarrier boundary, by an empty strobe or by the
+  strobe of a complete symbol, has a run (the `framing` case, in the head
+  role and without random enables). The rules on `smp_sym`, `smp_sc` and
+  samples outside a symbol have none (Scamander-ULC verification plan,
+  section 2).
 
 ## Building and testing
 
@@ -169,8 +180,9 @@ generator writes and that the supply feed points are what
 `scripts/bump_sources.py` writes, and checks that the four-lane testbench
 fails at the ID read of a three-lane top. Then, for both levels side by
 side, it runs the sign-off tool on the lock, design rules, testbench,
-coverage and mutants, the testbench again on seeds 2 to 4, the chain of
-eight on RTL with its broken inputs, the flow through placement with its
+coverage and mutants, the testbench again on seeds 2 to 4, the
+testbench's `framing` case on the RTL and on four broken sequencers
+(`make short-symbol-bad`), the chain of eight on RTL with its broken inputs, the flow through placement with its
 checks, and the sign-off tool's early check on the placed database and the
 floorplan rules. CI passed all 19 steps from a fresh clone with an empty
 HOME on commit 33dfba7 in 2,254 s at the default thread count with
