@@ -260,3 +260,13 @@ is one. Area is the standard-cell area without taps and fill.
      - 0 (router and deck)
      - 10,404
      - Release 2.2
+   * - Release 2.2 layout rebuilt, ``scamander``, with the ``framing`` case
+     - 55fefb2 (flow at eb01fd7, sign-off at 0b274f4)
+     - GDS and sign-off (PASS), ``make final`` then ``make signoff`` in one build folder
+     - +14.3
+     - 0
+     - +13.1
+     - 0
+     - 0 (router and deck)
+     - 8,667
+     - Framing case

@@ -33,7 +33,10 @@ is left unscanned. The flow also repairs the ring inputs' hold against an
 input 30 ps early, which the derivative's Release 2.1 layout had needed
 an ECO for.
 
-Sign-off status at this commit: **both levels are signed off.**
+Sign-off status at this commit: **the block is signed off with the
+current testbench; the derivative was signed off in Release 2.2 with the
+testbench before its `framing` case, and its sign-off with that case has
+not been run.** Release 2.2 was signed off as follows.
 
 - **`scamander`**: one `make signoff` from a fresh clone of commit 55fefb2
   with `build/` empty built it from the RTL to GDS with no ECO, and gave
@@ -52,14 +55,21 @@ Sign-off status at this commit: **both levels are signed off.**
   inputs and at the same thread count; they ran in two sessions, 5 hours
   apart.
 
-The commits after 55fefb2 change no RTL, constraint or flow file. One
-adds the `framing` case to the testbench and the model (Scamander-ULC
-verification plan, section 2), which sign-off's function group (lock,
-design, bench, coverage and mutants) passed at both levels; the release
-runs above ran the bench without it, so their `gatesim` did not run it on
-the netlists. The others change only documents, run records and one
-broken-input patch of the own checks, which neither `make signoff` nor CI
-applies.
+The commits after 55fefb2 change no RTL, constraint or flow file. Commit
+0b274f4 adds the `framing` case to the testbench and the model
+(Scamander-ULC verification plan, section 2), and the release runs above
+ran the bench without it. The block was built again with it: `make final
+FLOW_THREADS=10` from an empty `build/` at commit eb01fd7, whose flow
+inputs are those of 55fefb2, then `make signoff FLOW_THREADS=6` at commit
+0b274f4 in the same clone and build folder, which reran no stage. It gave
+`SIGNOFF PASS scamander: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`,
+with the same figures as the release run, the `framing` case passing
+in `gatesim` on both netlists, the nine own checks and `make
+handoff-check` passing (run record "Framing case", section 3). The
+derivative has not been run through sign-off with the new case; sign-off's
+function group passed on it at commit 0b274f4. The other commits change
+only documents, run records and one broken-input patch of the own checks,
+which neither `make signoff` nor CI applies.
 
 The ECO scripts of Release 2.1 (`scripts/eco/port_clear.sh`,
 `scripts/eco/ring_hold.sh`, with `run_eco.sh`, `reroute.tcl` and their Tcl)
@@ -184,10 +194,12 @@ coverage and mutants, the testbench again on seeds 2 to 4, the
 testbench's `framing` case on the RTL and on four broken sequencers
 (`make short-symbol-bad`), the chain of eight on RTL with its broken inputs, the flow through placement with its
 checks, and the sign-off tool's early check on the placed database and the
-floorplan rules. CI passed all 19 steps from a fresh clone with an empty
-HOME on commit 33dfba7 in 2,254 s at the default thread count with
-nothing else running; the commit after it changes only the README and the
-run record. It passed on commit c3f3e5b in 2,005 s, on commit 56aeb66 in
+floorplan rules. CI passed all 21 steps from a fresh clone with an empty
+HOME on commit 0b274f4 in 2,098 s with `CI_THREADS=4`, beside a detailed
+route and the own checks of a sign-off run; the commits after it change
+only the README and run records. With 19 steps before the `framing` case
+it passed on commit 33dfba7 in 2,254 s at the default thread count with
+nothing else running, on commit c3f3e5b in 2,005 s, on commit 56aeb66 in
 2,000 s, and on commit
 be13bc6, which holds the RTL, flow, constraints and tests of commit
 55fefb2, in 2,825 s with `CI_THREADS=4` beside the two release runs
